@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 4
+BUILD := build
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: check ci model cases lint bench signoff-function early floorplan-check place synth clean
+
+# the test command: what CI runs on every landing
+check: model lint signoff-function
+
+ci: check place early floorplan-check
+
+model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+lint:
+	verilator --lint-only -Wno-fatal -Wno-MULTITOP --timing -Irtl $(RTL) $(MACRO_MODELS) $(IO_MODELS) --top-module orontes_seg
+
+bench:
+	mkdir -p $(BUILD)/bench
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Irtl -Itb --Mdir $(BUILD)/bench/obj \
+		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
+	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+		$(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 | tail -1; done
+
+signoff-function:
+	signoff run signoff/orontes_seg.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,21 @@
+# clock domain crossings: Gray pointers, the BIST handshake and its result; every one lands on a seg_sync first stage
+# or is held stable while a synchronized qualifier is seen
+if {!$scan} {
+  # pixel FIFO pointers and data: bounded by the faster clock's period so a Gray code moves one bit at a time
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
+  # read pointer back to the pixel side
+  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
+  # asynchronous clocks have no hold relation
+  set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
+  # asynchronous clocks have no hold relation
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+}
+
+# bist request, acknowledge and result between tck and the core clock
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# the result and acknowledge are read by tck after a two-stage synchronizer
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# asynchronous clocks have no hold relation
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,0 +1,18 @@
+# spi, stop, reset and test pins are asynchronous to every clock; each reaches a synchronizer first stage
+set async_inputs [get_ports {out_stop rst_n spi_sclk spi_cs_n spi_mosi}]
+# a bound of one core period keeps each asynchronous input's wire short without a clock relation
+set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+# asynchronous inputs have no hold relation
+set_false_path -hold -from $async_inputs
+
+# spi_miso and irq are sampled by the host with no relation to clk
+set_max_delay 15.0 -ignore_clock_latency -to [get_ports {spi_miso irq}]
+# the host samples spi_miso and irq asynchronously, so there is no hold relation
+set_false_path -hold -to [get_ports {spi_miso irq}]
+
+if {$mode ne "func"} {
+  # test_mode and scan_en are held static while clocks run; bound them like the other asynchronous pins
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  # static test pins have no hold relation
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}

@@ -1,0 +1,19 @@
+// synthesis maps this wrapper onto the kit's sg13g2_slgcp_1 (flow/synth_map.v)
+module seg_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!clk) begin
+      enable_latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & enable_latched;
+
+endmodule

@@ -1,0 +1,68 @@
+include = "signoff/orontes_seg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/orontes_seg/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/orontes_seg/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/orontes_seg/base/6_final.gds"
+
+# pad views beside the standard cells at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/orontes_seg.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/orontes_seg.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/orontes_seg.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset is released through a two-stage synchronizer in each of the clk and pix_clk domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in test mode the reset synchronizers are bypassed so the tester controls reset directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi", "out_stop"]
+reason = "outside pins with no clock relation, each into a two-stage synchronizer on clk"
