@@ -22,11 +22,11 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 lint:
-	verilator --lint-only -Wno-fatal -Wno-MULTITOP --timing -Irtl $(RTL) $(MACRO_MODELS) $(IO_MODELS) --top-module orontes_seg
+	verilator --lint-only -Wno-fatal -Wno-ASSIGNIN -Wno-MULTITOP --timing -Irtl $(RTL) $(MACRO_MODELS) $(IO_MODELS) --top-module orontes_seg
 
 bench:
 	mkdir -p $(BUILD)/bench
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Irtl -Itb --Mdir $(BUILD)/bench/obj \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-ASSIGNIN -Irtl -Itb --Mdir $(BUILD)/bench/obj \
 		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
 	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
 		$(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 | tail -1; done

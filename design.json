@@ -10,6 +10,7 @@
     "rtl/seg_pixel_in.sv",
     "rtl/seg_run_extract.sv",
     "rtl/seg_run_buffer.sv",
+    "rtl/seg_labeler_scan.sv",
     "rtl/seg_labeler.sv",
     "rtl/seg_classifier.sv",
     "rtl/seg_merger.sv",
@@ -24,17 +25,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pix_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "jtag_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "orontes_seg_tb",
-    "files": ["tb/orontes_seg_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/orontes_seg_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -62,7 +91,20 @@
     "RM_IHPSG13_2P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/orontes_seg.sdc"]},
-  "goal": {"figure": "bench_merge_cycles_per_box", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["IEEE 1149.1 boundary-scan tutorial, International Test Conference 1997"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/orontes_seg.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_merge_cycles_per_box",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IEEE 1149.1 boundary-scan tutorial, International Test Conference 1997"
+    ]
+  }
 }

@@ -272,16 +272,16 @@ module orontes_seg (
     .mbist_result(mbist_result)
   );
 
-  // boundary register, in ring order
+  // boundary register: bit 0 is the cell nearest tdo
   logic [27:0] boundary_in;
   logic [20:0] boundary_core;
   logic [20:0] boundary_out;
 
-  assign boundary_in = {clk_pad, rst_n_pad, spi_sclk_pad, spi_cs_n_pad, spi_mosi_pad,
-                        scan_en_pad, test_mode_pad, out_stop_pad, pix_eop_pad, pix_eol_pad,
-                        pix_valid_pad, pix_data_pad, pix_clk_pad};
-  assign boundary_core = {core_spi_miso, core_irq, core_out_last, core_out_valid,
-                          core_out_data, out_clk_forward};
+  assign boundary_in = {pix_clk_pad, pix_data_pad, pix_valid_pad, pix_eol_pad, pix_eop_pad,
+                        out_stop_pad, test_mode_pad, scan_en_pad, spi_mosi_pad, spi_cs_n_pad,
+                        spi_sclk_pad, rst_n_pad, clk_pad};
+  assign boundary_core = {out_clk_forward, core_out_data, core_out_valid, core_out_last,
+                          core_irq, core_spi_miso};
 
   seg_boundary u_boundary (
     .tck(tck_pad),
@@ -301,12 +301,12 @@ module orontes_seg (
   logic [3:0] scan_out;
 
   assign scan_out = 4'b0000;
-  assign out_clk_pin = boundary_out[0];
-  assign out_data_pin[15:4] = boundary_out[16:5];
-  assign out_data_pin[3:0] = test_mode_pad ? scan_out : boundary_out[4:1];
-  assign out_valid_pin = boundary_out[17];
-  assign out_last_pin = boundary_out[18];
-  assign irq_pin = boundary_out[19];
-  assign spi_miso_pin = boundary_out[20];
+  assign out_clk_pin = boundary_out[20];
+  assign out_data_pin[15:4] = boundary_out[19:8];
+  assign out_data_pin[3:0] = test_mode_pad ? scan_out : boundary_out[7:4];
+  assign out_valid_pin = boundary_out[3];
+  assign out_last_pin = boundary_out[2];
+  assign irq_pin = boundary_out[1];
+  assign spi_miso_pin = boundary_out[0];
 
 endmodule

@@ -1,7 +1,7 @@
 module seg_core
   import seg_pkg::*;
 #(
-  parameter int MERGE_COMPARATORS = 8
+  parameter int MERGE_COMPARATORS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

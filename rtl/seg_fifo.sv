@@ -45,7 +45,11 @@ module seg_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == AW'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      fill <= fill + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      if (push && !pop) begin
+        fill <= fill + 1'b1;
+      end else if (pop && !push) begin
+        fill <= fill - 1'b1;
+      end
     end
   end
 

@@ -1,0 +1,140 @@
+=========================
+Orontes-SEG design review
+=========================
+
+The plan was reviewed before design work by reviewers with no part in it, who
+worked concrete cases through it and recomputed its budgets (rows R1 to R11).
+A second reading of the plan found five more cases (rows S1 to S5). Each fix
+is part of the design as now specified. The last column names the testbench
+run (``+test=NAME``) or the check that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Candidate lines came from the single-port line table, 8 reads and a
+       write per box against a budget of 6 cycles. A box also read its
+       candidates before the previous box's merge was written, so the "t"
+       and "h" of one word opened two lines.
+     - high
+     - Open lines held in ``MERGE_COMPARATORS`` registers with a comparator
+       each. The merged record goes to its register and through to the
+       table.
+     - ``workload`` (at most 6 cycles a box), ``merge_search``
+   * - R2
+     - The component read-modify-write spanned 3 edges with no forwarding.
+       The two runs of an "o" on one line read the same record and the
+       second write lost the first run. After a U merge the next run saw the
+       old root, and a read could meet a write to its address at one edge.
+     - high
+     - In-flight writes forwarded by label in the component and equivalence
+       tables. A read that meets a write at the same edge is not issued. A
+       k-label merge takes k cycles.
+     - ``labels``
+   * - R3
+     - A closure mark of line parity cannot tell line y+1 from y-1, so a
+       stroke still open was closed and its glyph cut in two. A separate
+       closure pass over 250 labels a line overran the FIFOs on text.
+     - high
+     - Closure decided at each line end from the labels seen on the previous
+       and the current line, held in flop vectors (see S1).
+     - ``labels``, ``workload``
+   * - R4
+     - The line record needed 73 bits in a 64-bit table, and no record width
+       was fixed.
+     - medium
+     - Bit maps of all records fixed in the specification. The line record
+       keeps ``xmax`` as its right edge and fits 64 bits.
+     - widths checked at elaboration in each run
+   * - R5
+     - An overrun dropped the rest of a line with its ``pix_eol``. A dither
+       tail from x = 4,400 joined two lines into one of 636 beats, and y was
+       one short for the rest of the page.
+     - high
+     - Line and page ends counted on the ``pix_clk`` side and written as a
+       mark into a reserved FIFO entry. The damaged area leaves as a TAG
+       descriptor.
+     - ``overrun``
+   * - R6
+     - MBIST_RUN had no handshake with the pipeline. A page streaming during
+       the BIST corrupted the tables, ``jtag_trst_n`` dropped ``BIST_EN`` in
+       mid-access, and ``rst_n`` during the BIST left stale tables.
+     - high
+     - BIST granted only with the pipeline idle and held, with ``MEN`` low a
+       cycle each side of ``BIST_EN``. A TAP reset withdraws the request and
+       the march stops at an operation boundary. Label state in flops needs
+       no table clear.
+     - ``mbist``, ``reset_jtag``, ``reset_core``
+   * - R7
+     - After ``rst_n`` in mid-page, intake restarted at any beat. Released at
+       beat 100 of line 1,000, the tail of that line became line 0.
+     - medium
+     - Beats discarded up to and including the next ``pix_eop``, reported by
+       ``PARTIAL_PAGE``.
+     - ``reset_core``, ``reset_min``
+   * - R8
+     - A 13-bit y wraps at 8,192 on a legal page of 8,400 lines, so a footer
+       opened at y = 8,150 closed at y = 58.
+     - medium
+     - y of 14 bits in all records and streams.
+     - ``limits``
+   * - R9
+     - The TDO window is 5 ns and the pads and register leave about 0.6 ns.
+       A balanced TCK tree inserts 1.0 to 1.3 ns and misses it.
+     - medium
+     - TDO register clocked from its own unbalanced branch off the TCK pad,
+       tri-state TDO pad beside it.
+     - ``jtag``, sign-off timing of ``jtag_tdo``
+   * - R10
+     - The 16 mA pad's Liberty capacitance limit of 2.1 pF is below the
+       5 pF board load, so 21 outputs fail the electrical check.
+     - medium
+     - Board load kept at 5 pF. The outside pins of the output pads are
+       listed as macro pins, held to their tables' range of 1 to 15 pF.
+     - sign-off electrical check
+   * - R11
+     - TopMetal1 straps laid along the upright Metal4 supply pins of the
+       macros leave Metal5 bars that close every Metal5 track over them.
+     - medium
+     - Macro grid of horizontal TopMetal2 straps across the pins with small
+       via stacks.
+     - CI floorplan check of free Metal5 tracks, global route
+   * - S1
+     - A second table access per run for the closure check held the labeler
+       to half rate, so halftone lines of 450 runs lost pixels.
+     - high
+     - Closure by two 512-bit flop vectors at the line end, one run a cycle.
+     - ``labels`` (back-to-back 450- and 512-run lines, no overrun)
+   * - S2
+     - A 16-entry pixel FIFO overflowed on a 1,280-pixel strip of 150 lpi
+       halftone, 320 runs in 80 beats.
+     - high
+     - Pixel FIFO of 64 entries.
+     - ``overrun`` (that strip, no TAG expected)
+   * - S3
+     - Nothing marked a page start, so the first page after power-on was
+       always discarded.
+     - medium
+     - ``CTRL.PAGE_SYNC`` ends the discard.
+     - ``page_sync`` (reset, ``PAGE_SYNC``, first page segmented)
+   * - S4
+     - A 22-bit black count saturated on a large dark picture (4,800 x 6,000
+       pixels at 60%), so its density fell under the threshold and it was
+       not classed halftone.
+     - medium
+     - Black count of 27 bits, the top 5 bits in ``u_equiv``.
+     - ``limits`` (large dense component classed halftone)
+   * - S5
+     - A match in a comparator register stopped the search of neighbouring
+       cells, so the result depended on register replacement and on
+       ``MERGE_COMPARATORS``.
+     - medium
+     - Table lines of neighbouring cells are always searched, even after a
+       register match.
+     - ``merge_search`` (more open lines than registers, against the model)

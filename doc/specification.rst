@@ -1,0 +1,887 @@
+=========================
+Orontes-SEG specification
+=========================
+
+Orontes-SEG segments a binarized 600 dpi page into text blocks, rules and
+halftone regions for a copier controller. The scanner front end sends up to
+5,120 pixels a line, 16 pixels a beat, on a 50 MHz pixel clock at the west
+edge. The chip finds the black runs of each line, links them into 8-connected
+components, classifies each closed component by size, aspect and density, and
+joins text components into lines and lines into blocks. Blocks, rules,
+halftone regions and damaged areas leave on the south edge as four-word
+descriptors on a 16-bit bus with a forwarded 60 MHz clock. An SPI slave holds
+the thresholds, control and status, and an IEEE 1149.1 port gives boundary
+scan and memory BIST.
+
+The core runs at 120 MHz in IHP SG13G2. The chip is implemented flat as one
+sign-off level, ``orontes_seg``, which contains the 72-pad ring, the boundary
+cells, the core ``seg_core`` and all 11 SRAM macros. Pins, descriptor and
+register formats, and the behaviour seen at the ports are specified in
+*Orontes-SEG interface*. This document covers the internal design.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 20
+
+   * - Unit
+     - Module
+     - Function
+     - Sustained rate
+   * - Pixel interface
+     - ``seg_pixel_in``
+     - Registers beats at the pads on ``pix_clk`` and moves them to ``clk``
+       through a 64-entry asynchronous FIFO with Gray pointers. Counts line
+       and page ends while it drops beats, so an overrun loses pixels but
+       keeps the framing.
+     - 1 beat per ``pix_clk``
+   * - Run extractor
+     - ``seg_run_extract``
+     - Finds the black runs of each 16-pixel beat, carries a run across
+       beats, counts x and y, applies the intake rule and the line limits.
+     - 1 beat a cycle when the beat ends at most two runs, otherwise 2 run
+       ends a cycle
+   * - Run FIFO
+     - ``seg_fifo``
+     - 32 entries between extractor and labeler
+     - 1 item a cycle
+   * - Run buffers
+     - ``seg_run_buffer``
+     - Run records and labels of the current and the previous line, in two
+       banks selected by line parity
+     - 1 write and 1 read a cycle
+   * - Labeler
+     - ``seg_labeler``
+     - Links each run to the 8-connected runs of the line above, allocates,
+       inherits and merges labels, accumulates box and black count, closes
+       finished components
+     - 1 run a cycle, plus 1 cycle for each extra touched run
+   * - Classifier
+     - ``seg_classifier``
+     - Size, aspect and density tests against the thresholds, class noise,
+       text, rule or halftone
+     - 1 component every 2 cycles
+   * - Merger
+     - ``seg_merger``
+     - Files text boxes in the box grid, joins boxes into lines and lines into
+       blocks by gap and overlap, passes rules, halftones and tags on
+     - 1 text box every 6 cycles with 8 comparators
+   * - Descriptor output
+     - ``seg_out``
+     - Descriptor FIFO of at least 16 entries in flops, 16-bit words on
+       ``out_clk``, stop handling
+     - 1 word per ``out_clk``
+   * - SPI registers
+     - ``seg_spi_regs``
+     - SPI mode 0 slave oversampled on ``clk``, thresholds, control, status,
+       interrupt, counters
+     - SCLK up to ``clk``/12
+   * - Test access
+     - ``seg_tap``, ``seg_boundary``, ``seg_mbist``
+     - IEEE 1149.1 TAP, boundary register, March C- BIST on all 11 macros
+     - TCK 20 MHz
+   * - Clocks and resets
+     - ``seg_clock_reset``
+     - Reset synchronizers, ``out_clk`` divider and forwarding register, test
+       clock mux
+     -
+   * - Chip top
+     - ``orontes_seg``
+     - Pads, boundary cells, scan muxes, core ``seg_core``
+     -
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``seg_sram_1p``, ``seg_sram_2p``, ``seg_clock_gate`` and
+``seg_sync``. Page coordinates are 13 bits in x (0 to 5,119) and 14 bits in y
+(0 to 16,383), so a legal page of 8,400 lines fits.
+
+Internal streams
+----------------
+
+The units are joined by valid/ready streams in the ``clk`` domain that carry
+at most one item a cycle. Items are of type ``seg_pkg::item_t`` and keep their
+order along streams B, C and D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 22 48
+
+   * - Stream
+     - From
+     - To
+     - Items
+   * - A
+     - ``seg_pixel_in``
+     - ``seg_run_extract``
+     - Beats ``{data, eol, eop}`` and marks ``{lines, eop}``
+   * - B
+     - ``seg_run_extract``
+     - ``seg_labeler`` through the run FIFO
+     - RUN, TAG, LINE, PAGE
+   * - C
+     - ``seg_labeler``
+     - ``seg_classifier``
+     - COMP, TAG, LINE, PAGE
+   * - D
+     - ``seg_classifier``
+     - ``seg_merger``
+     - BOX (text, rule or halftone, noise is dropped), TAG, LINE, PAGE
+   * - E
+     - ``seg_merger``
+     - ``seg_out``
+     - DESC, PAGE trailer. Descriptors of a page may leave in any order, and
+       the trailer follows all descriptors of its page.
+
+A RUN carries ``xmin = xs``, ``xmax = xe`` and ``ymin = ymax = y``. A LINE
+carries the index of the line that has just ended in ``ymax``. A COMP carries
+the component box, its black count and flag bit 0 for the overflow component.
+A PAGE carries the last line index in ``ymax`` and the page status in
+``flags``.
+
+Rates
+-----
+
+Back-to-back lines of 5,120 pixels are 320 beats, so a line arrives every
+320 pixel clocks, which is 320 x 20 ns = 6.4 us or 768 core cycles of
+8.333 ns.
+
+Each unit must keep up with one line per 768 core cycles on the dense-page
+workload. The extractor needs 320 cycles for a full line when each beat ends
+at most two runs, and 256 cycles for 512 runs at two run ends a cycle. The
+labeler sustains one run a cycle, so a 512-run line takes 512 cycles plus one
+cycle for each extra touched run, plus the closures at the line end and about
+six cycles to drain its pipeline. That leaves about 250 cycles a line for
+merges and closures at 512 runs. The classifier takes 384 components a line
+time and the output unit 96 descriptors (four words of 16.667 ns each).
+
+Short bursts above these rates are absorbed by the 64-entry pixel FIFO and
+the 32-entry run FIFO. The case that sizes the pixel FIFO is a 1,280-pixel
+strip of a 150 lpi halftone, which is 320 runs in 80 beats. The beats arrive
+in 80 pixel clocks, which is 192 core cycles, while the labeler needs 320
+cycles for the runs. The backlog of 128 runs fills the run FIFO (32 runs) and
+leaves 96 runs, or 24 beats of four runs each, in the pixel FIFO. One entry is
+kept free for a mark and the crossing holds a few more, so 64 entries leave
+room for the closures of the line before, where 16 entries would overflow.
+
+Memories
+========
+
+The chip contains 11 single-bank SRAM macros from the kit's SG13G2 SRAM
+library. Each is instantiated through ``seg_sram_1p`` or ``seg_sram_2p``,
+which hold the request flops in front of the macro and the read register
+after it. A unit sees this timing on each port:
+
+* in cycle t the unit drives the request (``en``, ``we``, ``addr``,
+  ``wdata``, ``wmask``) and the wrapper registers it at edge t+1,
+* the macro takes the request at edge t+2, and a write lands there,
+* the read register takes the macro output at edge t+3, so ``rdata`` is
+  valid from cycle t+3 and holds until the next read returns.
+
+A read therefore has a latency of 3 cycles, and a write issued in cycle t is
+seen by a read issued in cycle t+1 or later. On a two-port macro a read on one
+port and a write on the other to the same address at the same edge are
+undefined in the kit, and the unit must avoid them. ``A_DLY`` and ``B_DLY``
+are tied to 1. The BIST port of each wrapper belongs to ``seg_mbist`` and
+shares ``rdata`` with the functional side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 12 36
+
+   * - Instance
+     - Macro
+     - Unit
+     - Use
+   * - ``u_run_start0``, ``u_run_start1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - labeler
+     - Run coordinates of one line, bank selected by line parity
+   * - ``u_run_label0``, ``u_run_label1``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - labeler
+     - Run labels, written as each run is labelled
+   * - ``u_comp_lo``, ``u_comp_hi``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - labeler
+     - Component records, port A writes, port B reads
+   * - ``u_equiv``
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - labeler
+     - Parent pointers and the top of the black count
+   * - ``u_box_grid``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - merger
+     - Cell index of the line table, 16 columns of 320 pixels by 32 rolling
+       rows of 16 lines
+   * - ``u_box_store``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - merger
+     - Input queue of text boxes
+   * - ``u_line_table``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - merger
+     - Line records, backing store of the comparator registers
+   * - ``u_block_table``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - merger
+     - Block records until they close and are sent
+
+Record bit maps
+---------------
+
+Bits not listed are written as zero. The black count of a component is
+27 bits and saturates at 2^27 - 1. Its low 22 bits are kept in the component
+record and its top 5 bits in ``u_equiv``, which is written when the low part
+carries out and when components merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Instance
+     - Bits
+     - Field
+   * - ``u_run_start0/1``
+     - 12:0
+     - ``xs``, first pixel of the run
+   * -
+     - 25:13
+     - ``xe``, last pixel of the run
+   * -
+     - 31:26
+     - zero
+   * - ``u_run_label0/1``
+     - 8:0
+     - label of the run (the root when it was labelled)
+   * -
+     - 15:9
+     - zero
+   * - ``u_comp_lo``
+     - 12:0
+     - ``xmin``
+   * -
+     - 25:13
+     - ``xmax``
+   * -
+     - 31:26
+     - black count bits 5:0
+   * - ``u_comp_hi``
+     - 13:0
+     - ``ymin``
+   * -
+     - 29:14
+     - black count bits 21:6
+   * -
+     - 31:30
+     - zero
+   * - ``u_equiv``
+     - 8:0
+     - parent label
+   * -
+     - 9
+     - root (1 when the label is a root)
+   * -
+     - 10
+     - zero
+   * -
+     - 15:11
+     - black count bits 26:22
+   * - ``u_box_grid``
+     - 8:0
+     - line table index of the first line of the cell
+   * -
+     - 9
+     - cell flag (lines of this cell are in the line table)
+   * -
+     - 15:10
+     - number of lines of this cell in the line table
+   * -
+     - 31:16
+     - zero
+   * - ``u_box_store``
+     - 12:0
+     - ``xmin``
+   * -
+     - 25:13
+     - ``xmax``
+   * -
+     - 39:26
+     - ``ymin``
+   * -
+     - 53:40
+     - ``ymax``
+   * -
+     - 63:54
+     - zero
+   * - ``u_line_table``
+     - 12:0
+     - ``xmin``
+   * -
+     - 25:13
+     - ``xmax``
+   * -
+     - 39:26
+     - ``ymin``
+   * -
+     - 48:40
+     - height - 1 (9 bits)
+   * -
+     - 54:49
+     - box count, saturating at 63
+   * -
+     - 63:55
+     - link, line table index of the next line of the same cell
+   * - ``u_block_table``
+     - 12:0
+     - ``xmin``
+   * -
+     - 25:13
+     - ``xmax``
+   * -
+     - 39:26
+     - ``ymin``
+   * -
+     - 53:40
+     - height - 1 (14 bits)
+   * -
+     - 61:54
+     - line count, saturating at 255
+   * -
+     - 63:62
+     - class, always 0 (text)
+
+The grid address of a cell is ``{row, column}`` with column = x / 320
+(0 to 15) and row = (y / 16) mod 32. The labeler's tables are not cleared
+after reset or after a BIST, because the label state is held in flops and a
+record is written whole when its label is allocated. The merger likewise must
+write a grid entry, line record or block record before it reads it in a page,
+so the macro contents after power-on or BIST cannot reach a descriptor.
+
+Labeler
+=======
+
+Labelling rules
+---------------
+
+Run r on line y touches run p on line y-1 when ``r.xs <= p.xe + 1`` and
+``p.xs <= r.xe + 1``, which is 8-connectivity. Labels 0 to 510 are allocated
+to components, and label 511 is the overflow component. Each label is free, a
+root or a child, and a child points to its parent in ``u_equiv``. The runs of
+line y are taken in x order, and for each run r the roots of all previous-line
+runs that it touches are collected by following parent pointers.
+
+* With no root, r gets the lowest free label, whose record starts as
+  ``{xmin = r.xs, xmax = r.xe, ymin = y, count = r.xe - r.xs + 1}``.
+* With one root, r is folded into that root's record.
+* With several roots, the survivor is label 511 if it is among them, otherwise
+  the lowest label. The other roots become its children and their records are
+  folded into it (``xmin`` minimum, ``xmax`` maximum, ``ymin`` minimum, count
+  sum saturating at 2^27 - 1).
+* With no free label, r joins label 511, which is started like a new label if
+  it is not active, and the page status records label exhaustion.
+
+The label stored with r in the run buffer, for the walk of the next line, is
+the root at the time r is labelled.
+
+Labels change from used to free only at line ends, which keeps allocation
+independent of timing. At the end of line y the labels that closed at the end
+of line y-1 and the labels that became children during line y-1 are released.
+A run of line y takes the lowest label that is at that moment neither used nor
+waiting for release.
+
+The state of the labels is kept in four 512-bit flop vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Vector
+     - Set for
+   * - ``seen_previous``
+     - roots with a run on the previous line
+   * - ``seen_current``
+     - roots with a run on the current line
+   * - ``used``
+     - labels allocated and not yet released
+   * - ``waiting``
+     - labels released at the next line end
+
+When roots merge, the survivor takes the OR of their two seen bits and the
+other roots lose theirs. At the end of line y the vectors are updated in one
+cycle:
+
+* closed = ``seen_previous & ~seen_current``,
+* children of line y = ``used & ~waiting & ~(seen_previous | seen_current)``,
+* ``used`` loses the ``waiting`` labels,
+* ``waiting`` becomes closed plus the children of line y,
+* ``seen_previous`` takes ``seen_current``, which is cleared.
+
+The closed roots are sent as COMP items in ascending label order with
+``ymax = y - 1`` and flag bit 0 on label 511, and then the LINE item of line y
+is passed on. At a PAGE item all roots still open are closed the same way with
+``ymax`` equal to the last line index, then all vectors are cleared, so the
+next page starts with all labels free. TAG items pass through in order.
+
+Because closure is decided from the vectors, no table access per run is spent
+on it, and the tables need no clear.
+
+Run walk and schedule
+---------------------
+
+The run buffer writes each arriving run of line y into bank ``y mod 2`` of
+``u_run_start`` and streams the runs of line y-1, with their labels, from the
+other bank into a short window ahead of the walk. Each cycle the walk takes
+one current run from the run FIFO and pairs it with the window by the touch
+rule. It steps past a previous run once that run ends left of the next
+current run, and it keeps a previous run that may also touch the next current
+run. A current run that touches n previous runs holds the walk for n cycles
+(one cycle when n is 0 or 1).
+
+Cycles below are counted from the walk cycle t of a run r that touches one
+previous run with label L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Action
+   * - t
+     - ``u_run_start`` write of r in the current bank. ``u_equiv`` port B
+       read of L.
+   * - t+3
+     - ``u_equiv`` data of L, replaced by the newest ``u_equiv`` write to L
+       issued in cycles t to t+3. If L is a root, R = L. Otherwise its parent
+       is read in turn (see stalls). The lowest free label is taken here for
+       a run that touches nothing. ``u_comp_lo`` and ``u_comp_hi`` port B read
+       of R.
+   * - t+6
+     - If a fold in cycles t+3 to t+5 made R a child, R is replaced by that
+       fold's survivor. Record data of R, replaced by the newest record write
+       to R issued in cycles t+3 to t+5. Run r is folded in. Port A write of
+       the record (it lands at edge t+8, three edges after the read).
+       ``u_equiv`` port A write of R when the top bits of the count change.
+       ``u_run_label`` write of R for r in the current bank.
+
+The walk issues one run a cycle, so up to three record writes and three
+``u_equiv`` writes are in flight when a read returns, and a fold may be
+writing in the same cycle. Each table has a forwarding buffer of its last
+three writes, matched by label, and the newest match, including the write of
+the same cycle, replaces the read data. A merge decided by a fold after the
+root lookup of a later run is caught at that run's fold, where the merged
+root is replaced by its survivor. The survivor's record was written by that
+merge, so it is in the forwarding buffer. While the walk holds for a merge
+or a hop, these windows stretch by the cycles held.
+
+Stalls and bypasses:
+
+* A port B read whose address equals the port A write issued in the same
+  cycle is not issued, since both would reach the macro at the same edge. The
+  data is taken from the forwarding buffer, which holds that write.
+* A run that touches k runs with different roots is a merge of k labels. The
+  root records are read one a cycle and folded into the survivor, so the
+  merge takes k cycles. The survivor's record is written once
+  after the last fold, and each other root gets a ``u_equiv`` write of its
+  parent and root bit, one a cycle.
+* A lookup that finds a child after forwarding reads the parent in the next
+  cycle, and the walk holds three cycles for each such hop. A chain grows by
+  one hop for each merge of its root since the run was labelled, and a label
+  that became a child is released one line later, so chains are short.
+* At a LINE item the walk stops until the last record write of the line has
+  been issued. The closed labels are then read in ascending order, one a
+  cycle on port B of ``u_comp_lo``, ``u_comp_hi`` and ``u_equiv``, and the
+  walk of the next line starts after the last closure read.
+* The walk holds while the labeler's output is not accepted.
+
+A run of line y therefore costs one cycle, plus one cycle for each touched
+previous run beyond the first and three cycles for each extra parent hop. The
+line end costs the drain of about six cycles and one cycle a closed
+component.
+
+Classifier
+==========
+
+The classifier tests one COMP every two cycles, which spreads the product of
+``HALFTONE_DENSITY`` and the 27-bit area and the density compare over two
+cycles. It takes a copy of the threshold registers at the first item of each
+page. Its rules are given in
+*Orontes-SEG interface*, section Classification. LINE, TAG and PAGE items pass
+through in order, and noise components are dropped.
+
+Merger
+======
+
+Structure
+---------
+
+The merger takes BOX, TAG, LINE and PAGE items. Rule and halftone boxes and
+tags are passed on as descriptors at once. Text boxes wait in ``u_box_store``,
+a queue of 512 entries, until the merge loop takes them, so a burst of closing
+glyphs does not stall the classifier.
+
+``MERGE_COMPARATORS`` registers (N, default 8, allowed 4 to 12) hold open
+lines, each with a gap and overlap comparator, so a box is compared with
+all of them in one cycle. ``u_line_table`` holds all open line records. Each
+register holds a copy of one table line with its index, and a merged record is
+written to its register and through to the table. ``u_box_grid`` lists the
+table lines of each cell through the head pointer and the link field, with a
+flag when the cell has lines in the table.
+
+Before it decides on a box, the merger loads and compares the table lines of
+every neighbouring cell whose flag is set, even when a register has already
+matched. A loaded line whose index is held in a register is skipped, because
+the register copy is current. This search makes the result independent of N,
+so the model's result holds for any N. More comparators only mean fewer
+refills. The cells searched must cover all open lines that can pass the gap
+and overlap tests with the box.
+
+Lines that close at a LINE item go to the block step, which joins them into
+block records in ``u_block_table`` and sends the blocks that close as BLOCK
+descriptors. At a PAGE item all lines and blocks close and the trailer is
+sent last. The rules are given in *Orontes-SEG interface*, section Lines and
+blocks.
+
+Merge loop
+----------
+
+The loop from line record read to merged record written takes five edges, so
+the next box sees the merged line. Edges are counted from the edge at which
+the macro takes the read address. The wrapper's request flops take it one
+edge earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 1
+     - ``u_line_table`` takes the read address of a candidate line.
+   * - 2
+     - The line record is in the wrapper's read register.
+   * - 3
+     - Gap and overlap results against the box are registered with the
+       record.
+   * - 4
+     - The union record (box, count) is registered in its comparator register
+       and in the line table's write-side flops.
+   * - 5
+     - The union record is written into ``u_line_table``.
+
+A box that matches only registers needs no table read, and the union is
+formed in the cycle after the compare. Table lines of the neighbouring cells
+are read one a cycle and follow each other through the loop. A line joined
+into another is removed from its register and unlinked from its cell. Any
+register can be given up for a new line, since its table copy is current,
+and the order of replacement does not change the result.
+
+The merger must sustain one text box every 6 cycles on the dense-page
+workload with N = 8. The ``MERGE_BUSY`` and ``TEXT_BOXES`` counters measure
+this as ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``.
+
+Descriptor output
+=================
+
+``seg_out`` holds at least 16 descriptors in a flop FIFO and turns each
+descriptor or trailer into four words. The words are launched by registers on
+the internal divided clock ``out_clk_div``, one word a period. ``out_stop`` is
+synchronized in two stages on ``clk``, and while it is seen high no new word
+starts. The synchronizer delay and the words already launched make up the
+four words that the host must accept after raising ``out_stop``.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 44
+
+   * - SDC clock
+     - Source
+     - Period
+     - Notes
+   * - ``clk``
+     - port ``clk``
+     - 8.333 ns
+     - core clock
+   * - ``pix_clk``
+     - port ``pix_clk``
+     - 20 ns
+     - asynchronous to ``clk`` and ``tck``
+   * - ``tck``
+     - port ``jtag_tck``
+     - 50 ns
+     - asynchronous to both
+   * - ``out_clk_div``
+     - generated at the output of the test clock mux after the divider
+     - 16.666 ns
+     - clocks the output registers of ``seg_out``
+   * - ``out_clk``
+     - generated on output port ``out_clk``
+     - 16.666 ns
+     - forwarded clock, rises 1.5 ``clk`` periods after the output data
+       changes
+
+A toggle register on the rising edge of ``clk`` divides it by two. Its output
+passes the test clock mux, which selects ``clk`` in test mode, and becomes
+``out_clk_div``. The forwarding register toggles on the falling edge of
+``clk`` in the phase that makes ``out_clk`` rise 1.5 ``clk`` periods (12.5 ns)
+after each rising edge of ``out_clk_div``. Data launched at time 0 then meets
+a rising ``out_clk`` at 12.5 ns and changes again at 16.667 ns.
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in each of the ``clk`` and ``pix_clk`` domains, both in
+``seg_clock_reset``. It resets all ``clk`` and ``pix_clk`` registers,
+including the SPI registers, the output unit, the divider and the BIST
+controller. In test mode the synchronizers are bypassed and the reset comes
+straight from ``rst_n``. ``jtag_trst_n`` and the Test-Logic-Reset state reset
+the TAP, the instruction register, the boundary update registers and the
+``tck`` side of the BIST handshake. What each reset does at the ports, and its
+minimum length, are given in *Orontes-SEG interface*, section Resets.
+
+Clock domain crossings:
+
+* the pixel FIFO, with Gray pointers through ``seg_sync`` in two stages,
+* the SPI inputs and ``out_stop``, each synchronized in two stages on ``clk``,
+* the BIST request and acknowledge between ``tck`` and ``clk``, each a level
+  through a synchronizer, with the fail injection and result fields held
+  stable while they are read,
+* the reset synchronizers.
+
+Test structure
+==============
+
+Scan uses four chains, shifted at 25 MHz. With ``test_mode`` at 1 the chains
+take ``pix_data[3:0]`` as scan inputs and drive ``out_data[3:0]`` as scan
+outputs, and ``scan_en`` selects shift. The tester drives ``clk`` and
+``pix_clk`` in phase, and a chain that passes from the flops of one clock to
+those of the other has a lockup latch there. Clock gates are forced on by their
+test enable. The TAP, the boundary register, the ``out_clk`` divider and the
+synchronizer stages are not on the chains. The flow swaps and stitches the
+flops by location. Timing is signed off in the modes ``func``, ``scan_shift``
+and ``scan_capture``.
+
+``seg_mbist`` runs March C- on all 11 macros at once through their BIST ports
+on ``clk``:
+
+    {up w0} {up r0 w1} {up r1 w0} {down r0 w1} {down r1 w0} {up r0}
+
+That is 10 operations a word, or 5,120 for the 512-word macros, about 43 us.
+Two-port macros are written through port A and read through port B, and the
+256-word block table sits out the upper half of the address range. The kit
+forbids any access in the cycle before and after ``BIST_EN`` changes, so BIST
+is granted only with the pipeline idle and held. After a request the core
+finishes the page in progress and holds its intake. All ``MEN`` pins are low
+for a cycle, ``BIST_EN`` rises, the march runs, all ``MEN`` pins are low for a
+cycle again, and ``BIST_EN`` falls. Intake then restarts with the discard
+rule. A
+TAP reset withdraws the request, and the march stops at the next operation
+boundary and not inside an access.
+
+Floorplan
+=========
+
+The die is about 2.64 mm square. The pad ring of 80 um by 180 um pads and
+180 um corner cells sits inside the seal ring. A side of 24 pads is
+24 x 80 um = 1.92 mm long, against 2.64 - 2 x 0.18 = 2.28 mm between the
+corner cells before the seal ring is taken off. The core box is about
+1.93 mm square, which leaves (2.64 - 1.93) / 2 = 0.355 mm on each side for
+the seal ring, the 180 um pad row, the core ring and their clearances.
+
+The north-east corner of the core box, about 0.65 mm square, is held for the
+next version's analog front end. It contains no cells, no signal wires and no
+core grid, so the core is an L. The pad slots beside it, on the north and the
+east side, hold only I/O fillers. The die and the corner are sized at RTL
+freeze from the measured cell and macro area, so that cells and macros fill
+52% of the L.
+
+The west arm holds the pixel interface, the extractor, the labeler and its
+seven macros. The south arm holds the merger, its four macros and the output
+unit. The classifier sits at the inside corner, and the link between the arms
+is a registered FIFO, so the distance costs only latency. The pixel inputs
+enter through a gap in the west arm's macros opposite their pads, and the
+output bus leaves through a gap in the south arm's macros.
+
+Macros stand in rows of strips, flipped so that pairs face one shared logic
+channel of at least 40 um with their pin edges. The logic of each loop stays
+in the channel beside its macros. Macros block Metal1 to Metal4, so
+nothing that belongs to a loop crosses a macro.
+
+Signals use Metal1 to Metal5. The core grid uses TopMetal1 and TopMetal2 over
+the whole L, with a ring that follows the outline of the L, fed from the six
+VDD and six VSS core pads. The supply pins of each macro run upright on
+Metal4, so the macro grid crosses them at right angles with horizontal
+TopMetal2 straps and small via stacks at the crossings. A TopMetal1 strap laid
+along a pin would leave a Metal5 bar the length of the pin and close every
+Metal5 track over the macro. TopMetal2 lines keep 5 um apart where one is
+wider than 5 um and they run side by side for more than 50 um, in straps and
+rings alike.
+
+Decap cells make up at least 8% of the standard-cell area. Spare cells
+(inverters, NAND2, NOR2, multiplexers and reset flops) make up 2% of the
+instances, with a spare within 150 um of each flop. They are placed after
+global placement and serve the metal-only ECO that changes the reset value of
+one register.
+
+Sizes and margins
+=================
+
+Area
+----
+
+The macro sizes are taken from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 12 12 22
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+     - Instances
+   * - 1P 512x32
+     - 416.64 x 191.34
+     - 79,720
+     - 3
+     - 239,160
+     - ``u_run_start0/1``, ``u_box_grid``
+   * - 1P 512x16
+     - 236.80 x 191.34
+     - 45,309
+     - 2
+     - 90,619
+     - ``u_run_label0/1``
+   * - 2P 512x32
+     - 685.49 x 219.77
+     - 150,650
+     - 2
+     - 301,300
+     - ``u_comp_lo``, ``u_comp_hi``
+   * - 2P 512x16
+     - 402.61 x 219.77
+     - 88,482
+     - 1
+     - 88,482
+     - ``u_equiv``
+   * - 1P 512x64
+     - 784.48 x 191.34
+     - 150,102
+     - 2
+     - 300,205
+     - ``u_box_store``, ``u_line_table``
+   * - 1P 256x64
+     - 784.48 x 118.78
+     - 93,181
+     - 1
+     - 93,181
+     - ``u_block_table``
+   * - Total
+     -
+     -
+     - 11
+     - 1,112,946
+     -
+
+The macros come to about 1.113 mm2, of which 0.640 mm2 stand in the west arm
+and 0.473 mm2 in the south arm. The L has an area of
+1.93^2 - 0.65^2 = 3.725 - 0.423 = 3.30 mm2. At 52% utilization cells and
+macros fill 0.52 x 3.30 = 1.717 mm2, which leaves 1.717 - 1.113 = 0.60 mm2 for
+standard cells, or about 18.9 um2 a cell at 32,000 placed cells. Decap takes
+at least 0.08 x 0.60 = 0.048 mm2 of it, and the spares about 640 instances.
+
+Cell count
+----------
+
+The estimate by unit is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Placed cells
+   * - Pixel interface and run extractor
+     - 2,500
+   * - Run buffers and labeler
+     - 6,000
+   * - Classifier
+     - 3,500
+   * - Merger with 8 comparators
+     - 10,000 (about 800 a comparator)
+   * - Descriptor output
+     - 1,000
+   * - SPI registers
+     - 2,000
+   * - TAP, boundary register and BIST
+     - 3,000
+   * - Clock tree, repair buffers and spares
+     - 4,000
+   * - Total
+     - 32,000
+
+Cells are counted at the first synthesis, and ``MERGE_COMPARATORS`` is then
+set within 4 to 12 to come nearest 32,000 placed cells. One comparator is
+about 800 cells, or 2.5% of the total, so the chosen setting lands within
+about 400 cells of the target. Across that range the merger needs 8 cycles a
+text box at 4 comparators and 5 at 12.
+
+Timing budgets
+--------------
+
+The budgets hold at the slow corner (1.08 V, 125 C) with 0.25 ns setup
+uncertainty, 50 ps hold uncertainty and 5% OCV derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Path
+     - Budget
+   * - SRAM read data to its read register
+     - The macros give read data 6.4 to 6.7 ns after the clock.
+       8.333 - 0.25 - 1.05 x 6.7 = 1.05 ns is left for the wire and the
+       setup of the read register, so each read is registered at the pin
+       edge of its macro with no logic in between.
+   * - Merge loop
+     - Read address at edge 1, read register at edge 2, merge at edges 3 and
+       4, write at edge 5 (see Merge loop).
+   * - Pixel input
+     - Input delay 9 ns maximum and 2 ns minimum on ``pix_clk``. The pad and
+       the input register have 20 - 9 = 11 ns, and the 2 ns minimum covers
+       their hold.
+   * - Output bus
+     - Output delay 7.5 ns on ``out_clk``. The data changes 12.5 ns before
+       ``out_clk`` rises, which leaves 12.5 - 7.5 = 5 ns of setup margin, and
+       again 16.667 - 12.5 = 4.2 ns after it, which is the hold margin. Data
+       and clock leave through the same register and pad type, so their
+       delays cancel and only the skew between the pads counts against the
+       margins.
+   * - JTAG
+     - ``jtag_tdi`` and ``jtag_tms`` have 40% of TCK, 20 ns. ``jtag_tdo``
+       changes on the falling edge at 25 ns and must be valid 20 ns before
+       the next rising edge, which is a window of 50 - 25 - 20 = 5 ns. The
+       TCK pad (0.7 ns), the register (0.5 ns) and the tri-state pad into
+       2 pF (2.9 ns) use 4.1 ns, and the 0.25 ns uncertainty leaves about
+       0.6 ns. A balanced TCK tree inserts 1.0 to 1.3 ns, so the TDO register
+       is clocked from its own unbalanced branch straight off the TCK pad.
+   * - Scan
+     - 40 ns shift period.
+
+Boards load each output with 5 pF and ``jtag_tdo`` with 2 pF. Into 5 pF the
+16 mA pad takes 3.4 ns at the slow corner, which would leave no margin in the
+TDO window. The Liberty ``max_capacitance`` of the 16 mA pad is
+2.1 pF, while its delay tables reach 15 pF, so the outside pins of the output
+pads are listed as macro pins held to the range of their tables.
+
+IR drop
+-------
+
+Static IR drop must stay within 2% per rail at 1.25 times the power of the
+dense-page workload, which is 24 mV of the 1.2 V supply. Static drop scales
+with current, so at the power of the workload itself the limit is
+2% / 1.25 = 1.6%, or 19 mV. The chip is signed off flat as one level, so the
+whole budget belongs to it and none is shared with a parent level.

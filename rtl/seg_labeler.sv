@@ -1,0 +1,766 @@
+module seg_labeler
+  import seg_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       in_valid,
+  output logic       in_ready,
+  input  item_t      in_item,
+  output logic       out_valid,
+  input  logic       out_ready,
+  output item_t      out_item,
+  output logic       ev_label_exhausted,
+  output logic       idle,
+  input  bist_req_t  bist_req,
+  output bist_resp_t bist_resp [7]
+);
+
+  localparam int LABELS = 512;
+  localparam logic [8:0] OVERFLOW_LABEL = 9'd511;
+  localparam int QUEUE_DEPTH = 6;
+
+  localparam logic [1:0] OP_NEW = 2'd0;
+  localparam logic [1:0] OP_FOLD = 2'd1;
+  localparam logic [1:0] OP_MERGE = 2'd2;
+  localparam logic [1:0] OP_LINK = 2'd3;
+
+  localparam logic [1:0] CTRL_RUN = 2'd0;
+  localparam logic [1:0] CTRL_DRAIN = 2'd1;
+  localparam logic [1:0] CTRL_CLOSE = 2'd2;
+  localparam logic [1:0] CTRL_PASS = 2'd3;
+
+  localparam logic [2:0] RESOLVE_IDLE = 3'd0;
+  localparam logic [2:0] RESOLVE_WAIT = 3'd1;
+  localparam logic [2:0] RESOLVE_READ1 = 3'd2;
+  localparam logic [2:0] RESOLVE_READ2 = 3'd3;
+  localparam logic [2:0] RESOLVE_LAND = 3'd4;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [7:0] flags;
+    logic [X_BITS-1:0] xmin;
+    logic [X_BITS-1:0] xmax;
+    logic [X_BITS:0] xmax_plus_one;
+    logic [Y_BITS-1:0] ymin;
+    logic [Y_BITS-1:0] ymax;
+  } head_t;
+
+  typedef struct packed {
+    logic [X_BITS-1:0] xs;
+    logic [X_BITS:0] xe_plus_one;
+    logic [8:0] label;
+    logic root;
+  } prev_run_t;
+
+  typedef struct packed {
+    logic valid;
+    logic [1:0] kind;
+    logic [8:0] label;
+    logic [8:0] parent;
+    logic [1:0] forward;
+    logic [X_BITS-1:0] xs;
+    logic [X_BITS-1:0] xe;
+    logic [Y_BITS-1:0] y;
+    logic [X_BITS-1:0] length;
+  } op_t;
+
+  typedef struct packed {
+    logic [X_BITS-1:0] xmin;
+    logic [X_BITS-1:0] xmax;
+    logic [Y_BITS-1:0] ymin;
+    logic [COUNT_BITS-1:0] count;
+  } record_t;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [7:0] flags;
+    logic [X_BITS-1:0] xmin;
+    logic [X_BITS-1:0] xmax;
+    logic [Y_BITS-1:0] ymin;
+    logic [Y_BITS-1:0] ymax;
+    logic [COUNT_BITS-1:0] count;
+  } out_entry_t;
+
+  logic [1:0] control;
+  logic [2:0] resolve_state;
+
+  // input queue
+  head_t in_entry;
+  head_t head;
+  logic head_valid;
+  logic head_pop;
+  logic [1:0] in_fill;
+
+  always_comb begin
+    in_entry.kind = in_item.kind;
+    in_entry.flags = in_item.flags;
+    in_entry.xmin = in_item.xmin;
+    in_entry.xmax = in_item.xmax;
+    in_entry.xmax_plus_one = {1'b0, in_item.xmax} + 1'b1;
+    in_entry.ymin = in_item.ymin;
+    in_entry.ymax = in_item.ymax;
+  end
+
+  seg_fifo #(.WIDTH($bits(head_t)), .DEPTH(2)) u_in_queue (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(in_valid), .in_ready(in_ready), .in_data(in_entry),
+    .out_valid(head_valid), .out_ready(head_pop), .out_data(head),
+    .fill(in_fill)
+  );
+
+  // output queue
+  out_entry_t out_entry;
+  out_entry_t out_head;
+  logic out_push;
+  logic out_space;
+  logic [1:0] out_fill;
+
+  seg_fifo #(.WIDTH($bits(out_entry_t)), .DEPTH(2)) u_out_queue (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(out_push), .in_ready(out_space), .in_data(out_entry),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_head),
+    .fill(out_fill)
+  );
+
+  always_comb begin
+    out_item = '0;
+    out_item.kind = out_head.kind;
+    out_item.flags = out_head.flags;
+    out_item.xmin = out_head.xmin;
+    out_item.xmax = out_head.xmax;
+    out_item.ymin = out_head.ymin;
+    out_item.ymax = out_head.ymax;
+    out_item.count = out_head.count;
+  end
+
+  // label state, three bits a label
+  // free 000, root {seen above, seen here} 001/010/011, child made on this line 101, waiting 100
+  logic [LABELS-1:0] state_a;
+  logic [LABELS-1:0] state_b;
+  logic [LABELS-1:0] state_c;
+  logic state_write;
+  logic [8:0] state_label;
+  logic state_new;
+  logic state_child;
+  logic line_end;
+  logic page_end;
+  logic [LABELS-1:0] state_hit;
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      state_hit[i] = state_write & (state_label == 9'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_a <= '0;
+      state_b <= '0;
+      state_c <= '0;
+    end else if (page_end) begin
+      state_a <= '0;
+      state_b <= '0;
+      state_c <= '0;
+    end else if (line_end) begin
+      state_a <= (state_a & state_c) | (~state_a & state_b & ~state_c);
+      state_b <= ~state_a & state_c;
+      state_c <= '0;
+    end else begin
+      for (int i = 0; i < LABELS; i++) begin
+        if (state_hit[i]) begin
+          state_a[i] <= state_child;
+          state_b[i] <= state_b[i] & ~state_new & ~state_child;
+          state_c[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic overflow_open;
+  assign overflow_open = ~state_a[511] & (state_b[511] | state_c[511]);
+
+  // label scanner, shared by allocation and closure
+  logic close_mode;
+  logic close_page;
+  logic [Y_BITS-1:0] close_ymax;
+  logic [LABELS-1:0] scan_candidates;
+  logic scan_restart;
+  logic scan_take;
+  logic scan_found;
+  logic [8:0] scan_label;
+  logic scan_exhausted;
+
+  always_comb begin
+    for (int i = 0; i < LABELS; i++) begin
+      if (close_mode) begin
+        scan_candidates[i] = ~state_a[i] & (close_page ? (state_b[i] | state_c[i]) : (state_b[i] & ~state_c[i]));
+      end else begin
+        scan_candidates[i] = ~state_a[i] & ~state_b[i] & ~state_c[i] & (i != 511);
+      end
+    end
+  end
+
+  seg_labeler_scan u_scan (
+    .clk(clk), .rst_n(rst_n),
+    .restart(scan_restart), .candidates(scan_candidates), .take(scan_take),
+    .found(scan_found), .label(scan_label), .exhausted(scan_exhausted)
+  );
+
+  // run buffers
+  logic write_bank;
+  logic run_write;
+  logic [9:0] run_count;
+  logic [8:0] run_label;
+  logic prefetch;
+  logic [9:0] prev_index;
+  logic [9:0] prev_count;
+  logic [X_BITS-1:0] buffer_xs;
+  logic [X_BITS-1:0] buffer_xe;
+  logic [8:0] buffer_label;
+  bist_resp_t buffer_bist_resp [4];
+
+  seg_run_buffer u_run_buffer (
+    .clk(clk), .rst_n(rst_n),
+    .write_bank(write_bank),
+    .write_en(run_write), .write_index(run_count[8:0]),
+    .write_xs(head.xmin), .write_xe(head.xmax), .write_label(run_label),
+    .read_en(prefetch), .read_index(prev_index[8:0]),
+    .read_xs(buffer_xs), .read_xe(buffer_xe), .read_label(buffer_label),
+    .bist_req(bist_req), .bist_resp(buffer_bist_resp)
+  );
+
+  assign bist_resp[0] = buffer_bist_resp[0];
+  assign bist_resp[1] = buffer_bist_resp[1];
+  assign bist_resp[2] = buffer_bist_resp[2];
+  assign bist_resp[3] = buffer_bist_resp[3];
+
+  // component and equivalence tables, port A writes, port B reads
+  logic table_write;
+  logic equiv_write;
+  logic [8:0] write_label;
+  logic [31:0] comp_lo_wdata;
+  logic [31:0] comp_hi_wdata;
+  logic [15:0] equiv_wdata;
+  logic table_read;
+  logic equiv_read;
+  logic [8:0] read_label;
+  logic [31:0] comp_lo_rdata;
+  logic [31:0] comp_hi_rdata;
+  logic [15:0] equiv_rdata;
+  logic [31:0] comp_lo_unused;
+  logic [31:0] comp_hi_unused;
+  logic [15:0] equiv_unused;
+
+  seg_sram_2p #(.WORDS(512), .BITS(32)) u_comp_lo (
+    .clk(clk), .rst_n(rst_n),
+    .a_en(table_write), .a_we(1'b1), .a_addr(write_label), .a_wdata(comp_lo_wdata), .a_wmask('1),
+    .a_rdata(comp_lo_unused),
+    .b_en(table_read), .b_we(1'b0), .b_addr(read_label), .b_wdata('0), .b_wmask('0),
+    .b_rdata(comp_lo_rdata),
+    .bist_req(bist_req), .bist_resp(bist_resp[4])
+  );
+
+  seg_sram_2p #(.WORDS(512), .BITS(32)) u_comp_hi (
+    .clk(clk), .rst_n(rst_n),
+    .a_en(table_write), .a_we(1'b1), .a_addr(write_label), .a_wdata(comp_hi_wdata), .a_wmask('1),
+    .a_rdata(comp_hi_unused),
+    .b_en(table_read), .b_we(1'b0), .b_addr(read_label), .b_wdata('0), .b_wmask('0),
+    .b_rdata(comp_hi_rdata),
+    .bist_req(bist_req), .bist_resp(bist_resp[5])
+  );
+
+  seg_sram_2p #(.WORDS(512), .BITS(16)) u_equiv (
+    .clk(clk), .rst_n(rst_n),
+    .a_en(equiv_write), .a_we(1'b1), .a_addr(write_label), .a_wdata(equiv_wdata), .a_wmask('1),
+    .a_rdata(equiv_unused),
+    .b_en(equiv_read), .b_we(1'b0), .b_addr(read_label), .b_wdata('0), .b_wmask('0),
+    .b_rdata(equiv_rdata),
+    .bist_req(bist_req), .bist_resp(bist_resp[6])
+  );
+
+  record_t memory_record;
+
+  always_comb begin
+    memory_record.xmin = comp_lo_rdata[12:0];
+    memory_record.xmax = comp_lo_rdata[25:13];
+    memory_record.ymin = comp_hi_rdata[13:0];
+    memory_record.count = {equiv_rdata[15:11], comp_hi_rdata[29:14], comp_lo_rdata[31:26]};
+  end
+
+  // line above, prefetched in x order
+  prev_run_t queue [QUEUE_DEPTH];
+  prev_run_t queue_next [QUEUE_DEPTH];
+  logic [2:0] queue_count;
+  logic [2:0] read_delay;
+  logic [2:0] in_flight;
+  logic landing;
+  prev_run_t landing_entry;
+  logic [8:0] root_index;
+  logic root_bit;
+  logic forward_valid;
+  logic [8:0] forward_from;
+  logic [8:0] forward_to;
+  logic forward_root;
+  logic queue_pop;
+  logic prev_done;
+
+  assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]);
+  assign landing = read_delay[2];
+  assign prev_done = (prev_index == prev_count) & (read_delay == '0);
+  assign prefetch = (control == CTRL_RUN) & (resolve_state == RESOLVE_IDLE)
+                  & (prev_index != prev_count)
+                  & ((queue_count + in_flight) < 3'(QUEUE_DEPTH));
+
+  // a label in the line above is a root unless it merged away since it was stored
+  assign root_index = (resolve_state == RESOLVE_LAND) ? equiv_rdata[8:0] : buffer_label;
+  assign root_bit = ~state_a[root_index];
+
+  always_comb begin
+    landing_entry.xs = buffer_xs;
+    landing_entry.xe_plus_one = {1'b0, buffer_xe} + 1'b1;
+    landing_entry.label = buffer_label;
+    landing_entry.root = root_bit;
+    if (forward_valid && buffer_label == forward_from) begin
+      landing_entry.label = forward_to;
+      landing_entry.root = forward_root;
+    end
+  end
+
+  logic [2:0] count_after_pop;
+  assign count_after_pop = queue_count - 3'(queue_pop);
+
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_next[i] = queue[i];
+      if (queue_pop && i < QUEUE_DEPTH - 1) begin
+        queue_next[i] = queue[i + 1];
+      end else if (forward_valid && queue[i].label == forward_from) begin
+        queue_next[i].label = forward_to;
+        queue_next[i].root = forward_root;
+      end
+      if (landing && count_after_pop == 3'(i)) begin
+        queue_next[i] = landing_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue[i] <= queue_next[i];
+    end
+  end
+
+  prev_run_t p0;
+  prev_run_t p1;
+  logic p0_valid;
+  logic p1_valid;
+
+  assign p0 = queue[0];
+  assign p1 = queue[1];
+  assign p0_valid = (queue_count != '0);
+  assign p1_valid = (queue_count > 3'd1);
+
+  // walk of the current run against the line above
+  logic run_here;
+  logic walk_ready;
+  logic left0;
+  logic right0;
+  logic touch0;
+  logic right1;
+  logic keep0;
+  logic finish;
+  logic need_resolve;
+  logic need_new;
+  logic label_ready;
+  logic step;
+  logic run_has_root;
+  logic [8:0] run_root;
+  logic same_root;
+  logic merge;
+  logic [8:0] winner;
+  logic [8:0] loser;
+  logic [8:0] new_label;
+  logic new_from_scan;
+  logic link_pending;
+  logic [8:0] link_loser;
+  logic [8:0] link_winner;
+  op_t stage1;
+  op_t stage2;
+  op_t stage3;
+  op_t issue_op;
+  logic pipeline_empty;
+
+  assign run_here = head_valid & (head.kind == ITEM_RUN) & (control == CTRL_RUN);
+  assign walk_ready = run_here & ~link_pending & ~forward_valid & (resolve_state == RESOLVE_IDLE)
+                    & (p0_valid | prev_done) & (p1_valid | prev_done);
+
+  assign left0 = p0_valid & (p0.xe_plus_one < {1'b0, head.xmin});
+  assign right0 = ~p0_valid | ({1'b0, p0.xs} > head.xmax_plus_one);
+  assign touch0 = ~left0 & ~right0;
+  assign right1 = ~p1_valid | ({1'b0, p1.xs} > head.xmax_plus_one);
+  assign keep0 = p0.xe_plus_one > head.xmax_plus_one;
+  assign finish = right0 | (left0 & right1) | (touch0 & (keep0 | right1));
+  assign queue_pop = step & (left0 | (touch0 & ~keep0));
+
+  assign need_resolve = touch0 & ~p0.root;
+  assign need_new = finish & ~touch0 & ~run_has_root;
+  assign new_from_scan = scan_found & ~close_mode;
+  assign label_ready = ~need_new | new_from_scan | (scan_exhausted & ~close_mode);
+  assign step = walk_ready & ~need_resolve & label_ready;
+
+  // the overflow label survives any merge, otherwise the smaller label does
+  assign same_root = run_has_root & (p0.label == run_root);
+  assign merge = touch0 & run_has_root & ~same_root;
+  always_comb begin
+    if (run_root == OVERFLOW_LABEL || p0.label == OVERFLOW_LABEL) begin
+      winner = OVERFLOW_LABEL;
+    end else if (p0.label < run_root) begin
+      winner = p0.label;
+    end else begin
+      winner = run_root;
+    end
+  end
+  assign loser = (winner == run_root) ? p0.label : run_root;
+  assign new_label = new_from_scan ? scan_label : OVERFLOW_LABEL;
+
+  always_comb begin
+    if (touch0) begin
+      run_label = merge ? winner : p0.label;
+    end else if (run_has_root) begin
+      run_label = run_root;
+    end else begin
+      run_label = new_label;
+    end
+  end
+
+  assign run_write = step & finish;
+  assign head_pop = run_write | (head_valid & (control == CTRL_RUN) & (head.kind != ITEM_RUN)
+                    & (head.kind != ITEM_LINE) & (head.kind != ITEM_PAGE) & out_space)
+                  | ((control == CTRL_PASS) & out_space);
+
+  // op issue, forwarding select and read port B
+  logic op_reads;
+  logic read_overflow;
+  logic read_clash;
+  logic [1:0] forward_select;
+  logic emit_issue;
+  logic resolve_issue;
+
+  assign read_overflow = need_new & ~new_from_scan & overflow_open;
+  assign op_reads = touch0 ? (~run_has_root | merge) : read_overflow;
+
+  always_comb begin
+    if (control == CTRL_CLOSE) begin
+      read_label = scan_label;
+    end else if (~touch0 & (resolve_state == RESOLVE_IDLE)) begin
+      read_label = OVERFLOW_LABEL;
+    end else begin
+      read_label = p0.label;
+    end
+  end
+
+  // writes not yet visible to this read are taken from the write history instead
+  always_comb begin
+    if (stage1.valid && stage1.kind != OP_LINK && stage1.label == read_label) begin
+      forward_select = 2'd1;
+    end else if (stage2.valid && stage2.kind != OP_LINK && stage2.label == read_label) begin
+      forward_select = 2'd2;
+    end else if (stage3.valid && stage3.kind != OP_LINK && stage3.label == read_label) begin
+      forward_select = 2'd3;
+    end else begin
+      forward_select = 2'd0;
+    end
+  end
+
+  // the kit leaves a port B read of the address port A writes in the same edge undefined
+  assign read_clash = stage3.valid & (stage3.label == read_label);
+
+  assign resolve_issue = (resolve_state == RESOLVE_WAIT) & pipeline_empty;
+  assign table_read = (step & op_reads & ~read_clash) | emit_issue;
+  assign equiv_read = table_read | resolve_issue;
+
+  always_comb begin
+    issue_op = '0;
+    issue_op.xs = head.xmin;
+    issue_op.xe = head.xmax;
+    issue_op.y = head.ymax;
+    issue_op.length = 13'(head.xmax_plus_one - {1'b0, head.xmin});
+    issue_op.forward = forward_select;
+    if (link_pending) begin
+      issue_op.valid = 1'b1;
+      issue_op.kind = OP_LINK;
+      issue_op.label = link_loser;
+      issue_op.parent = link_winner;
+    end else if (step & touch0) begin
+      issue_op.valid = ~same_root;
+      issue_op.kind = merge ? OP_MERGE : OP_FOLD;
+      issue_op.label = merge ? winner : p0.label;
+    end else if (step & need_new) begin
+      issue_op.valid = 1'b1;
+      issue_op.kind = read_overflow ? OP_FOLD : OP_NEW;
+      issue_op.label = new_label;
+    end
+  end
+
+  assign scan_take = (step & need_new & new_from_scan) | emit_issue;
+
+  assign state_write = (step & (touch0 | need_new)) | link_pending;
+  assign state_label = link_pending ? link_loser : (touch0 ? p0.label : new_label);
+  assign state_new = ~link_pending & ~touch0 & ~read_overflow;
+  assign state_child = link_pending;
+
+  // record pipeline: read at issue, combine when the data returns three cycles later
+  record_t history1;
+  record_t history2;
+  record_t history3;
+  record_t accumulator;
+  record_t base;
+  record_t operand;
+  record_t run_record;
+  record_t result;
+  logic [COUNT_BITS:0] count_sum;
+
+  // three carry-select blocks keep the 27-bit sum off a ripple chain
+  logic [9:0] count_low;
+  logic [9:0] count_middle0;
+  logic [9:0] count_middle1;
+  logic [9:0] count_middle;
+  logic [9:0] count_high0;
+  logic [9:0] count_high1;
+  logic [9:0] count_high;
+
+  always_comb begin
+    case (stage3.forward)
+      2'd1: base = history1;
+      2'd2: base = history2;
+      2'd3: base = history3;
+      default: base = memory_record;
+    endcase
+    run_record.xmin = stage3.xs;
+    run_record.xmax = stage3.xe;
+    run_record.ymin = stage3.y;
+    run_record.count = COUNT_BITS'(stage3.length);
+    operand = (stage3.kind == OP_MERGE) ? accumulator : run_record;
+    count_low = {1'b0, operand.count[8:0]} + {1'b0, base.count[8:0]};
+    count_middle0 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]};
+    count_middle1 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]} + 10'd1;
+    count_high0 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]};
+    count_high1 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]} + 10'd1;
+    count_middle = count_low[9] ? count_middle1 : count_middle0;
+    count_high = count_middle[9] ? count_high1 : count_high0;
+    count_sum = {count_high, count_middle[8:0], count_low[8:0]};
+    result.xmin = (operand.xmin < base.xmin) ? operand.xmin : base.xmin;
+    result.xmax = (operand.xmax > base.xmax) ? operand.xmax : base.xmax;
+    result.ymin = (operand.ymin < base.ymin) ? operand.ymin : base.ymin;
+    result.count = count_sum[COUNT_BITS] ? '1 : count_sum[COUNT_BITS-1:0];
+    if (stage3.kind == OP_NEW) begin
+      result = run_record;
+    end
+  end
+
+  assign write_label = stage3.label;
+  assign table_write = stage3.valid & (stage3.kind != OP_LINK);
+  assign equiv_write = stage3.valid & ((stage3.kind != OP_FOLD) | (result.count[26:22] != base.count[26:22]));
+  assign comp_lo_wdata = {result.count[5:0], result.xmax, result.xmin};
+  assign comp_hi_wdata = {2'b00, result.count[21:6], result.ymin};
+  assign equiv_wdata = (stage3.kind == OP_LINK) ? {7'd0, stage3.parent}
+                                                 : {result.count[26:22], 2'b01, stage3.label};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= '0;
+      stage2 <= '0;
+      stage3 <= '0;
+    end else begin
+      stage1 <= issue_op;
+      stage2 <= stage1;
+      stage3 <= stage2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history1 <= result;
+    history2 <= history1;
+    history3 <= history2;
+    if (stage3.valid && stage3.kind != OP_LINK) begin
+      accumulator <= result;
+    end
+  end
+
+  assign pipeline_empty = ~stage1.valid & ~stage2.valid & ~stage3.valid & ~link_pending
+                        & ~forward_valid & (read_delay == '0);
+
+  // closure emission
+  logic [2:0] emit_delay;
+  logic [2:0] emit_overflow;
+  logic [1:0] emit_count;
+
+  assign emit_count = 2'(emit_delay[0]) + 2'(emit_delay[1]) + 2'(emit_delay[2]);
+  assign emit_issue = (control == CTRL_CLOSE) & scan_found & ((emit_count + out_fill) < 2'd2);
+
+  logic exhausted_in_page;
+
+  always_comb begin
+    out_entry.kind = head.kind;
+    out_entry.flags = head.flags;
+    out_entry.xmin = head.xmin;
+    out_entry.xmax = head.xmax;
+    out_entry.ymin = head.ymin;
+    out_entry.ymax = head.ymax;
+    out_entry.count = '0;
+    if (head.kind == ITEM_PAGE) begin
+      out_entry.flags[PAGE_LABEL_EXHAUSTED] = head.flags[PAGE_LABEL_EXHAUSTED] | exhausted_in_page;
+    end
+    if (emit_delay[2]) begin
+      out_entry.kind = ITEM_COMP;
+      out_entry.flags = {7'd0, emit_overflow[2]};
+      out_entry.xmin = memory_record.xmin;
+      out_entry.xmax = memory_record.xmax;
+      out_entry.ymin = memory_record.ymin;
+      out_entry.ymax = close_ymax;
+      out_entry.count = memory_record.count;
+    end
+  end
+
+  assign out_push = emit_delay[2] | (head_pop & ~run_write);
+
+  // line and page ends
+  logic line_item;
+  assign line_item = head_valid & ((head.kind == ITEM_LINE) | (head.kind == ITEM_PAGE));
+  assign line_end = (control == CTRL_PASS) & out_space & ~close_page;
+  assign page_end = (control == CTRL_PASS) & out_space & close_page;
+  assign scan_restart = ((control == CTRL_DRAIN) & pipeline_empty) | ((control == CTRL_PASS) & out_space);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= CTRL_RUN;
+      close_mode <= 1'b0;
+      close_page <= 1'b0;
+      close_ymax <= '0;
+      write_bank <= 1'b0;
+      run_count <= '0;
+      prev_count <= '0;
+      prev_index <= '0;
+      queue_count <= '0;
+      read_delay <= '0;
+      emit_delay <= '0;
+      emit_overflow <= '0;
+      exhausted_in_page <= 1'b0;
+      ev_label_exhausted <= 1'b0;
+    end else begin
+      read_delay <= {read_delay[1:0], prefetch};
+      emit_delay <= {emit_delay[1:0], emit_issue};
+      emit_overflow <= {emit_overflow[1:0], scan_label == OVERFLOW_LABEL};
+      ev_label_exhausted <= step & need_new & ~new_from_scan;
+
+      if (step & need_new & ~new_from_scan) begin
+        exhausted_in_page <= 1'b1;
+      end
+
+      if (prefetch) begin
+        prev_index <= prev_index + 1'b1;
+      end
+      queue_count <= count_after_pop + 3'(landing);
+
+      if (run_write) begin
+        run_count <= run_count + 1'b1;
+      end
+
+      case (control)
+        CTRL_RUN: begin
+          if (line_item) begin
+            control <= CTRL_DRAIN;
+            close_page <= (head.kind == ITEM_PAGE);
+            close_ymax <= (head.kind == ITEM_PAGE) ? head.ymax : head.ymax - 1'b1;
+          end
+        end
+        CTRL_DRAIN: begin
+          if (pipeline_empty) begin
+            control <= CTRL_CLOSE;
+            close_mode <= 1'b1;
+          end
+        end
+        CTRL_CLOSE: begin
+          if (scan_exhausted && emit_delay == '0) begin
+            control <= CTRL_PASS;
+          end
+        end
+        default: begin
+          if (out_space) begin
+            control <= CTRL_RUN;
+            close_mode <= 1'b0;
+            write_bank <= ~write_bank;
+            prev_count <= close_page ? '0 : run_count;
+            run_count <= '0;
+            prev_index <= '0;
+            queue_count <= '0;
+            if (close_page) begin
+              exhausted_in_page <= 1'b0;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // run state, merge link and forwarding
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_has_root <= 1'b0;
+      run_root <= '0;
+      link_pending <= 1'b0;
+      link_loser <= '0;
+      link_winner <= '0;
+      forward_valid <= 1'b0;
+      forward_from <= '0;
+      forward_to <= '0;
+      forward_root <= 1'b0;
+      resolve_state <= RESOLVE_IDLE;
+    end else begin
+      link_pending <= step & merge;
+      forward_valid <= (step & merge) | (resolve_state == RESOLVE_LAND);
+
+      if (step) begin
+        if (finish) begin
+          run_has_root <= 1'b0;
+        end else if (touch0) begin
+          run_has_root <= 1'b1;
+          run_root <= merge ? winner : p0.label;
+        end
+      end
+
+      if (step & merge) begin
+        link_loser <= loser;
+        link_winner <= winner;
+        forward_from <= loser;
+        forward_to <= winner;
+        forward_root <= 1'b1;
+      end
+
+      case (resolve_state)
+        RESOLVE_IDLE: begin
+          if (walk_ready & need_resolve) begin
+            resolve_state <= RESOLVE_WAIT;
+          end
+        end
+        RESOLVE_WAIT: begin
+          if (pipeline_empty) begin
+            resolve_state <= RESOLVE_READ1;
+          end
+        end
+        RESOLVE_READ1: resolve_state <= RESOLVE_READ2;
+        RESOLVE_READ2: resolve_state <= RESOLVE_LAND;
+        default: begin
+          resolve_state <= RESOLVE_IDLE;
+          forward_from <= p0.label;
+          forward_to <= equiv_rdata[8:0];
+          forward_root <= root_bit;
+        end
+      endcase
+    end
+  end
+
+  assign idle = ~head_valid & (out_fill == '0) & (control == CTRL_RUN) & pipeline_empty
+              & (resolve_state == RESOLVE_IDLE) & ~run_has_root;
+
+endmodule

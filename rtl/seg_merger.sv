@@ -1,0 +1,1732 @@
+module seg_merger
+  import seg_pkg::*;
+#(
+  parameter int MERGE_COMPARATORS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  thresholds_t thresholds,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  item_t       in_item,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output item_t       out_item,
+  output logic        idle,
+  output logic        perf_busy,
+  output logic        perf_text_box,
+  input  bist_req_t   bist_req,
+  output bist_resp_t  bist_resp [4]
+);
+
+  localparam int N = MERGE_COMPARATORS;
+  localparam int IW = $clog2(N);
+  localparam int GROUPS = (N + 3) / 4;
+  localparam int PAD = GROUPS * 4;
+  localparam int SIDE_DEPTH = 4;
+  localparam int OUT_DEPTH = 2;
+  localparam int BOX_BITS = 2 * X_BITS + 2 * Y_BITS;
+  localparam int SIDE_BITS = 10 + 3 + 2 + 8 + BOX_BITS;
+  localparam logic [13:0] Y_TOP = 14'h3fff;
+  localparam logic [15:0] Y_ALL = 16'sd16383;
+
+  if (N < 4 || N > 12) begin : g_bad_size
+    seg_merger_comparators_out_of_range u_missing ();
+  end
+
+  typedef enum logic [5:0] {
+    S_CLEAR,
+    S_DISPATCH,
+    S_EMIT,
+    S_COMPARE,
+    S_UNION1,
+    S_UNION2,
+    S_EVICT,
+    S_EVICT_WAIT1,
+    S_EVICT_WAIT2,
+    S_EVICT_DATA,
+    S_ALLOC,
+    S_ALLOC_WAIT1,
+    S_ALLOC_WAIT2,
+    S_ALLOC_DATA,
+    S_WRITE,
+    S_FREE,
+    S_LINE_MARK,
+    S_LINE_NEXT,
+    S_SCAN,
+    S_CHOOSE,
+    S_TABLE_UNLINK,
+    S_TABLE_FREE,
+    S_BLOCK_START,
+    S_BLOCK_WALK,
+    S_BLOCK_END,
+    S_BLOCK_CHECK,
+    S_TRAILER,
+    S_WALK_SCAN,
+    S_WALK_READ,
+    S_WALK_READ_WAIT1,
+    S_WALK_READ_WAIT2,
+    S_WALK_DECODE,
+    S_WALK_EVAL,
+    S_WALK_FREE,
+    S_WALK_NEXT
+  } state_t;
+
+  state_t state;
+
+  function automatic logic [3:0] column_of(input logic [12:0] x);
+    logic [16:0] above;
+    logic [3:0] column;
+    above = '0;
+    for (int k = 1; k < 16; k++) begin
+      above[k] = (x >= 13'(k * 320));
+    end
+    column = '0;
+    for (int k = 1; k < 16; k++) begin
+      if (above[k] && !above[k + 1]) begin
+        column = column | 4'(k);
+      end
+    end
+    return column;
+  endfunction
+
+  function automatic logic [IW-1:0] lowest(input logic [N-1:0] bits);
+    logic [IW-1:0] index;
+    index = '0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = IW'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] first_column(input logic [15:0] columns);
+    logic [3:0] index;
+    index = '0;
+    for (int k = 15; k >= 0; k--) begin
+      if (columns[k]) begin
+        index = 4'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [13:0] min2(input logic [13:0] a, input logic [13:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic logic [13:0] max2(input logic [13:0] a, input logic [13:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic logic [5:0] add_sat63(input logic [5:0] a, input logic [5:0] b);
+    logic [6:0] total;
+    total = {1'b0, a} + {1'b0, b};
+    return total[6] ? 6'd63 : total[5:0];
+  endfunction
+
+  function automatic logic [7:0] add_sat255(input logic [7:0] a, input logic [7:0] b);
+    logic [8:0] total;
+    total = {1'b0, a} + {1'b0, b};
+    return total[8] ? 8'd255 : total[7:0];
+  endfunction
+
+  // memories
+  logic        grid_en;
+  logic        grid_we;
+  logic [8:0]  grid_addr;
+  logic [31:0] grid_wdata;
+  logic [31:0] grid_rdata;
+  logic        store_en;
+  logic        store_we;
+  logic [8:0]  store_addr;
+  logic [63:0] store_wdata;
+  logic [63:0] store_rdata;
+  logic        line_en;
+  logic        line_we;
+  logic [8:0]  line_addr;
+  logic [63:0] line_wdata;
+  logic [63:0] line_wmask;
+  logic [63:0] line_rdata;
+  logic        block_en;
+  logic        block_we;
+  logic [7:0]  block_addr;
+  logic [63:0] block_wdata;
+  logic [63:0] block_rdata;
+
+  seg_sram_1p #(.WORDS(512), .BITS(32)) u_box_grid (
+    .clk(clk), .rst_n(rst_n),
+    .en(grid_en), .we(grid_we), .addr(grid_addr), .wdata(grid_wdata), .wmask('1),
+    .rdata(grid_rdata), .bist_req(bist_req), .bist_resp(bist_resp[0])
+  );
+
+  seg_sram_1p #(.WORDS(512), .BITS(64)) u_box_store (
+    .clk(clk), .rst_n(rst_n),
+    .en(store_en), .we(store_we), .addr(store_addr), .wdata(store_wdata), .wmask('1),
+    .rdata(store_rdata), .bist_req(bist_req), .bist_resp(bist_resp[1])
+  );
+
+  seg_sram_1p #(.WORDS(512), .BITS(64)) u_line_table (
+    .clk(clk), .rst_n(rst_n),
+    .en(line_en), .we(line_we), .addr(line_addr), .wdata(line_wdata), .wmask(line_wmask),
+    .rdata(line_rdata), .bist_req(bist_req), .bist_resp(bist_resp[2])
+  );
+
+  seg_sram_1p #(.WORDS(256), .BITS(64)) u_block_table (
+    .clk(clk), .rst_n(rst_n),
+    .en(block_en), .we(block_we), .addr(block_addr), .wdata(block_wdata), .wmask('1),
+    .rdata(block_rdata), .bist_req(bist_req), .bist_resp(bist_resp[3])
+  );
+
+  // input split
+  logic       in_take;
+  logic       in_text;
+  logic       box_enter;
+  logic       box_bypass;
+  logic       store_write;
+  logic       store_read;
+  logic [9:0] box_entered;
+  logic [9:0] box_taken;
+  logic [9:0] box_finished;
+  logic [9:0] store_written;
+  logic [9:0] box_read;
+  logic [9:0] store_used;
+  logic       side_valid;
+  logic       side_pop;
+  logic [SIDE_BITS-1:0] side_data;
+  logic [$clog2(SIDE_DEPTH):0] side_fill;
+  logic       side_ready;
+
+  assign store_used = store_written - box_read;
+  assign in_ready = (store_used != 10'd512) && side_ready;
+  assign in_take = in_valid && in_ready;
+  assign in_text = (in_item.kind == ITEM_BOX) && (in_item.cls == CLS_TEXT);
+  assign box_enter = in_take && in_text;
+  assign perf_text_box = box_enter;
+
+  seg_fifo #(.WIDTH(SIDE_BITS), .DEPTH(SIDE_DEPTH)) u_side_fifo (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(in_take && !in_text), .in_ready(side_ready),
+    .in_data({box_entered, in_item.kind, in_item.cls, in_item.flags,
+              in_item.xmin, in_item.xmax, in_item.ymin, in_item.ymax}),
+    .out_valid(side_valid), .out_ready(side_pop), .out_data(side_data), .fill(side_fill)
+  );
+
+  logic [9:0]  side_tag;
+  logic [2:0]  side_kind;
+  logic [1:0]  side_cls;
+  logic [7:0]  side_flags;
+  logic [12:0] side_xmin;
+  logic [12:0] side_xmax;
+  logic [13:0] side_ymin;
+  logic [13:0] side_ymax;
+  logic        side_due;
+
+  assign {side_tag, side_kind, side_cls, side_flags, side_xmin, side_xmax, side_ymin, side_ymax} = side_data;
+  assign side_due = side_valid && (side_tag == box_taken);
+
+  // item taken from the side queue
+  logic [2:0]  item_kind;
+  logic [1:0]  item_cls;
+  logic [7:0]  item_flags;
+  logic [12:0] item_xmin;
+  logic [12:0] item_xmax;
+  logic [13:0] item_ymin;
+  logic [13:0] item_ymax;
+
+  always_ff @(posedge clk) begin
+    if (side_pop) begin
+      item_kind <= side_kind;
+      item_cls <= side_cls;
+      item_flags <= side_flags;
+      item_xmin <= side_xmin;
+      item_xmax <= side_xmax;
+      item_ymin <= side_ymin;
+      item_ymax <= side_ymax;
+    end
+  end
+
+  // box store as a queue, prefetched into flops
+  logic [2:0]  read_pipe;
+  logic [2:0]  prefetch_fill;
+  logic [1:0]  prefetch_write;
+  logic [1:0]  prefetch_read;
+  logic [BOX_BITS-1:0] prefetch [4];
+  logic [2:0]  reads_in_flight;
+  logic        prep_load;
+
+  assign reads_in_flight = {2'b00, read_pipe[0]} + {2'b00, read_pipe[1]} + {2'b00, read_pipe[2]};
+  // a box meeting an empty queue skips the store to save its read latency
+  assign box_bypass = box_enter && (store_used == 10'd0) && (reads_in_flight == 3'd0) && (prefetch_fill != 3'd4);
+  assign store_write = box_enter && !box_bypass;
+  assign store_read = !store_write && (store_used != 10'd0) && ((prefetch_fill + reads_in_flight) < 3'd4);
+
+  always_comb begin
+    store_en = store_write || store_read;
+    store_we = store_write;
+    store_addr = store_write ? store_written[8:0] : box_read[8:0];
+    store_wdata = {10'b0, in_item.ymax, in_item.ymin, in_item.xmax, in_item.xmin};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_entered <= '0;
+      store_written <= '0;
+      box_read <= '0;
+      read_pipe <= '0;
+      prefetch_fill <= '0;
+      prefetch_write <= '0;
+      prefetch_read <= '0;
+    end else begin
+      if (box_enter) begin
+        box_entered <= box_entered + 10'd1;
+      end
+      if (store_write) begin
+        store_written <= store_written + 10'd1;
+      end
+      if (store_read) begin
+        box_read <= box_read + 10'd1;
+      end
+      read_pipe <= {read_pipe[1:0], store_read};
+      if (read_pipe[2] || box_bypass) begin
+        prefetch_write <= prefetch_write + 2'd1;
+      end
+      if (prep_load) begin
+        prefetch_read <= prefetch_read + 2'd1;
+      end
+      prefetch_fill <= prefetch_fill + {2'b00, read_pipe[2] || box_bypass} - {2'b00, prep_load};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pipe[2]) begin
+      prefetch[prefetch_write] <= store_rdata[BOX_BITS-1:0];
+    end else if (box_bypass) begin
+      prefetch[prefetch_write] <= store_wdata[BOX_BITS-1:0];
+    end
+  end
+
+  // page thresholds
+  logic        page_open;
+  logic        page_flush;
+  logic        threshold_copy;
+  logic [12:0] line_gap;
+  logic [13:0] line_close;
+  logic [13:0] block_gap;
+  logic [13:0] block_close;
+  logic [12:0] gap_now;
+
+  logic [13:0] close_now;
+  logic [13:0] block_close_now;
+
+  assign gap_now = page_open ? line_gap : thresholds.line_gap_x;
+  assign close_now = page_open ? line_close : thresholds.line_close;
+  assign block_close_now = page_open ? block_close : thresholds.block_close;
+
+  always_ff @(posedge clk) begin
+    if (threshold_copy) begin
+      line_gap <= thresholds.line_gap_x;
+      line_close <= thresholds.line_close;
+      block_gap <= thresholds.block_gap_y;
+      block_close <= thresholds.block_close;
+    end
+  end
+
+  // box being merged and its compare constants
+  logic        prep_valid;
+  logic        prep_done;
+  logic [12:0] box_xmin;
+  logic [12:0] box_xmax;
+  logic [13:0] box_ymin;
+  logic [13:0] box_ymax;
+  logic signed [14:0] box_left;
+  logic [14:0] box_right;
+  logic [13:0] box_ceil;
+  logic [13:0] box_floor;
+  logic [14:0] box_top2;
+  logic signed [15:0] box_bottom2;
+  logic [12:0] head_xmin;
+  logic [12:0] head_xmax;
+  logic [13:0] head_ymin;
+  logic [13:0] head_ymax;
+  logic [14:0] head_sum;
+  logic [14:0] head_sum_up;
+
+  assign prep_load = (!prep_valid || prep_done) && (prefetch_fill != 3'd0) && !side_due && !page_flush;
+  assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[prefetch_read];
+  assign head_sum = {1'b0, head_ymin} + {1'b0, head_ymax};
+  assign head_sum_up = head_sum + 15'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      box_taken <= '0;
+      box_finished <= '0;
+    end else begin
+      if (prep_done) begin
+        box_finished <= box_finished + 10'd1;
+      end
+      if (prep_load) begin
+        prep_valid <= 1'b1;
+        box_taken <= box_taken + 10'd1;
+      end else if (prep_done) begin
+        prep_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prep_load) begin
+      box_xmin <= head_xmin;
+      box_xmax <= head_xmax;
+      box_ymin <= head_ymin;
+      box_ymax <= head_ymax;
+      box_left <= $signed({2'b00, head_xmin}) - $signed({2'b00, gap_now}) - 15'sd1;
+      box_right <= {2'b00, head_xmax} + {2'b00, gap_now} + 15'd1;
+      box_floor <= head_sum[14:1];
+      box_ceil <= head_sum_up[14:1];
+      box_top2 <= {head_ymax, 1'b1};
+      box_bottom2 <= $signed({1'b0, head_ymin, 1'b0}) - 16'sd1;
+    end
+  end
+
+  function automatic logic line_match(input logic [12:0] xmin, input logic [12:0] xmax,
+                                      input logic [13:0] ymin, input logic [13:0] ymax,
+                                      input logic [14:0] sum);
+    logic gap_ok;
+    logic top_ok;
+    logic bottom_ok;
+    gap_ok = ($signed({2'b00, xmax}) >= box_left) && ({2'b00, xmin} <= box_right);
+    top_ok = (ymin <= box_ceil) || (sum <= box_top2);
+    bottom_ok = (ymax >= box_floor) || ($signed({1'b0, sum}) >= box_bottom2);
+    return gap_ok && top_ok && bottom_ok;
+  endfunction
+
+  // open line registers
+  logic [N-1:0] reg_valid;
+  logic [12:0]  reg_xmin [N];
+  logic [12:0]  reg_xmax [N];
+  logic [13:0]  reg_ymin [N];
+  logic [13:0]  reg_ymax [N];
+  logic [14:0]  reg_sum [N];
+  logic [5:0]   reg_count [N];
+  logic [8:0]   reg_slot [N];
+  logic [N-1:0] reg_match;
+  logic [N-1:0] reg_closing;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      reg_match[i] = reg_valid[i] && line_match(reg_xmin[i], reg_xmax[i], reg_ymin[i], reg_ymax[i], reg_sum[i]);
+    end
+  end
+
+  // merge decision
+  logic [N-1:0]  match_hold;
+  logic          any_register;
+  logic [IW-1:0] dest;
+  logic [8:0]    dest_slot;
+  logic          need_evict;
+  logic          need_alloc;
+  logic          drop_box;
+  logic          table_free_pending;
+
+  // one register read port for scans, eviction and frees
+  logic [IW-1:0] select;
+  logic [12:0]   select_xmin;
+  logic [12:0]   select_xmax;
+  logic [13:0]   select_ymin;
+  logic [13:0]   select_ymax;
+  logic [8:0]    select_slot;
+  logic [IW-1:0] scan_index;
+  logic [IW-1:0] victim;
+  logic [IW-1:0] close_index;
+  logic [N-1:0]  free_pending;
+
+  always_comb begin
+    case (state)
+      S_SCAN: select = scan_index;
+      S_EVICT: select = dest;
+      S_FREE: select = lowest(free_pending);
+      default: select = close_index;
+    endcase
+    select_xmin = reg_xmin[select];
+    select_xmax = reg_xmax[select];
+    select_ymin = reg_ymin[select];
+    select_ymax = reg_ymax[select];
+    select_slot = reg_slot[select];
+  end
+
+  // victim search runs in the background, one register a cycle
+  logic [IW-1:0] victim_scan;
+  logic [IW-1:0] victim_best;
+  logic [13:0]   victim_best_ymax;
+  logic          victim_best_valid;
+  logic          victim_take;
+
+  assign victim_take = reg_valid[victim_scan] && (!victim_best_valid || (reg_ymax[victim_scan] < victim_best_ymax));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_scan <= '0;
+      victim_best <= '0;
+      victim_best_ymax <= '0;
+      victim_best_valid <= 1'b0;
+      victim <= '0;
+    end else begin
+      if (victim_scan == IW'(N - 1)) begin
+        victim_scan <= '0;
+        victim_best_valid <= 1'b0;
+        victim <= victim_take ? victim_scan : victim_best;
+      end else begin
+        victim_scan <= victim_scan + 1'b1;
+        if (victim_take) begin
+          victim_best <= victim_scan;
+          victim_best_ymax <= reg_ymax[victim_scan];
+          victim_best_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // line table bookkeeping
+  logic [8:0]  free_head;
+  logic [9:0]  free_count;
+  logic [9:0]  fresh;
+  logic [9:0]  table_count;
+  logic [13:0] table_ymax_max;
+  logic [14:0] table_low;
+
+  // bounds of the table lines filed in each grid column, in 16-pixel and 16-line units
+  logic [9:0]  column_lines [16];
+  logic [8:0]  column_left [16];
+  logic [9:0]  column_bottom [16];
+  logic [15:0] column_used;
+  logic [15:0] column_hit;
+  logic [8:0]  cand_left;
+
+  // search result over table lines
+  logic        table_any;
+  logic [13:0] table_xmin;
+  logic [13:0] table_xmax;
+  logic [13:0] table_ymin;
+  logic [13:0] table_ymax;
+  logic [5:0]  table_sum_count;
+  logic [8:0]  table_slot;
+
+  assign any_register = |match_hold;
+
+  // union, two stages
+  logic [13:0] masked_xmin [PAD];
+  logic [13:0] masked_xmax [PAD];
+  logic [13:0] masked_ymin [PAD];
+  logic [13:0] masked_ymax [PAD];
+  logic [5:0]  masked_count [PAD];
+  logic [13:0] union1_xmin [4];
+  logic [13:0] union1_xmax [4];
+  logic [13:0] union1_ymin [4];
+  logic [13:0] union1_ymax [4];
+  logic [7:0]  union1_count [4];
+  logic [13:0] union_xmin;
+  logic [13:0] union_xmax;
+  logic [13:0] union_ymin;
+  logic [13:0] union_ymax;
+  logic [5:0]  union_count;
+  logic [9:0]  union_total;
+
+  always_comb begin
+    for (int i = 0; i < PAD; i++) begin
+      if (i < N && match_hold[i % N]) begin
+        masked_xmin[i] = {1'b0, reg_xmin[i % N]};
+        masked_xmax[i] = {1'b0, reg_xmax[i % N]};
+        masked_ymin[i] = reg_ymin[i % N];
+        masked_ymax[i] = reg_ymax[i % N];
+        masked_count[i] = reg_count[i % N];
+      end else begin
+        masked_xmin[i] = Y_TOP;
+        masked_xmax[i] = '0;
+        masked_ymin[i] = Y_TOP;
+        masked_ymax[i] = '0;
+        masked_count[i] = '0;
+      end
+    end
+  end
+
+  always_comb begin
+    union_total = 10'd1;
+    for (int g = 0; g < 4; g++) begin
+      union_total = union_total + {2'b00, union1_count[g]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_UNION1) begin
+      for (int g = 0; g < 3; g++) begin
+        if (g < GROUPS) begin
+          union1_xmin[g] <= min2(min2(masked_xmin[4*g], masked_xmin[4*g+1]), min2(masked_xmin[4*g+2], masked_xmin[4*g+3]));
+          union1_xmax[g] <= max2(max2(masked_xmax[4*g], masked_xmax[4*g+1]), max2(masked_xmax[4*g+2], masked_xmax[4*g+3]));
+          union1_ymin[g] <= min2(min2(masked_ymin[4*g], masked_ymin[4*g+1]), min2(masked_ymin[4*g+2], masked_ymin[4*g+3]));
+          union1_ymax[g] <= max2(max2(masked_ymax[4*g], masked_ymax[4*g+1]), max2(masked_ymax[4*g+2], masked_ymax[4*g+3]));
+          union1_count[g] <= ({2'b00, masked_count[4*g]} + {2'b00, masked_count[4*g+1]})
+                           + ({2'b00, masked_count[4*g+2]} + {2'b00, masked_count[4*g+3]});
+        end else begin
+          union1_xmin[g] <= Y_TOP;
+          union1_xmax[g] <= '0;
+          union1_ymin[g] <= Y_TOP;
+          union1_ymax[g] <= '0;
+          union1_count[g] <= '0;
+        end
+      end
+      union1_xmin[3] <= table_any ? min2({1'b0, box_xmin}, table_xmin) : {1'b0, box_xmin};
+      union1_xmax[3] <= table_any ? max2({1'b0, box_xmax}, table_xmax) : {1'b0, box_xmax};
+      union1_ymin[3] <= table_any ? min2(box_ymin, table_ymin) : box_ymin;
+      union1_ymax[3] <= table_any ? max2(box_ymax, table_ymax) : box_ymax;
+      union1_count[3] <= table_any ? {2'b00, table_sum_count} : 8'd0;
+    end
+    if (state == S_UNION2) begin
+      union_xmin <= min2(min2(union1_xmin[0], union1_xmin[1]), min2(union1_xmin[2], union1_xmin[3]));
+      union_xmax <= max2(max2(union1_xmax[0], union1_xmax[1]), max2(union1_xmax[2], union1_xmax[3]));
+      union_ymin <= min2(min2(union1_ymin[0], union1_ymin[1]), min2(union1_ymin[2], union1_ymin[3]));
+      union_ymax <= max2(max2(union1_ymax[0], union1_ymax[1]), max2(union1_ymax[2], union1_ymax[3]));
+      union_count <= (union_total > 10'd63) ? 6'd63 : union_total[5:0];
+    end
+  end
+
+  // table walk
+  logic        walk_close;
+  logic [4:0]  walk_row;
+  logic [5:0]  walk_rows_left;
+  logic [3:0]  walk_col;
+  logic [3:0]  walk_col_first;
+  logic        walk_all_rows;
+  logic [14:0] walk_row_end;
+  logic [8:0]  walk_cell;
+  logic [8:0]  walk_cell_head;
+  logic [5:0]  walk_cell_count;
+  logic [8:0]  walk_new_head;
+  logic [5:0]  walk_new_count;
+  logic        walk_dirty;
+  logic [8:0]  walk_cur;
+  logic [5:0]  walk_left;
+  logic [8:0]  walk_prev;
+  logic        walk_prev_valid;
+  logic        walk_last_cell;
+  logic [4:0]  walk_next_row;
+  logic [3:0]  walk_next_col;
+  logic [15:0] walk_mask;
+  logic [15:0] walk_later;
+  logic        walk_row_done;
+
+  assign walk_later = walk_mask & ~((16'd2 << walk_col) - 16'd1);
+  assign walk_row_done = (walk_later == '0);
+  assign walk_last_cell = walk_row_done && (walk_rows_left == 6'd1);
+  assign walk_next_row = walk_row_done ? walk_row + 5'd1 : walk_row;
+  assign walk_next_col = walk_row_done ? walk_col_first : first_column(walk_later);
+
+  // grid probes, one a cycle; a listed cell stops the scan and the probes behind it are issued again later
+  logic [2:0] scan_pipe;
+  logic [2:0] scan_last;
+  logic [8:0] scan_cell [3];
+  logic [5:0] scan_rows_left [3];
+  logic       scan_end;
+  logic       scan_found;
+  logic       scan_issue;
+
+  assign scan_found = scan_pipe[2] && (grid_rdata[15:10] != 6'd0);
+  assign scan_issue = (state == S_WALK_SCAN) && !scan_end && !scan_found;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_pipe <= '0;
+      scan_end <= 1'b0;
+    end else begin
+      if (state == S_WALK_SCAN && !scan_found) begin
+        scan_pipe <= {scan_pipe[1:0], scan_issue};
+      end else begin
+        scan_pipe <= '0;
+      end
+      if (state != S_WALK_SCAN) begin
+        scan_end <= 1'b0;
+      end else if (scan_issue && walk_last_cell) begin
+        scan_end <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scan_cell[0] <= walk_cell;
+    scan_rows_left[0] <= walk_rows_left;
+    scan_last[0] <= walk_last_cell;
+    for (int k = 1; k < 3; k++) begin
+      scan_cell[k] <= scan_cell[k - 1];
+      scan_rows_left[k] <= scan_rows_left[k - 1];
+      scan_last[k] <= scan_last[k - 1];
+    end
+  end
+
+  // table line under test
+  logic [12:0] tl_xmin;
+  logic [12:0] tl_xmax;
+  logic [13:0] tl_ymin;
+  logic [13:0] tl_ymax;
+  logic [14:0] tl_sum;
+  logic [5:0]  tl_count;
+  logic [8:0]  tl_link;
+  logic [8:0]  tl_slot;
+  logic        tl_match;
+  logic        tl_closing;
+  logic        walk_free_now;
+
+  assign tl_match = line_match(tl_xmin, tl_xmax, tl_ymin, tl_ymax, tl_sum);
+
+  // closing candidates
+  logic signed [15:0] line_threshold;
+  logic signed [15:0] block_threshold;
+  logic [13:0] line_y;
+  logic        line_is_page;
+  logic [7:0]  page_flags;
+  logic        table_may_close;
+  logic        reg_known;
+  logic        reg_found;
+  logic [26:0] reg_key;
+  logic        cand_known;
+  logic        cand_found;
+  logic [26:0] cand_key;
+  logic [12:0] cand_xmax;
+  logic [13:0] cand_ymax;
+  logic [5:0]  cand_count;
+  logic [8:0]  cand_slot;
+  logic [8:0]  cand_link;
+  logic [8:0]  cand_cell;
+  logic [8:0]  cand_cell_head;
+  logic [5:0]  cand_cell_count;
+  logic [8:0]  cand_pred;
+  logic        cand_pred_valid;
+  logic [14:0] above_min;
+
+  assign tl_closing = $signed({2'b00, tl_ymax}) <= line_threshold;
+
+  logic [N-1:0] closing_now;
+  logic         table_closing_now;
+  logic         block_closing_now;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      closing_now[i] = reg_valid[i] && ($signed({2'b00, reg_ymax[i]}) <= line_threshold);
+    end
+  end
+
+  assign table_closing_now = (table_count != 10'd0) && ($signed({1'b0, table_low}) <= line_threshold);
+
+  // line handed to the block stage
+  logic [12:0] closed_xmin;
+  logic [12:0] closed_xmax;
+  logic [13:0] closed_ymin;
+  logic [13:0] closed_ymax;
+
+  // block walk
+  logic        block_merge;
+  logic [8:0]  block_count;
+  logic [13:0] block_ymax_min;
+  logic [8:0]  bw_read;
+  logic [8:0]  bw_write;
+  logic [2:0]  bw_pipe;
+  logic [7:0]  bw_pipe_index [3];
+  logic        bk_valid;
+  logic [7:0]  bk_index;
+  logic [63:0] bk_record;
+  logic [13:0] bk_ymax;
+  logic signed [15:0] bw_low;
+  logic [13:0] bw_min;
+  logic [12:0] acc_xmin;
+  logic [12:0] acc_xmax;
+  logic [13:0] acc_ymin;
+  logic [13:0] acc_ymax;
+  logic [7:0]  acc_count;
+  logic        bk_hit;
+  logic        bk_keep;
+  logic        bk_move;
+  logic        bw_issue;
+  logic        bw_done;
+  logic [2:0]  bw_in_flight;
+  logic [$clog2(OUT_DEPTH):0] out_fill;
+
+  assign bk_hit = block_merge
+                ? ((closed_xmin <= bk_record[25:13]) && (bk_record[12:0] <= closed_xmax)
+                   && ($signed({2'b00, bk_ymax}) >= bw_low))
+                : ($signed({2'b00, bk_ymax}) <= block_threshold);
+  assign bk_keep = bk_valid && !bk_hit;
+  assign block_closing_now = (block_count != 9'd0) && ($signed({2'b00, block_ymax_min}) <= block_threshold);
+  assign bk_move = bk_keep && (bw_write[7:0] != bk_index);
+  assign bw_in_flight = {2'b00, bw_pipe[0]} + {2'b00, bw_pipe[1]} + {2'b00, bw_pipe[2]} + {2'b00, bk_valid};
+  assign bw_issue = (state == S_BLOCK_WALK) && (bw_read < block_count) && !bk_move
+                  && (block_merge || ({1'b0, out_fill} + {1'b0, bw_in_flight}) < 4'(OUT_DEPTH));
+  assign bw_done = (bw_read == block_count) && (bw_pipe == 3'd0) && !bk_valid;
+
+  // output
+  logic  out_push;
+  item_t out_data;
+  logic  out_space;
+  logic [15:0] desc_count;
+
+  localparam int OUT_BITS = 1 + 2 + 3 + 8 + BOX_BITS + 16;
+
+  logic [OUT_BITS-1:0] out_entry;
+  logic                out_is_page;
+
+  seg_fifo #(.WIDTH(OUT_BITS), .DEPTH(OUT_DEPTH)) u_out_fifo (
+    .clk(clk), .rst_n(rst_n),
+    .in_valid(out_push), .in_ready(out_space),
+    .in_data({out_data.kind == ITEM_PAGE, out_data.cls, out_data.dtype, out_data.flags, out_data.xmin, out_data.xmax,
+              out_data.ymin, out_data.ymax, out_data.count[15:0]}),
+    .out_valid(out_valid), .out_ready(out_ready), .out_data(out_entry), .fill(out_fill)
+  );
+
+  always_comb begin
+    out_item = '0;
+    {out_is_page, out_item.cls, out_item.dtype, out_item.flags, out_item.xmin, out_item.xmax, out_item.ymin,
+     out_item.ymax, out_item.count[15:0]} = out_entry;
+    out_item.kind = out_is_page ? ITEM_PAGE : ITEM_DESC;
+  end
+
+  // grid clear after reset and after each BIST
+  logic [9:0] clear_addr;
+
+  // rows of a walk window
+  function automatic logic [5:0] window_rows(input logic [9:0] low, input logic [9:0] high);
+    logic [9:0] span;
+    span = high - low;
+    return (span >= 10'd31) ? 6'd32 : {1'b0, span[4:0]} + 6'd1;
+  endfunction
+
+  logic [13:0] close_high;
+  logic        box_needs_search;
+  logic [3:0]  box_col_first;
+  logic [12:0] box_left_clamped;
+
+  assign close_high = (line_threshold < $signed({2'b00, table_ymax_max})) ? line_threshold[13:0] : table_ymax_max;
+  assign box_needs_search = (column_hit != '0) && (table_ymax_max >= box_ymin);
+
+  // a column is searched only if its bounds admit a match
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      column_used[c] = (column_lines[c] != 10'd0);
+      column_hit[c] = column_used[c] && (4'(c) >= box_col_first) && ({2'b00, column_left[c]} <= box_right[14:4])
+                    && (column_bottom[c] >= box_ymin[13:4]);
+    end
+  end
+
+  // one column count changes at a time, so a single adder serves every state
+  logic       column_change;
+  logic       column_up;
+  logic [3:0] column_index;
+  logic [9:0] column_next;
+
+  always_comb begin
+    column_up = (state == S_EVICT_DATA);
+    column_change = column_up || (state == S_TABLE_FREE) || (state == S_WALK_EVAL && !walk_close && tl_match);
+    column_index = (state == S_TABLE_FREE) ? cand_cell[3:0] : walk_cell[3:0];
+    column_next = column_lines[column_index] + (column_up ? 10'd1 : 10'h3ff);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 16; c++) begin
+        column_lines[c] <= '0;
+      end
+    end else if (column_change) begin
+      column_lines[column_index] <= column_next;
+    end
+  end
+
+  // bounds of an empty column are stale and are replaced by its next line
+  always_ff @(posedge clk) begin
+    if (state == S_EVICT_DATA) begin
+      if (!column_used[walk_cell[3:0]] || cand_left < column_left[walk_cell[3:0]]) begin
+        column_left[walk_cell[3:0]] <= cand_left;
+      end
+      if (!column_used[walk_cell[3:0]] || cand_ymax[13:4] > column_bottom[walk_cell[3:0]]) begin
+        column_bottom[walk_cell[3:0]] <= cand_ymax[13:4];
+      end
+    end
+  end
+  assign box_left_clamped = box_left[14] ? 13'd0 : box_left[12:0];
+  assign box_col_first = column_of(box_left_clamped);
+
+  // memory requests and pushes
+  always_comb begin
+    grid_en = 1'b0;
+    grid_we = 1'b0;
+    grid_addr = walk_cell;
+    grid_wdata = '0;
+    line_en = 1'b0;
+    line_we = 1'b0;
+    line_addr = walk_cur;
+    line_wdata = '0;
+    line_wmask = '1;
+    block_en = 1'b0;
+    block_we = 1'b0;
+    block_addr = bw_read[7:0];
+    block_wdata = bk_record;
+    out_push = 1'b0;
+    out_data = '0;
+    side_pop = 1'b0;
+    prep_done = 1'b0;
+    walk_free_now = 1'b0;
+
+    case (state)
+      S_CLEAR: begin
+        grid_en = !bist_req.enable;
+        grid_we = 1'b1;
+        grid_addr = clear_addr[8:0];
+      end
+
+      S_DISPATCH: begin
+        side_pop = !bist_req.enable && !prep_valid && side_due;
+      end
+
+      S_EMIT: begin
+        out_push = out_space;
+        out_data.kind = ITEM_DESC;
+        out_data.cls = item_cls;
+        out_data.dtype = (item_kind == ITEM_TAG) ? DESC_TAG : ((item_cls == CLS_RULE) ? DESC_RULE : DESC_HALFTONE);
+        out_data.flags = item_flags;
+        out_data.xmin = item_xmin;
+        out_data.xmax = item_xmax;
+        out_data.ymin = item_ymin;
+        out_data.ymax = item_ymax;
+      end
+
+      S_EVICT: begin
+        grid_en = 1'b1;
+        grid_addr = {select_ymax[8:4], column_of(select_xmax)};
+      end
+
+      S_EVICT_DATA: begin
+        grid_en = 1'b1;
+        grid_we = 1'b1;
+        grid_addr = walk_cell;
+        grid_wdata = {16'b0, grid_rdata[15:10] + 6'd1, 1'b1, cand_slot};
+        line_en = 1'b1;
+        line_we = 1'b1;
+        line_addr = cand_slot;
+        line_wdata = {grid_rdata[8:0], 55'b0};
+        line_wmask = {9'h1ff, 55'b0};
+      end
+
+      S_ALLOC: begin
+        line_en = (fresh == 10'd512) && (free_count != 10'd0);
+        line_addr = free_head;
+      end
+
+      S_WRITE: begin
+        line_en = !drop_box;
+        line_we = 1'b1;
+        line_addr = dest_slot;
+        line_wdata = {9'b0, union_count, 9'(union_ymax - union_ymin), union_ymin, union_xmax[12:0], union_xmin[12:0]};
+        line_wmask = {9'b0, 55'h7f_ffff_ffff_ffff};
+        prep_done = ((match_hold & ~(N'(1) << dest)) == '0) && !table_free_pending;
+      end
+
+      S_FREE: begin
+        line_en = (free_pending != '0) || table_free_pending;
+        line_we = 1'b1;
+        line_addr = (free_pending != '0) ? select_slot : table_slot;
+        line_wdata = {free_head, 55'b0};
+        line_wmask = {9'h1ff, 55'b0};
+        prep_done = (free_pending == '0) && !table_free_pending;
+      end
+
+      S_CHOOSE: begin
+        if (!(cand_found && (!reg_found || cand_key < reg_key))) begin
+          line_en = 1'b1;
+          line_we = 1'b1;
+          line_addr = select_slot;
+          line_wdata = {free_head, 55'b0};
+          line_wmask = {9'h1ff, 55'b0};
+        end
+      end
+
+      S_TABLE_UNLINK: begin
+        grid_en = 1'b1;
+        grid_we = 1'b1;
+        grid_addr = cand_cell;
+        grid_wdata = {16'b0, cand_cell_count - 6'd1, cand_cell_count != 6'd1,
+                      cand_pred_valid ? cand_cell_head : cand_link};
+        line_en = cand_pred_valid;
+        line_we = 1'b1;
+        line_addr = cand_pred;
+        line_wdata = {cand_link, 55'b0};
+        line_wmask = {9'h1ff, 55'b0};
+      end
+
+      S_TABLE_FREE: begin
+        line_en = 1'b1;
+        line_we = 1'b1;
+        line_addr = cand_slot;
+        line_wdata = {free_head, 55'b0};
+        line_wmask = {9'h1ff, 55'b0};
+      end
+
+      S_BLOCK_WALK: begin
+        block_en = bk_move || bw_issue;
+        block_we = bk_move;
+        block_addr = bk_move ? bw_write[7:0] : bw_read[7:0];
+        block_wdata = bk_record;
+        if (bk_valid && bk_hit && !block_merge) begin
+          out_push = 1'b1;
+          out_data.kind = ITEM_DESC;
+          out_data.cls = CLS_TEXT;
+          out_data.dtype = DESC_BLOCK;
+          out_data.xmin = bk_record[12:0];
+          out_data.xmax = bk_record[25:13];
+          out_data.ymin = bk_record[39:26];
+          out_data.ymax = bk_ymax;
+          out_data.count = {19'b0, bk_record[61:54]};
+        end
+      end
+
+      S_BLOCK_END: begin
+        block_en = block_merge && (bw_write < 9'd256);
+        block_we = 1'b1;
+        block_addr = bw_write[7:0];
+        block_wdata = {2'b00, acc_count, acc_ymax - acc_ymin, acc_ymin, acc_xmax, acc_xmin};
+      end
+
+      S_TRAILER: begin
+        out_push = out_space;
+        out_data.kind = ITEM_PAGE;
+        out_data.dtype = DESC_PAGE;
+        out_data.flags = page_flags;
+        out_data.ymax = line_y;
+        out_data.count = {11'b0, desc_count};
+      end
+
+      S_WALK_SCAN: begin
+        grid_en = !scan_end && !scan_found;
+        grid_addr = walk_cell;
+      end
+
+      S_WALK_READ: begin
+        line_en = 1'b1;
+        line_addr = walk_cur;
+      end
+
+      S_WALK_DECODE: begin
+        line_en = (walk_left != 6'd1);
+        line_addr = line_rdata[63:55];
+      end
+
+      S_WALK_EVAL: begin
+        if (!walk_close && tl_match && walk_prev_valid) begin
+          line_en = 1'b1;
+          line_we = 1'b1;
+          line_addr = walk_prev;
+          line_wdata = {tl_link, 55'b0};
+          line_wmask = {9'h1ff, 55'b0};
+        end
+        walk_free_now = !walk_close && tl_match && table_any;
+      end
+
+      S_WALK_FREE: begin
+        line_en = 1'b1;
+        line_we = 1'b1;
+        line_addr = tl_slot;
+        line_wdata = {free_head, 55'b0};
+        line_wmask = {9'h1ff, 55'b0};
+      end
+
+      S_WALK_NEXT: begin
+        grid_en = walk_dirty;
+        grid_we = 1'b1;
+        grid_addr = walk_cell;
+        grid_wdata = {16'b0, walk_new_count, walk_new_count != 6'd0, walk_new_head};
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // a freed slot is pushed onto the free list in the cycle of its link write
+  logic free_push;
+  logic [8:0] free_push_slot;
+
+  always_comb begin
+    free_push = 1'b0;
+    free_push_slot = select_slot;
+    case (state)
+      S_FREE: begin
+        free_push = (free_pending != '0) || table_free_pending;
+        free_push_slot = (free_pending != '0) ? select_slot : table_slot;
+      end
+      S_CHOOSE: begin
+        free_push = !(cand_found && (!reg_found || cand_key < reg_key));
+        free_push_slot = select_slot;
+      end
+      S_TABLE_FREE: begin
+        free_push = 1'b1;
+        free_push_slot = cand_slot;
+      end
+      S_WALK_FREE: begin
+        free_push = 1'b1;
+        free_push_slot = tl_slot;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign threshold_copy = !page_open && (prep_load || side_pop);
+
+  // engine
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_CLEAR;
+      clear_addr <= '0;
+      page_open <= 1'b0;
+      page_flush <= 1'b0;
+      reg_valid <= '0;
+      free_count <= '0;
+      fresh <= '0;
+      table_count <= '0;
+      block_count <= '0;
+      desc_count <= '0;
+      bw_pipe <= '0;
+      bk_valid <= 1'b0;
+      free_head <= '0;
+      line_is_page <= '0;
+      match_hold <= '0;
+      table_any <= '0;
+      table_sum_count <= '0;
+      walk_close <= '0;
+      walk_row <= '0;
+      walk_rows_left <= '0;
+      walk_col <= '0;
+      walk_col_first <= '0;
+      walk_cell <= '0;
+      need_evict <= '0;
+      need_alloc <= '0;
+      drop_box <= '0;
+      table_free_pending <= '0;
+      dest <= '0;
+      dest_slot <= '0;
+      cand_slot <= '0;
+      cand_ymax <= '0;
+      table_ymax_max <= '0;
+      table_low <= '0;
+      free_pending <= '0;
+      line_y <= '0;
+      page_flags <= '0;
+      line_threshold <= '0;
+      block_threshold <= '0;
+      reg_closing <= '0;
+      table_may_close <= '0;
+      reg_known <= '0;
+      reg_found <= '0;
+      cand_known <= '0;
+      cand_found <= '0;
+      scan_index <= '0;
+      above_min <= '0;
+      walk_all_rows <= '0;
+      walk_row_end <= '0;
+      reg_key <= '0;
+      close_index <= '0;
+      closed_xmin <= '0;
+      closed_xmax <= '0;
+      closed_ymin <= '0;
+      closed_ymax <= '0;
+      block_merge <= '0;
+      bw_low <= '0;
+      acc_xmin <= '0;
+      acc_xmax <= '0;
+      acc_ymin <= '0;
+      acc_ymax <= '0;
+      acc_count <= '0;
+      bw_read <= '0;
+      bw_write <= '0;
+      bw_min <= '0;
+      block_ymax_min <= '0;
+      walk_dirty <= '0;
+      walk_cell_head <= '0;
+      walk_cell_count <= '0;
+      walk_new_head <= '0;
+      walk_new_count <= '0;
+      walk_cur <= '0;
+      walk_left <= '0;
+      walk_prev_valid <= '0;
+      tl_xmin <= '0;
+      tl_xmax <= '0;
+      tl_ymin <= '0;
+      tl_ymax <= '0;
+      tl_sum <= '0;
+      tl_count <= '0;
+      tl_link <= '0;
+      tl_slot <= '0;
+      walk_prev <= '0;
+      cand_key <= '0;
+      cand_xmax <= '0;
+      cand_count <= '0;
+      cand_link <= '0;
+      cand_cell <= '0;
+      cand_cell_head <= '0;
+      cand_cell_count <= '0;
+      cand_pred <= '0;
+      cand_pred_valid <= '0;
+      table_slot <= '0;
+      table_xmin <= '0;
+      table_xmax <= '0;
+      table_ymin <= '0;
+      table_ymax <= '0;
+      for (int i = 0; i < N; i++) begin
+        reg_xmin[i] <= '0;
+        reg_xmax[i] <= '0;
+        reg_ymin[i] <= '0;
+        reg_ymax[i] <= '0;
+        reg_sum[i] <= '0;
+        reg_count[i] <= '0;
+        reg_slot[i] <= '0;
+      end
+    end else begin
+      if (threshold_copy) begin
+        page_open <= 1'b1;
+      end
+      if (out_push && out_space && state != S_TRAILER) begin
+        desc_count <= desc_count + 16'd1;
+      end
+      if (free_push) begin
+        free_count <= free_count + 10'd1;
+        free_head <= free_push_slot;
+      end
+
+      bw_pipe <= {bw_pipe[1:0], bw_issue};
+      bk_valid <= (state == S_BLOCK_WALK) && bw_pipe[2];
+
+      case (state)
+        S_CLEAR: begin
+          if (!bist_req.enable) begin
+            clear_addr <= clear_addr + 10'd1;
+            if (clear_addr == 10'd511) begin
+              state <= S_DISPATCH;
+            end
+          end else begin
+            clear_addr <= '0;
+          end
+        end
+
+        S_DISPATCH: begin
+          if (bist_req.enable) begin
+            clear_addr <= '0;
+            state <= S_CLEAR;
+          end else if (prep_valid || prep_load) begin
+            state <= S_COMPARE;
+          end else if (side_due) begin
+            line_y <= side_ymax;
+            page_flags <= side_flags;
+            line_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, close_now}) - 16'sd1;
+            block_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, block_close_now}) - 16'sd1;
+            case (side_kind)
+              ITEM_LINE: begin
+                line_is_page <= 1'b0;
+                state <= S_LINE_MARK;
+              end
+              ITEM_PAGE: begin
+                line_is_page <= 1'b1;
+                page_flush <= 1'b1;
+                line_threshold <= Y_ALL;
+                block_threshold <= Y_ALL;
+                state <= S_LINE_MARK;
+              end
+              ITEM_TAG: begin
+                state <= S_EMIT;
+              end
+              ITEM_BOX: begin
+                if (side_cls == CLS_RULE || side_cls == CLS_HALFTONE) begin
+                  state <= S_EMIT;
+                end
+              end
+              default: begin
+              end
+            endcase
+          end
+        end
+
+        S_EMIT: begin
+          if (out_space) begin
+            state <= S_DISPATCH;
+          end
+        end
+
+        S_COMPARE: begin
+          match_hold <= reg_match;
+          table_any <= 1'b0;
+          table_sum_count <= '0;
+          walk_close <= 1'b0;
+          walk_row <= box_ymin[8:4];
+          walk_rows_left <= window_rows(box_ymin[13:4], table_ymax_max[13:4]);
+          walk_mask <= column_hit;
+          walk_col <= first_column(column_hit);
+          walk_col_first <= first_column(column_hit);
+          walk_cell <= {box_ymin[8:4], first_column(column_hit)};
+          state <= box_needs_search ? S_WALK_SCAN : S_UNION1;
+        end
+
+        S_UNION1: begin
+          need_evict <= !any_register && (&reg_valid);
+          need_alloc <= !any_register && !table_any;
+          drop_box <= 1'b0;
+          table_free_pending <= any_register && table_any;
+          if (any_register) begin
+            dest <= lowest(match_hold);
+            dest_slot <= reg_slot[lowest(match_hold)];
+          end else begin
+            dest <= (&reg_valid) ? victim : lowest(~reg_valid);
+            dest_slot <= table_slot;
+          end
+          state <= S_UNION2;
+        end
+
+        S_UNION2: begin
+          if (need_alloc && fresh != 10'd512) begin
+            need_alloc <= 1'b0;
+            dest_slot <= fresh[8:0];
+            fresh <= fresh + 10'd1;
+          end
+          if (need_evict) begin
+            state <= S_EVICT;
+          end else if (need_alloc && fresh == 10'd512) begin
+            state <= S_ALLOC;
+          end else begin
+            state <= S_WRITE;
+          end
+        end
+
+        S_EVICT: begin
+          walk_cell <= {select_ymax[8:4], column_of(select_xmax)};
+          cand_slot <= select_slot;
+          cand_ymax <= select_ymax;
+          cand_left <= select_xmin[12:4];
+          state <= S_EVICT_WAIT1;
+        end
+
+        S_EVICT_WAIT1: begin
+          state <= S_EVICT_WAIT2;
+        end
+
+        S_EVICT_WAIT2: begin
+          state <= S_EVICT_DATA;
+        end
+
+        S_EVICT_DATA: begin
+          table_count <= table_count + 10'd1;
+          if (table_count == 10'd0) begin
+            table_ymax_max <= cand_ymax;
+            table_low <= {1'b0, cand_ymax};
+          end else begin
+            table_ymax_max <= max2(table_ymax_max, cand_ymax);
+            if ({1'b0, cand_ymax} < table_low) begin
+              table_low <= {1'b0, cand_ymax};
+            end
+          end
+          reg_valid[dest] <= 1'b0;
+          state <= need_alloc ? S_ALLOC : S_WRITE;
+        end
+
+        S_ALLOC: begin
+          if (fresh == 10'd512 && free_count != 10'd0) begin
+            state <= S_ALLOC_WAIT1;
+          end else begin
+            if (fresh == 10'd512) begin
+              drop_box <= 1'b1;
+            end else begin
+              dest_slot <= fresh[8:0];
+              fresh <= fresh + 10'd1;
+            end
+            state <= S_WRITE;
+          end
+        end
+
+        S_ALLOC_WAIT1: begin
+          state <= S_ALLOC_WAIT2;
+        end
+
+        S_ALLOC_WAIT2: begin
+          state <= S_ALLOC_DATA;
+        end
+
+        S_ALLOC_DATA: begin
+          dest_slot <= free_head;
+          free_head <= line_rdata[63:55];
+          free_count <= free_count - 10'd1;
+          state <= S_WRITE;
+        end
+
+        S_WRITE: begin
+          for (int i = 0; i < N; i++) begin
+            if (match_hold[i] && IW'(i) != dest) begin
+              reg_valid[i] <= 1'b0;
+            end
+          end
+          if (drop_box) begin
+            reg_valid[dest] <= 1'b0;
+          end else begin
+            reg_valid[dest] <= 1'b1;
+            reg_xmin[dest] <= union_xmin[12:0];
+            reg_xmax[dest] <= union_xmax[12:0];
+            reg_ymin[dest] <= union_ymin;
+            reg_ymax[dest] <= union_ymax;
+            reg_sum[dest] <= {1'b0, union_ymin} + {1'b0, union_ymax};
+            reg_count[dest] <= union_count;
+            reg_slot[dest] <= dest_slot;
+          end
+          free_pending <= match_hold & ~(N'(1) << dest);
+          if (prep_done) begin
+            state <= prep_load ? S_COMPARE : S_DISPATCH;
+          end else begin
+            state <= S_FREE;
+          end
+        end
+
+        S_FREE: begin
+          if (free_pending != '0) begin
+            free_pending[select] <= 1'b0;
+          end else if (table_free_pending) begin
+            table_free_pending <= 1'b0;
+          end else begin
+            state <= prep_load ? S_COMPARE : S_DISPATCH;
+          end
+        end
+
+        S_LINE_MARK: begin
+          reg_closing <= closing_now;
+          table_may_close <= table_closing_now;
+          reg_known <= 1'b0;
+          reg_found <= 1'b0;
+          cand_known <= 1'b0;
+          cand_found <= 1'b0;
+          if (line_is_page || closing_now != '0 || table_closing_now || block_closing_now) begin
+            state <= S_LINE_NEXT;
+          end else begin
+            state <= (prep_valid || prep_load) ? S_COMPARE : S_DISPATCH;
+          end
+        end
+
+        S_LINE_NEXT: begin
+          if (reg_closing != '0 && !reg_known) begin
+            scan_index <= '0;
+            reg_found <= 1'b0;
+            state <= S_SCAN;
+          end else if (table_may_close && table_count != 10'd0 && !cand_known) begin
+            walk_close <= 1'b1;
+            cand_found <= 1'b0;
+            above_min <= 15'h7fff;
+            walk_row <= table_low[8:4];
+            walk_rows_left <= window_rows(table_low[13:4], close_high[13:4]);
+            walk_all_rows <= (window_rows(table_low[13:4], close_high[13:4]) == 6'd32);
+            walk_row_end <= {1'b0, close_high[13:4], 4'hf} + 15'd1;
+            walk_mask <= column_used;
+            walk_col <= first_column(column_used);
+            walk_col_first <= first_column(column_used);
+            walk_cell <= {table_low[8:4], first_column(column_used)};
+            state <= S_WALK_SCAN;
+          end else if (reg_found || cand_found) begin
+            state <= S_CHOOSE;
+          end else begin
+            state <= S_BLOCK_CHECK;
+          end
+        end
+
+        S_SCAN: begin
+          if (reg_closing[scan_index] && (!reg_found || {select_ymin, select_xmin} < reg_key)) begin
+            reg_found <= 1'b1;
+            reg_key <= {select_ymin, select_xmin};
+            close_index <= scan_index;
+          end
+          if (scan_index == IW'(N - 1)) begin
+            reg_known <= 1'b1;
+            state <= S_LINE_NEXT;
+          end else begin
+            scan_index <= scan_index + 1'b1;
+          end
+        end
+
+        S_CHOOSE: begin
+          if (cand_found && (!reg_found || cand_key < reg_key)) begin
+            closed_xmin <= cand_key[12:0];
+            closed_xmax <= cand_xmax;
+            closed_ymin <= cand_key[26:13];
+            closed_ymax <= cand_ymax;
+            state <= S_TABLE_UNLINK;
+          end else begin
+            closed_xmin <= select_xmin;
+            closed_xmax <= select_xmax;
+            closed_ymin <= select_ymin;
+            closed_ymax <= select_ymax;
+            reg_valid[close_index] <= 1'b0;
+            reg_closing[close_index] <= 1'b0;
+            reg_known <= 1'b0;
+            reg_found <= 1'b0;
+            state <= S_BLOCK_START;
+          end
+        end
+
+        S_TABLE_UNLINK: begin
+          state <= S_TABLE_FREE;
+        end
+
+        S_TABLE_FREE: begin
+          table_count <= table_count - 10'd1;
+          cand_known <= 1'b0;
+          cand_found <= 1'b0;
+          state <= S_BLOCK_START;
+        end
+
+        S_BLOCK_START: begin
+          block_merge <= 1'b1;
+          bw_low <= $signed({2'b00, closed_ymin}) - $signed({2'b00, block_gap}) - 16'sd1;
+          acc_xmin <= closed_xmin;
+          acc_xmax <= closed_xmax;
+          acc_ymin <= closed_ymin;
+          acc_ymax <= closed_ymax;
+          acc_count <= 8'd1;
+          bw_read <= '0;
+          bw_write <= '0;
+          bw_min <= Y_TOP;
+          state <= S_BLOCK_WALK;
+        end
+
+        S_BLOCK_WALK: begin
+          if (bw_issue) begin
+            bw_read <= bw_read + 9'd1;
+          end
+          if (bk_keep) begin
+            bw_write <= bw_write + 9'd1;
+            bw_min <= min2(bw_min, bk_ymax);
+          end
+          if (bk_valid && bk_hit && block_merge) begin
+            acc_xmin <= (bk_record[12:0] < acc_xmin) ? bk_record[12:0] : acc_xmin;
+            acc_xmax <= (bk_record[25:13] > acc_xmax) ? bk_record[25:13] : acc_xmax;
+            acc_ymin <= min2(bk_record[39:26], acc_ymin);
+            acc_ymax <= max2(bk_ymax, acc_ymax);
+            acc_count <= add_sat255(acc_count, bk_record[61:54]);
+          end
+          if (bw_done) begin
+            state <= S_BLOCK_END;
+          end
+        end
+
+        S_BLOCK_END: begin
+          if (block_merge) begin
+            if (bw_write < 9'd256) begin
+              block_count <= bw_write + 9'd1;
+              block_ymax_min <= min2(bw_min, acc_ymax);
+            end else begin
+              block_count <= bw_write;
+              block_ymax_min <= bw_min;
+            end
+            state <= S_LINE_NEXT;
+          end else begin
+            block_count <= bw_write;
+            block_ymax_min <= bw_min;
+            state <= line_is_page ? S_TRAILER : ((prep_valid || prep_load) ? S_COMPARE : S_DISPATCH);
+          end
+        end
+
+        S_BLOCK_CHECK: begin
+          if (block_closing_now) begin
+            block_merge <= 1'b0;
+            bw_read <= '0;
+            bw_write <= '0;
+            bw_min <= Y_TOP;
+            state <= S_BLOCK_WALK;
+          end else begin
+            state <= line_is_page ? S_TRAILER : ((prep_valid || prep_load) ? S_COMPARE : S_DISPATCH);
+          end
+        end
+
+        S_TRAILER: begin
+          if (out_space) begin
+            desc_count <= '0;
+            page_open <= 1'b0;
+            page_flush <= 1'b0;
+            free_count <= '0;
+            fresh <= '0;
+            state <= S_DISPATCH;
+          end
+        end
+
+        S_WALK_SCAN: begin
+          if (scan_found) begin
+            walk_row <= scan_cell[2][8:4];
+            walk_col <= scan_cell[2][3:0];
+            walk_cell <= scan_cell[2];
+            walk_rows_left <= scan_rows_left[2];
+            walk_cell_head <= grid_rdata[8:0];
+            walk_cell_count <= grid_rdata[15:10];
+            walk_new_head <= grid_rdata[8:0];
+            walk_new_count <= grid_rdata[15:10];
+            walk_cur <= grid_rdata[8:0];
+            walk_left <= grid_rdata[15:10];
+            walk_prev_valid <= 1'b0;
+            walk_dirty <= 1'b0;
+            state <= S_WALK_READ;
+          end else if (scan_pipe[2] && scan_last[2]) begin
+            walk_dirty <= 1'b0;
+            state <= S_WALK_NEXT;
+          end else if (!scan_end && !walk_last_cell) begin
+            walk_row <= walk_next_row;
+            walk_col <= walk_next_col;
+            walk_cell <= {walk_next_row, walk_next_col};
+            if (walk_row_done) begin
+              walk_rows_left <= walk_rows_left - 6'd1;
+            end
+          end
+        end
+
+        S_WALK_READ: begin
+          state <= S_WALK_READ_WAIT1;
+        end
+
+        S_WALK_READ_WAIT1: begin
+          state <= S_WALK_READ_WAIT2;
+        end
+
+        S_WALK_READ_WAIT2: begin
+          state <= S_WALK_DECODE;
+        end
+
+        S_WALK_DECODE: begin
+          tl_xmin <= line_rdata[12:0];
+          tl_xmax <= line_rdata[25:13];
+          tl_ymin <= line_rdata[39:26];
+          tl_ymax <= line_rdata[39:26] + {5'b0, line_rdata[48:40]};
+          tl_sum <= {line_rdata[39:26], 1'b0} + {6'b0, line_rdata[48:40]};
+          tl_count <= line_rdata[54:49];
+          tl_link <= line_rdata[63:55];
+          tl_slot <= walk_cur;
+          state <= S_WALK_EVAL;
+        end
+
+        S_WALK_EVAL: begin
+          walk_left <= walk_left - 6'd1;
+          walk_cur <= tl_link;
+          if (walk_close) begin
+            walk_prev <= tl_slot;
+            walk_prev_valid <= 1'b1;
+            if (tl_closing) begin
+              if (!cand_found || {tl_ymin, tl_xmin} < cand_key) begin
+                cand_found <= 1'b1;
+                cand_key <= {tl_ymin, tl_xmin};
+                cand_xmax <= tl_xmax;
+                cand_ymax <= tl_ymax;
+                cand_count <= tl_count;
+                cand_slot <= tl_slot;
+                cand_link <= tl_link;
+                cand_cell <= walk_cell;
+                cand_cell_head <= walk_cell_head;
+                cand_cell_count <= walk_cell_count;
+                cand_pred <= walk_prev;
+                cand_pred_valid <= walk_prev_valid;
+              end
+            end else if ({1'b0, tl_ymax} < above_min) begin
+              above_min <= {1'b0, tl_ymax};
+            end
+          end else if (tl_match) begin
+            walk_dirty <= 1'b1;
+            walk_new_count <= walk_new_count - 6'd1;
+            table_count <= table_count - 10'd1;
+            if (!walk_prev_valid) begin
+              walk_new_head <= tl_link;
+            end
+            if (!table_any) begin
+              table_any <= 1'b1;
+              table_slot <= tl_slot;
+              table_xmin <= {1'b0, tl_xmin};
+              table_xmax <= {1'b0, tl_xmax};
+              table_ymin <= tl_ymin;
+              table_ymax <= tl_ymax;
+              table_sum_count <= tl_count;
+            end else begin
+              table_xmin <= min2(table_xmin, {1'b0, tl_xmin});
+              table_xmax <= max2(table_xmax, {1'b0, tl_xmax});
+              table_ymin <= min2(table_ymin, tl_ymin);
+              table_ymax <= max2(table_ymax, tl_ymax);
+              table_sum_count <= add_sat63(table_sum_count, tl_count);
+            end
+          end else begin
+            walk_prev <= tl_slot;
+            walk_prev_valid <= 1'b1;
+          end
+          if (walk_free_now) begin
+            state <= S_WALK_FREE;
+          end else if (walk_left != 6'd1) begin
+            state <= S_WALK_READ_WAIT2;
+          end else begin
+            state <= S_WALK_NEXT;
+          end
+        end
+
+        S_WALK_FREE: begin
+          state <= (walk_left != 6'd0) ? S_WALK_DECODE : S_WALK_NEXT;
+        end
+
+        S_WALK_NEXT: begin
+          walk_dirty <= 1'b0;
+          if (walk_last_cell) begin
+            if (walk_close) begin
+              cand_known <= 1'b1;
+              if (!cand_found) begin
+                table_may_close <= 1'b0;
+                if (walk_all_rows || above_min < walk_row_end) begin
+                  table_low <= above_min;
+                end else begin
+                  table_low <= walk_row_end;
+                end
+              end
+              state <= S_LINE_NEXT;
+            end else begin
+              state <= S_UNION1;
+            end
+          end else begin
+            walk_row <= walk_next_row;
+            walk_col <= walk_next_col;
+            walk_cell <= {walk_next_row, walk_next_col};
+            if (walk_row_done) begin
+              walk_rows_left <= walk_rows_left - 6'd1;
+            end
+            state <= S_WALK_SCAN;
+          end
+        end
+
+        default: begin
+          state <= S_DISPATCH;
+        end
+      endcase
+    end
+  end
+
+  // block walk read pipeline
+  always_ff @(posedge clk) begin
+    bw_pipe_index[0] <= bw_read[7:0];
+    bw_pipe_index[1] <= bw_pipe_index[0];
+    bw_pipe_index[2] <= bw_pipe_index[1];
+    if (bw_pipe[2]) begin
+      bk_index <= bw_pipe_index[2];
+      bk_record <= block_rdata;
+      bk_ymax <= block_rdata[39:26] + block_rdata[53:40];
+    end
+  end
+
+  // status
+  assign perf_busy = (box_entered != box_finished);
+  assign idle = (state == S_DISPATCH) && !prep_valid && !side_valid && (box_entered == box_taken)
+              && !out_valid && !page_open && (reg_valid == '0) && (table_count == 10'd0)
+              && (block_count == 9'd0);
+
+  logic unused_inputs;
+  assign unused_inputs = ^{in_item.dtype, in_item.count, thresholds.noise_max, thresholds.text_max,
+                           thresholds.rule_thick, thresholds.rule_len, thresholds.halftone_density,
+                           grid_rdata[31:16], grid_rdata[9], store_rdata[63:BOX_BITS], side_fill,
+                           cand_count, block_rdata[63:62], head_sum_up[0], union_xmin[13], union_xmax[13], close_high[3:0]};
+
+endmodule

@@ -1,0 +1,648 @@
+`timescale 1ns / 1ps
+
+module seg_merger_tb;
+  import seg_pkg::*;
+
+  parameter int MERGE_COMPARATORS = 8;
+  parameter int SEED = 1;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  thresholds_t thresholds;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  item_t       in_item = '0;
+  logic        out_valid;
+  logic        out_ready = 1'b1;
+  item_t       out_item;
+  logic        idle;
+  logic        perf_busy;
+  logic        perf_text_box;
+  bist_req_t   bist_req = '0;
+  bist_resp_t  bist_resp [4];
+
+  always #4.166 clk = ~clk;
+
+  seg_merger #(.MERGE_COMPARATORS(MERGE_COMPARATORS)) dut (
+    .clk(clk), .rst_n(rst_n), .thresholds(thresholds),
+    .in_valid(in_valid), .in_ready(in_ready), .in_item(in_item),
+    .out_valid(out_valid), .out_ready(out_ready), .out_item(out_item),
+    .idle(idle), .perf_busy(perf_busy), .perf_text_box(perf_text_box),
+    .bist_req(bist_req), .bist_resp(bist_resp)
+  );
+
+  // golden model of the merge rules, with unbounded sets
+  typedef struct {
+    int xmin;
+    int xmax;
+    int ymin;
+    int ymax;
+    int count;
+  } rec_t;
+
+  rec_t lines [$];
+  rec_t blocks [$];
+  logic [95:0] expected [$];
+  logic [95:0] received [$];
+  int   expected_trailer_count;
+  int   tallest_line;
+  int   gap_x;
+  int   close_y;
+  int   block_gap;
+  int   block_close_y;
+
+  function automatic logic [95:0] pack(int dtype, int flags, int xmin, int xmax, int ymin, int ymax, int count);
+    return {8'(dtype), 8'(flags), 16'(xmin), 16'(xmax), 16'(ymin), 16'(ymax), 16'(count)};
+  endfunction
+
+  function automatic int imin(int a, int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int imax(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic bit joins_line(rec_t b, rec_t l);
+    int gap;
+    int overlap;
+    gap = imax(b.xmin - l.xmax, l.xmin - b.xmax) - 1;
+    overlap = imin(b.ymax, l.ymax) - imax(b.ymin, l.ymin) + 1;
+    return (gap <= gap_x) && (2 * overlap >= imin(b.ymax - b.ymin + 1, l.ymax - l.ymin + 1));
+  endfunction
+
+  function automatic void model_text_box(rec_t b);
+    rec_t merged;
+    rec_t kept [$];
+    merged = b;
+    merged.count = 1;
+    foreach (lines[i]) begin
+      if (joins_line(b, lines[i])) begin
+        merged.xmin = imin(merged.xmin, lines[i].xmin);
+        merged.xmax = imax(merged.xmax, lines[i].xmax);
+        merged.ymin = imin(merged.ymin, lines[i].ymin);
+        merged.ymax = imax(merged.ymax, lines[i].ymax);
+        merged.count = imin(63, merged.count + lines[i].count);
+      end else begin
+        kept.push_back(lines[i]);
+      end
+    end
+    kept.push_back(merged);
+    lines = kept;
+    tallest_line = imax(tallest_line, merged.ymax - merged.ymin + 1);
+  endfunction
+
+  function automatic void model_line_to_blocks(rec_t l);
+    rec_t merged;
+    rec_t kept [$];
+    merged = l;
+    merged.count = 1;
+    foreach (blocks[i]) begin
+      if (l.xmin <= blocks[i].xmax && blocks[i].xmin <= l.xmax && l.ymin - blocks[i].ymax - 1 <= block_gap) begin
+        merged.xmin = imin(merged.xmin, blocks[i].xmin);
+        merged.xmax = imax(merged.xmax, blocks[i].xmax);
+        merged.ymin = imin(merged.ymin, blocks[i].ymin);
+        merged.ymax = imax(merged.ymax, blocks[i].ymax);
+        merged.count = imin(255, merged.count + blocks[i].count);
+      end else begin
+        kept.push_back(blocks[i]);
+      end
+    end
+    kept.push_back(merged);
+    blocks = kept;
+  endfunction
+
+  function automatic void model_close(int y, bit page);
+    rec_t closing [$];
+    rec_t open_lines [$];
+    rec_t open_blocks [$];
+    foreach (lines[i]) begin
+      if (page || lines[i].ymax + close_y < y) begin
+        closing.push_back(lines[i]);
+      end else begin
+        open_lines.push_back(lines[i]);
+      end
+    end
+    lines = open_lines;
+    closing.sort() with (item.ymin * 16384 + item.xmin);
+    foreach (closing[i]) begin
+      model_line_to_blocks(closing[i]);
+    end
+    foreach (blocks[i]) begin
+      if (page || blocks[i].ymax + block_close_y < y) begin
+        expected.push_back(pack(DESC_BLOCK, 0, blocks[i].xmin, blocks[i].xmax, blocks[i].ymin, blocks[i].ymax,
+                                blocks[i].count));
+      end else begin
+        open_blocks.push_back(blocks[i]);
+      end
+    end
+    blocks = open_blocks;
+  endfunction
+
+  function automatic void model_item(item_t it);
+    rec_t b;
+    b.xmin = int'(it.xmin);
+    b.xmax = int'(it.xmax);
+    b.ymin = int'(it.ymin);
+    b.ymax = int'(it.ymax);
+    b.count = 1;
+    case (it.kind)
+      ITEM_BOX: begin
+        if (it.cls == CLS_TEXT) begin
+          model_text_box(b);
+        end else if (it.cls == CLS_RULE) begin
+          expected.push_back(pack(DESC_RULE, it.flags, b.xmin, b.xmax, b.ymin, b.ymax, 0));
+        end else if (it.cls == CLS_HALFTONE) begin
+          expected.push_back(pack(DESC_HALFTONE, it.flags, b.xmin, b.xmax, b.ymin, b.ymax, 0));
+        end
+      end
+      ITEM_TAG: begin
+        expected.push_back(pack(DESC_TAG, it.flags, b.xmin, b.xmax, b.ymin, b.ymax, 0));
+      end
+      ITEM_LINE: begin
+        model_close(int'(it.ymax), 1'b0);
+      end
+      ITEM_PAGE: begin
+        model_close(int'(it.ymax), 1'b1);
+        expected_trailer_count = expected.size();
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // stimulus helpers
+  item_t page_items [$];
+  item_t boxes [$];
+  int    errors = 0;
+  int    pages = 0;
+  bit    input_gaps = 1'b0;
+  bit    output_stalls = 1'b0;
+  int    busy_cycles = 0;
+  int    text_boxes = 0;
+  int    cycle = 0;
+  bit    paced = 1'b0;
+  int    paced_start;
+  int    paced_lines;
+
+  function automatic item_t make_box(int cls, int xmin, int xmax, int ymin, int ymax);
+    item_t it;
+    it = '0;
+    it.kind = ITEM_BOX;
+    it.cls = 2'(cls);
+    it.flags = (cls == CLS_HALFTONE) ? 8'h01 : 8'h00;
+    it.xmin = 13'(xmin);
+    it.xmax = 13'(xmax);
+    it.ymin = 14'(ymin);
+    it.ymax = 14'(ymax);
+    return it;
+  endfunction
+
+  // boxes are sorted by ymax and placed before the LINE item that closes them
+  function automatic void build_page(int last_line, int flags);
+    item_t it;
+    int    next;
+    page_items.delete();
+    boxes.sort() with (int'(item.ymax));
+    next = 0;
+    for (int y = 0; y <= last_line; y++) begin
+      while (next < boxes.size() && int'(boxes[next].ymax) == y - 1) begin
+        page_items.push_back(boxes[next]);
+        next++;
+      end
+      it = '0;
+      it.kind = ITEM_LINE;
+      it.ymin = 14'(y);
+      it.ymax = 14'(y);
+      page_items.push_back(it);
+    end
+    while (next < boxes.size()) begin
+      page_items.push_back(boxes[next]);
+      next++;
+    end
+    it = '0;
+    it.kind = ITEM_PAGE;
+    it.flags = 8'(flags);
+    it.ymax = 14'(last_line);
+    page_items.push_back(it);
+  endfunction
+
+  function automatic void set_thresholds(int gap, int line_close, int bgap, int bclose);
+    gap_x = gap;
+    close_y = line_close;
+    block_gap = bgap;
+    block_close_y = bclose;
+    thresholds.noise_max = 13'd2;
+    thresholds.text_max = 13'd128;
+    thresholds.rule_thick = 13'd8;
+    thresholds.rule_len = 13'd256;
+    thresholds.halftone_density = 8'd64;
+    thresholds.line_gap_x = 13'(gap);
+    thresholds.line_close = 14'(line_close);
+    thresholds.block_gap_y = 14'(bgap);
+    thresholds.block_close = 14'(bclose);
+  endfunction
+
+  // output side
+  item_t trailer;
+  bit    trailer_seen;
+
+  // sampled a little after the falling edge, once every input has settled
+  always begin
+    @(negedge clk);
+    out_ready = output_stalls ? ($urandom_range(0, 3) != 0) : 1'b1;
+    #1;
+    if (rst_n && out_valid && out_ready) begin
+      if (out_item.kind == ITEM_PAGE) begin
+        trailer = out_item;
+        trailer_seen = 1'b1;
+      end else if (out_item.kind == ITEM_DESC) begin
+        received.push_back(pack(int'(out_item.dtype), int'(out_item.flags), int'(out_item.xmin), int'(out_item.xmax),
+                                int'(out_item.ymin), int'(out_item.ymax), int'(out_item.count)));
+      end else begin
+        $display("ERROR: unexpected item kind %0d", out_item.kind);
+        errors++;
+      end
+    end
+    if (rst_n && perf_busy) begin
+      busy_cycles++;
+    end
+    if (rst_n && perf_text_box) begin
+      text_boxes++;
+    end
+    cycle++;
+  end
+
+  // in_ready depends on state only, so its value at the falling edge decides the next rising edge
+  task automatic put(item_t it);
+    bit taken;
+    // lines of 320 beats come every 768 core cycles, and the classifier sends a box every second cycle
+    if (paced) begin
+      while (cycle - paced_start < paced_lines * 768) begin
+        in_valid = 1'b0;
+        @(negedge clk);
+      end
+      if (it.kind == ITEM_LINE) begin
+        paced_lines++;
+      end
+    end
+    if (input_gaps) begin
+      while ($urandom_range(0, 2) == 0) begin
+        in_valid = 1'b0;
+        @(negedge clk);
+      end
+    end
+    in_item = it;
+    in_valid = 1'b1;
+    taken = 1'b0;
+    while (!taken) begin
+      taken = in_ready;
+      @(negedge clk);
+    end
+    if (paced && it.kind == ITEM_BOX) begin
+      in_valid = 1'b0;
+      @(negedge clk);
+    end
+  endtask
+
+  // items go back to back unless input gaps are enabled
+  task automatic send_page(string name);
+    int start_errors;
+    int last_line;
+    start_errors = errors;
+    lines.delete();
+    blocks.delete();
+    expected.delete();
+    received.delete();
+    tallest_line = 0;
+    trailer_seen = 1'b0;
+    foreach (page_items[i]) begin
+      model_item(page_items[i]);
+    end
+    last_line = int'(page_items[page_items.size() - 1].ymax);
+    @(negedge clk);
+    foreach (page_items[i]) begin
+      put(page_items[i]);
+    end
+    in_valid = 1'b0;
+    while (!trailer_seen) begin
+      @(posedge clk);
+    end
+    repeat (4) @(posedge clk);
+    check_page(name, last_line, int'(page_items[page_items.size() - 1].flags));
+    pages++;
+    if (errors != start_errors) begin
+      $display("FAIL page %s", name);
+    end else begin
+      $display("pass page %s: %0d items, %0d descriptors", name, page_items.size(), received.size());
+    end
+  endtask
+
+  task automatic check_page(string name, int last_line, int flags);
+    expected.sort();
+    received.sort();
+    if (expected.size() != received.size()) begin
+      $display("ERROR %s: %0d descriptors, expected %0d", name, received.size(), expected.size());
+      errors++;
+    end
+    for (int i = 0; i < imin(expected.size(), received.size()); i++) begin
+      if (expected[i] != received[i]) begin
+        $display("ERROR %s: descriptor %0d got %h expected %h", name, i, received[i], expected[i]);
+        errors++;
+        break;
+      end
+    end
+    if (int'(trailer.count) != expected_trailer_count || int'(trailer.ymax) != last_line
+        || int'(trailer.flags) != flags || trailer.dtype != DESC_PAGE) begin
+      $display("ERROR %s: trailer count %0d ymax %0d flags %0h, expected %0d %0d %0h", name, trailer.count,
+               trailer.ymax, trailer.flags, expected_trailer_count, last_line, flags);
+      errors++;
+    end
+    if (!idle) begin
+      $display("ERROR %s: merger not idle after the trailer", name);
+      errors++;
+    end
+  endtask
+
+  // one word of glyphs on one baseline
+  function automatic int add_word(int x, int top, int letters);
+    int width;
+    for (int k = 0; k < letters; k++) begin
+      width = 14 + (k * 7) % 9;
+      boxes.push_back(make_box(CLS_TEXT, x, x + width - 1, top + ((k % 3 == 0) ? 0 : 10), top + 39));
+      x = x + width + 5;
+    end
+    return x;
+  endfunction
+
+  task automatic test_one_word();
+    boxes.delete();
+    void'(add_word(100, 50, 6));
+    build_page(120, 0);
+    send_page("one word, back to back");
+  endtask
+
+  // fragment a leaves the registers before the g that joins a and b
+  task automatic test_g_join();
+    boxes.delete();
+    boxes.push_back(make_box(CLS_TEXT, 100, 140, 100, 128));
+    for (int k = 0; k < MERGE_COMPARATORS + 3; k++) begin
+      boxes.push_back(make_box(CLS_TEXT, 400 + 300 * k, 430 + 300 * k, 100, 130));
+    end
+    boxes.push_back(make_box(CLS_TEXT, 190, 230, 100, 130));
+    boxes.push_back(make_box(CLS_TEXT, 145, 185, 105, 135));
+    build_page(200, 8'h10);
+    send_page("g joins an evicted fragment");
+  endtask
+
+  // pairs placed exactly at the edges of the gap and overlap rules
+  task automatic test_edges();
+    int pair;
+    int left;
+    int top;
+    int heights [4] = '{5, 20, 21, 40};
+    boxes.delete();
+    pair = 0;
+    for (int h = 0; h < 4; h++) begin
+      for (int dy = -40; dy <= 40; dy++) begin
+        left = 20 + (pair % 19) * 260;
+        top = 60 + (pair / 19) * 150;
+        boxes.push_back(make_box(CLS_TEXT, left, left + 39, top, top + 20));
+        boxes.push_back(make_box(CLS_TEXT, left + 50, left + 89, top + dy, top + dy + heights[h] - 1));
+        pair++;
+      end
+    end
+    for (int gap = gap_x - 1; gap <= gap_x + 1; gap++) begin
+      left = 20 + (pair % 19) * 260;
+      top = 60 + (pair / 19) * 150;
+      boxes.push_back(make_box(CLS_TEXT, left, left + 39, top, top + 20));
+      boxes.push_back(make_box(CLS_TEXT, left + 40 + gap, left + 79 + gap, top, top + 20));
+      pair++;
+    end
+    build_page(60 + (pair / 19 + 1) * 150, 0);
+    send_page("edges of the gap and overlap rules");
+  endtask
+
+  // paragraphs that join into blocks and close within the page
+  task automatic test_blocks();
+    int x;
+    boxes.delete();
+    for (int row = 0; row < 12; row++) begin
+      x = 50;
+      for (int w = 0; w < 5; w++) begin
+        x = add_word(x, 30 + row * 60 + ((row >= 6) ? 300 : 0), 4) + 25;
+      end
+      x = 2600;
+      for (int w = 0; w < 3; w++) begin
+        x = add_word(x, 30 + row * 60, 5) + 25;
+      end
+    end
+    boxes.push_back(make_box(CLS_RULE, 0, 5000, 20, 24));
+    boxes.push_back(make_box(CLS_HALFTONE, 3000, 4000, 900, 1200));
+    boxes.push_back(make_box(CLS_NOISE, 10, 11, 5, 6));
+    build_page(1400, 0);
+    page_items.insert(300, '{kind: ITEM_TAG, cls: 2'd0, dtype: 3'd0, flags: 8'h02, xmin: 13'd4000,
+                             xmax: 13'd5119, ymin: 14'd250, ymax: 14'd250, count: 27'd0});
+    send_page("blocks join and close");
+  endtask
+
+  // random boxes with random thresholds
+  task automatic test_random(int count, int height, string name);
+    int x;
+    int y;
+    int w;
+    int h;
+    int c;
+    int tries;
+    tries = 0;
+    do begin
+      boxes.delete();
+      for (int k = 0; k < count; k++) begin
+        w = $urandom_range(3, 90);
+        h = $urandom_range(3, 60);
+        x = $urandom_range(0, 5119 - w);
+        y = $urandom_range(0, height - h);
+        c = $urandom_range(0, 99);
+        if (c < 85) begin
+          boxes.push_back(make_box(CLS_TEXT, x, x + w - 1, y, y + h - 1));
+        end else if (c < 91) begin
+          boxes.push_back(make_box(CLS_RULE, x, x + w - 1, y, y + h - 1));
+        end else if (c < 96) begin
+          boxes.push_back(make_box(CLS_HALFTONE, x, x + w - 1, y, y + h - 1));
+        end else begin
+          boxes.push_back(make_box(CLS_NOISE, x, x + 1, y, y + 1));
+        end
+      end
+      build_page(height, $urandom_range(0, 31));
+      tallest_line = 0;
+      lines.delete();
+      blocks.delete();
+      expected.delete();
+      foreach (page_items[i]) begin
+        model_item(page_items[i]);
+      end
+      tries++;
+    end while (tallest_line > 512 && tries < 20);
+    send_page(name);
+  endtask
+
+  // three columns of text rows, as on a dense page
+  task automatic test_dense(int rows);
+    int x;
+    int top;
+    int column_left;
+    int start_busy;
+    int start_boxes;
+    boxes.delete();
+    for (int row = 0; row < rows; row++) begin
+      top = 40 + row * 64;
+      for (int col = 0; col < 3; col++) begin
+        column_left = 60 + col * 1700;
+        x = column_left;
+        while (x < column_left + 1500) begin
+          x = add_word(x, top, $urandom_range(2, 8)) + $urandom_range(16, 30);
+          if ($urandom_range(0, 3) == 0) begin
+            boxes.push_back(make_box(CLS_TEXT, x - 40, x - 35, top + 2, top + 7));
+          end
+        end
+      end
+    end
+    build_page(rows * 64 + 100, 0);
+    start_busy = busy_cycles;
+    start_boxes = text_boxes;
+    send_page("dense text");
+    $display("dense page: N=%0d, %0d text boxes, %0d busy cycles, %0.2f cycles per box", MERGE_COMPARATORS,
+             text_boxes - start_boxes, busy_cycles - start_busy,
+             real'(busy_cycles - start_busy) / real'(text_boxes - start_boxes));
+  endtask
+
+  // page of merger items dumped from the reference model, with its expected descriptors
+  logic [ITEM_BITS-1:0] workload_items [8192];
+  logic [ITEM_BITS-1:0] workload_expect [1024];
+  string workload_prefix;
+
+  task automatic test_workload(bit pace);
+    item_t it;
+    int start_busy;
+    int start_boxes;
+    int start_errors;
+    string mode;
+    logic [95:0] reference [$];
+    logic [95:0] got [$];
+    reference.delete();
+    got.delete();
+    foreach (workload_items[i]) begin
+      workload_items[i] = '1;
+    end
+    foreach (workload_expect[i]) begin
+      workload_expect[i] = '1;
+    end
+    $readmemh({workload_prefix, "_items.hex"}, workload_items);
+    $readmemh({workload_prefix, "_expect.hex"}, workload_expect);
+    if (&workload_items[0] || &workload_expect[0]) begin
+      $display("ERROR workload: no items in %s_items.hex or %s_expect.hex", workload_prefix, workload_prefix);
+      errors++;
+      return;
+    end
+    page_items.delete();
+    for (int i = 0; !(&workload_items[i]); i++) begin
+      page_items.push_back(item_t'(workload_items[i]));
+    end
+    start_errors = errors;
+    start_busy = busy_cycles;
+    start_boxes = text_boxes;
+    paced = pace;
+    paced_lines = 0;
+    paced_start = cycle;
+    if (pace) begin
+      mode = "paced";
+    end else begin
+      mode = "back to back";
+    end
+    send_page({"workload, ", mode});
+    paced = 1'b0;
+
+    // the model's descriptors carry no count
+    for (int i = 0; !(&workload_expect[i]); i++) begin
+      it = item_t'(workload_expect[i]);
+      if (it.kind == ITEM_DESC) begin
+        reference.push_back(pack(int'(it.dtype), int'(it.flags), int'(it.xmin), int'(it.xmax), int'(it.ymin),
+                                 int'(it.ymax), 0));
+      end else if (int'(it.count) != int'(trailer.count) || it.ymax != trailer.ymax || it.flags != trailer.flags) begin
+        $display("ERROR workload: trailer differs from the model");
+        errors++;
+      end
+    end
+    foreach (received[i]) begin
+      got.push_back({received[i][95:16], 16'd0});
+    end
+    reference.sort();
+    got.sort();
+    if (got.size() != reference.size()) begin
+      $display("ERROR workload: %0d descriptors, the model has %0d", got.size(), reference.size());
+      errors++;
+    end
+    for (int i = 0; i < imin(got.size(), reference.size()); i++) begin
+      if (got[i] != reference[i]) begin
+        $display("ERROR workload: descriptor %0d got %h, the model has %h", i, got[i], reference[i]);
+        errors++;
+        break;
+      end
+    end
+    $display("workload %s: N=%0d, %0d text boxes, %0d busy cycles, %0.2f cycles per box, %0d model descriptors%s",
+             mode, MERGE_COMPARATORS, text_boxes - start_boxes, busy_cycles - start_busy,
+             real'(busy_cycles - start_busy) / real'(text_boxes - start_boxes), reference.size(),
+             (errors == start_errors) ? "" : ", FAIL");
+  endtask
+
+  initial begin
+    void'($urandom(SEED));
+    set_thresholds(48, 160, 48, 320);
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    while (!idle) begin
+      @(posedge clk);
+    end
+
+    test_one_word();
+    test_g_join();
+    test_edges();
+    set_thresholds(30, 20, 40, 60);
+    test_blocks();
+    set_thresholds(48, 160, 48, 320);
+    test_dense(40);
+    if ($value$plusargs("workload=%s", workload_prefix)) begin
+      test_workload(1'b0);
+      test_workload(1'b1);
+    end else begin
+      $display("workload page not run: no +workload=<prefix>");
+    end
+
+    input_gaps = 1'b1;
+    output_stalls = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      set_thresholds($urandom_range(0, 120), $urandom_range(0, 300), $urandom_range(0, 120), $urandom_range(0, 400));
+      test_random(150 + 40 * k, 400 + 50 * k, $sformatf("random %0d", k));
+    end
+    input_gaps = 1'b0;
+    output_stalls = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      set_thresholds($urandom_range(20, 80), $urandom_range(0, 60), $urandom_range(0, 80), $urandom_range(0, 120));
+      test_random(600, 600, $sformatf("random burst %0d", k));
+    end
+
+    if (errors == 0) begin
+      $display("PASS seg_merger_tb N=%0d: %0d pages", MERGE_COMPARATORS, pages);
+    end else begin
+      $display("FAIL seg_merger_tb N=%0d: %0d errors", MERGE_COMPARATORS, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL seg_merger_tb: timeout");
+    $finish;
+  end
+
+endmodule
