@@ -29,7 +29,7 @@ bench:
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-ASSIGNIN -Irtl -Itb --Mdir $(BUILD)/bench/obj \
 		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
 	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
-		$(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 | tail -1; done
+		echo "$$t: $$($(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1)"; done
 
 signoff-function:
 	signoff run signoff/orontes_seg.toml --only lock,design,bench --out $(BUILD)/signoff/function

@@ -210,7 +210,8 @@ module seg_classifier
       out_item <= '0;
       out_item.kind <= is_comp ? ITEM_BOX : item_6.kind;
       out_item.cls <= is_comp ? cls : 2'b00;
-      out_item.flags <= item_6.flags;
+      // the overflow-component mark has served its purpose once the class is chosen
+      out_item.flags <= is_comp ? 8'h00 : item_6.flags;
       out_item.xmin <= item_6.xmin;
       out_item.xmax <= item_6.xmax;
       out_item.ymin <= item_6.ymin;

@@ -33,6 +33,8 @@ module seg_mbist
   } state_t;
 
   state_t state;
+  logic stale;
+  logic [1:0] settle;
   logic core_idle_seen;
   logic inject_enable_run;
   logic [3:0] inject_macro_run;
@@ -67,6 +69,8 @@ module seg_mbist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      stale <= 1'b1;
+      settle <= 2'd0;
       hold <= 1'b0;
       acknowledge <= 1'b0;
       finished <= 1'b0;
@@ -83,9 +87,24 @@ module seg_mbist
       finished <= 1'b0;
       core_idle_seen <= core_idle && hold;
 
+      // the request synchronizer reads low for its first cycles after reset
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+
       case (state)
+        // a request still pending from before rst_n is answered without a test
         IDLE: begin
-          if (request) begin
+          if (!request && (settle == 2'd3)) begin
+            stale <= 1'b0;
+          end
+
+          if (request && stale && (settle == 2'd3)) begin
+            state <= HANDBACK;
+            acknowledge <= 1'b1;
+            pass <= 1'b0;
+            done <= 1'b0;
+          end else if (request && !stale) begin
             state <= WAIT_IDLE;
             hold <= 1'b1;
             inject_enable_run <= inject_enable;
@@ -178,7 +197,8 @@ module seg_mbist
     end
   end
 
-  assign active = hold;
+  // active from the grant to the hand-back, not while the page in progress drains
+  assign active = (state != IDLE) && (state != WAIT_IDLE) && (state != HANDBACK);
 
   // expected data
   // bist_req.data carries the expected value of a read, and the wrappers return

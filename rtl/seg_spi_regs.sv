@@ -44,8 +44,8 @@ module seg_spi_regs
   localparam logic [6:0] ADDR_TEXT_BOXES_HI = 7'h14;
 
   // pad synchronizers
-  // cs_n resets to the selected level, so a frame already running when reset
-  // ends is ignored until cs_n has been seen high.
+  // cs_n resets to the deselected level, so a frame whose cs_n falls as reset
+  // ends, while the synchronizer is still clearing, is taken from its first bit.
   logic sclk_sync;
   logic cs_n_sync;
   logic mosi_sync;
@@ -53,7 +53,7 @@ module seg_spi_regs
   seg_sync #(
     .WIDTH(3),
     .STAGES(2),
-    .RESET_VALUE(3'b000)
+    .RESET_VALUE(3'b010)
   ) u_pad_sync (
     .clk(clk),
     .rst_n(rst_n),
