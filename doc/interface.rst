@@ -417,8 +417,9 @@ which is 11 ns before the capturing edge.
 
 The chip accepts one beat per ``pix_clk`` without loss as long as each line
 averages no more runs than the core can label in the 768 core cycles of a
-full line (see *Orontes-SEG specification*, section Rates). Beats that the
-chip cannot take are dropped as described in Overrun.
+full line, and no more text boxes than the merger can take (see
+*Orontes-SEG specification*, sections Rates and Rate and limits). Beats that
+the chip cannot take are dropped as described in Overrun.
 
 Segmentation
 ============
@@ -487,8 +488,9 @@ matching line become one line with the union box and a box count of the sum
 plus 1, saturating at 63.
 
 At the end of line y every open line with ``L.ymax + LINE_CLOSE < y`` closes.
-Closed lines are taken in ascending order of ``(ymin, xmin)``, and each closed
-line L is compared with every open block K. K matches when
+Closed lines are taken in ascending order of ``ymin``, then ``xmin``,
+``xmax``, ``ymax`` and box count, and each closed line L is compared with
+every open block K. K matches when
 ``L.xmin <= K.xmax`` and ``K.xmin <= L.xmax``, and
 ``L.ymin - K.ymax - 1 <= BLOCK_GAP_Y``. With no match L opens a new block with
 a line count of 1. Otherwise L and every matching block become one block with
@@ -503,7 +505,7 @@ Thresholds
 ----------
 
 The threshold registers are listed in Register map. The classifier and the
-merger each take a copy of them when the first item of a page reaches them,
+merger each take a copy of them when they accept the first item of a page,
 which is after the first line of the page has ended. A write made while
 ``STATUS.BUSY`` is 0 applies to the next page. A write made during a page
 applies from the next page, except that a write completed before the end of
@@ -533,10 +535,10 @@ with a trailer of four words.
      - ``{8'd0, status[7:0]}``
    * - w2
      - ``{2'b00, ymin[13:0]}``
-     - ``{2'b00, last line index[13:0]}``
+     - ``{2'b00, last line index[13:0]}``, at most 16,383
    * - w3
      - ``{2'b00, ymax[13:0]}``
-     - descriptor count of the page ``[15:0]``
+     - descriptor count of the page ``[15:0]``, wrapping
 
 .. list-table::
    :header-rows: 1
@@ -589,8 +591,8 @@ with a trailer of four words.
      -
 
 The descriptor count is the number of descriptors of the page, trailer
-excluded. Descriptors of a page may leave in any order. The trailer follows
-all descriptors of its page, and pages leave in order.
+excluded, modulo 2^16. Descriptors of a page may leave in any order. The
+trailer follows all descriptors of its page, and pages leave in order.
 
 Timing
 ------
@@ -602,7 +604,8 @@ other one per ``out_clk`` period. ``out_last`` is 1 on w3 of a trailer only.
 At the pins the outputs change 4.2 ns after a rising edge of ``out_clk``,
 which is 12.5 ns (1.5 core periods) before the next one. The host's 7.5 ns of
 setup then has 5 ns of margin and its hold 4.2 ns, less the skew between the
-output pads.
+output pads. Right after ``rst_n`` is released ``out_clk`` gives one early
+rising edge, while ``out_valid`` is still 0.
 
 ``out_stop`` is asynchronous. The host raises it to pause the bus and must
 then accept up to 4 more words. While it is seen high no new word starts.
@@ -639,13 +642,15 @@ A frame is 24 bits with ``spi_cs_n`` low:
      - data ``[15:0]``, on ``spi_mosi`` for a write and on ``spi_miso`` for
        a read
 
-A write takes effect after the 24th bit. A read returns the register value
-sampled after the 8th bit, so a counter reads as it was at the end of the
-command byte. ``spi_miso`` is 0 while ``spi_cs_n`` is high and during bits 1
-to 8. It changes at most 5 ``clk`` periods (42 ns) after the falling edge of
+A write takes effect one ``clk`` cycle after the 24th bit is sampled. A read
+returns the register value sampled after the 8th bit, so a counter reads as
+it was at the end of the command byte. ``spi_miso`` is 0 during bits 1 to 8
+and while ``spi_cs_n`` is high, which it follows about 3 ``clk`` periods
+late. It changes at most 5 ``clk`` periods (42 ns) after the falling edge of
 ``spi_sclk``, which is before the next rising edge at 10 MHz. A frame cut
-short (``spi_cs_n`` high before the 24th bit) has no effect. Addresses not in
-the map read 0 and ignore writes.
+short (``spi_cs_n`` high before the 24th bit) has no effect. Addresses 0x15
+to 0x7F read 0 and ignore writes, and no register appears at a second
+address.
 
 Register map
 ------------
@@ -752,7 +757,8 @@ Register map
      - MERGE_BUSY_LO
      - RO
      - 0
-     - cycles with the merger's input queue not empty, bits 15:0
+     - cycles with a text box entered in the merger but not yet merged,
+       bits 15:0
    * - 0x12
      - MERGE_BUSY_HI
      - RO
@@ -790,14 +796,15 @@ text box.
      - 1 from the first beat taken for a page until the extractor has ended
        it.
    * - ``BIST_ACTIVE``
-     - 1 from the grant of a BIST request until intake restarts.
+     - 1 from the grant of a BIST request until the pipeline is handed back.
+       It stays 0 while the page in progress drains before the grant.
    * - ``DISCARDING``
      - 1 while beats are discarded by the intake rule.
    * - ``PAGE_DONE``
      - set when a trailer is taken by the output unit, which also updates
        ``PAGE_COUNT``, ``LAST_LINES`` and ``LAST_DESCS``
    * - ``OVERRUN``
-     - set when a beat is dropped for lack of room
+     - set by every mark, including a mark discarded by the intake rule
    * - ``RUN_OVERFLOW``
      - set when a line has a 513th run
    * - ``LABEL_EXHAUSTED``
@@ -809,8 +816,8 @@ text box.
    * - ``LINE_LONG``
      - set when a line has a 321st beat
 
-``irq`` is a level, the OR of ``INT_STATUS & INT_ENABLE``. It falls once the
-host has cleared the enabled bits.
+``irq`` is a registered level, the OR of ``INT_STATUS & INT_ENABLE``. It
+falls once the host has cleared the enabled bits.
 
 Test access
 ===========
@@ -850,8 +857,8 @@ first, from ``jtag_tdi`` towards ``jtag_tdo``.
    * - MBIST_RUN
      - 1000
      - 5
-     - ``{inject_enable, inject_macro[3:0]}``, captures the last value
-       updated
+     - ``{inject_enable, inject_macro[3:0]}``, captures the settings of the
+       last run started
    * - MBIST_STATUS
      - 1001
      - 13
@@ -869,11 +876,15 @@ JTAG pads. Cell 0 is nearest ``jtag_tdo``. From ``jtag_tdi`` to ``jtag_tdo``
 the cells follow the pad ring counter-clockwise from the north-west corner,
 so ``jtag_tdi`` enters at cell 48 (``pix_clk``). Input cells capture the pad
 and do not drive the core, which always sees the pad. Observe-only BC_4 cells
-sit on ``clk``, ``pix_clk``, ``rst_n``, ``test_mode`` and ``scan_en``. Output
-cells are BC_1 cells that capture the core value. In EXTEST each output pad is
-driven from its update stage, and otherwise from the core. The update stages
-reset to 0 on a TAP reset. There are no control cells, since no boundary pad
-is tri-state.
+sit on ``clk``, ``pix_clk``, ``rst_n``, ``test_mode`` and ``scan_en``. Data
+inputs have BC_1 cells without an update stage. Output cells are BC_1 cells
+that capture the core value. In EXTEST each output pad is driven from its
+update stage, and otherwise from the core. The update stages are cleared to 0
+by ``jtag_trst_n`` only. There are no control cells, since no boundary pad is
+tri-state. The BSDL file (``views/orontes_seg.bsd``) names each pin by its
+pad label and describes the clock inputs as ``clock``, the other BC_4 cells
+as ``observe_only``, the data inputs as ``input`` and the outputs as
+``output2``.
 
 .. list-table::
    :header-rows: 1
@@ -1083,10 +1094,14 @@ is tri-state.
 Memory BIST
 -----------
 
-An Update-DR of MBIST_RUN requests a March C- run on all 11 macros. With
-``inject_enable`` at 1 the expected data of the macro numbered
-``inject_macro`` is inverted, so that macro fails and the failure path can be
-shown. A number above 10 injects nothing.
+An Update-DR of MBIST_RUN requests a March C- run on all 11 macros with the
+settings just shifted in. The request and the acknowledge between ``tck`` and
+``clk`` form a four-phase level handshake, and an Update-DR of MBIST_RUN
+starts a run only when the request and the synchronized acknowledge are both
+low. At any other time it is ignored. With ``inject_enable`` at 1 the
+expected data of the macro numbered ``inject_macro`` is inverted, so that
+macro fails and the failure path can be shown. A number above 10 injects
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1128,19 +1143,20 @@ shown. A number above 10 injects nothing.
    * - MBIST_STATUS bit
      - Meaning
    * - 0 ``done``
-     - 1 when the last requested run has ended
+     - 1 when the last run has completed
    * - 1 ``pass``
      - 1 when ``done`` is 1 and no fail bit is set
    * - 12:2 ``fail``
      - bit 2 + n is 1 when macro n gave a wrong read
 
-While ``done`` is 0 the other bits read 0. A run takes about 43 us of ``clk``
-once granted. The request is granted only with the pipeline idle, so a
-request during a page waits for the end of that page. From the grant until
-intake restarts ``STATUS.BIST_ACTIVE`` is 1, beats that arrive are discarded,
-and after the run intake restarts with the intake rule. A new MBIST_RUN must
-not be issued before ``done`` reads 1, and the result of a run requested
-earlier is undefined.
+MBIST_STATUS holds the result of the last run. It is loaded while the
+synchronized acknowledge is high, and it reads 0 before any run, from the
+start of a run until its result is loaded, and after a TAP reset. A run
+stopped by a TAP reset reports ``done`` 0, ``pass`` 0 and the fail bits found
+until it stopped. A run takes about 43 us of ``clk`` once granted. The request
+is granted only with the pipeline idle, so a request during a page waits for
+the end of that page. From the grant to the hand-back, beats that arrive are
+discarded, and after the run intake restarts with the intake rule.
 
 Resets
 ======
@@ -1164,26 +1180,32 @@ Test-Logic-Reset while ``jtag_trst_n`` is low.
      - Resets the ``clk`` and ``pix_clk`` logic: pixel FIFO, pipeline,
        descriptor FIFO, output bus, SPI registers (to the values in Register
        map) and the BIST controller. A page in progress is lost with no
-       trailer. A BIST in progress ends and its result is lost, so
-       MBIST_STATUS reads ``done`` 0 until a later run ends. The TAP, its
-       instruction and the boundary update stages are kept. After release,
-       intake follows the intake rule.
+       trailer. A BIST in progress ends and its result is lost, and a
+       request still pending from before the reset is answered with
+       ``done`` 0 and no test. The TAP, its instruction and the boundary
+       update stages are kept. After release, intake follows the intake
+       rule.
    * - ``jtag_trst_n`` low
      - 50 ns (one TCK period)
      - Resets the TAP to Test-Logic-Reset, the instruction to IDCODE, the
        boundary update stages and the ``tck`` side of the BIST handshake.
        Pins return to core control. A BIST request is withdrawn and a run in
-       progress stops at the next operation boundary, after which intake
-       restarts with the intake rule. The core and the SPI registers are not
-       affected.
+       progress stops at the end of its current address step, after which
+       intake restarts with the intake rule. The core and the SPI registers
+       are not affected.
    * - Test-Logic-Reset
      - 5 TCK rising edges with ``jtag_tms`` at 1
-     - Same as ``jtag_trst_n``.
+     - Same as ``jtag_trst_n``, except that the boundary update stages keep
+       their values. Pins return to core control because IDCODE is
+       selected.
 
 The first cycle after a reset ends is a normal cycle. A beat in the first
 ``pix_clk`` cycle after release is taken (and discarded by the intake rule),
-an SPI frame may start in the first ``clk`` cycle after release, and the TAP
-leaves Test-Logic-Reset on the first TCK edge with ``jtag_tms`` at 0.
+and the TAP leaves Test-Logic-Reset on the first TCK edge with ``jtag_tms``
+at 0. An SPI frame must not start before ``rst_n`` rises. The chip-select
+synchronizer resets to the deselected level, so a frame whose ``spi_cs_n``
+falls in the first ``clk`` cycle after release is taken from its first
+bit.
 
 Special cases
 =============
@@ -1195,9 +1217,10 @@ After ``rst_n`` and after each BIST the chip cannot know where the sender is
 in a page. It discards beats and marks up to and including the next one with
 ``pix_eop``, and starts with the page after it. ``STATUS.DISCARDING`` is 1
 meanwhile, and ``PARTIAL_PAGE`` is set if at least one beat or mark was
-discarded. A write of ``CTRL.PAGE_SYNC`` ends the discard at once, so the
-next beat starts a page. A host that sends a page right after reset writes
-``PAGE_SYNC`` first, and the first page is then segmented.
+discarded. A BIST that ends while a page is being received starts the discard
+after that page ends. A write of ``CTRL.PAGE_SYNC`` ends the discard at once,
+so the next beat starts a page. A host that sends a page right after reset
+writes ``PAGE_SYNC`` first, and the first page is then segmented.
 
 Overrun
 -------
@@ -1205,9 +1228,18 @@ Overrun
 The pixel FIFO has 64 entries and keeps one free for a mark. A beat that
 finds fewer than two free entries is dropped, and the rest of its line is
 dropped with it. The line ends and page ends of the dropped beats are counted
-on the ``pix_clk`` side into a pending mark, and while a mark is pending every
-beat is dropped. The mark enters the FIFO as soon as one entry is free, so
-framing survives and each later line keeps its right y. After a page end has
+on the ``pix_clk`` side into a pending mark, up to 16,383 lines, and while a
+mark is pending every beat is dropped. The mark enters the FIFO as soon as it
+holds at least one line end and one entry is free, at the earliest in the
+cycle of the dropped beat that ends the damaged line. A mark thus always ends
+at least one line, framing survives and each later line keeps its right y.
+When the core stops reading for whole lines, exactly 64 beats get through
+(63 in the FIFO and one in its output register), followed by a mark of one
+line.
+
+A mark can also enter the FIFO in the middle of a later line whose beats are
+being dropped. That line then stays damaged, and its end goes into a later
+mark. After a page end has
 been counted into the pending mark, further line ends count for the next
 page and follow as a second mark. A further page end that arrives before the
 first mark is written counts as a line end only, so the two pages after the
@@ -1215,7 +1247,8 @@ first page end come out as one page and only the status shows it.
 
 When a mark with n line ends reaches the extractor, the damaged line y is cut
 at ``x_cut = 16 x`` (beats of line y delivered), and a run open there ends at
-``x_cut - 1``. A TAG descriptor then covers the lost area:
+``x_cut - 1``. A mark after all 320 beats of a line gives ``x_cut`` = 5,120.
+A TAG descriptor then covers the lost area:
 
 .. list-table::
    :header-rows: 1
@@ -1228,13 +1261,16 @@ at ``x_cut = 16 x`` (beats of line y delivered), and a run open there ends at
    * - xmax
      - 5119
    * - ymin, ymax
-     - y, y + n - 1
+     - y, y + n - 1 (at most 16,383)
    * - flags
      - bit 0
 
-Lines y to y + n - 1 end in order, and the page ends if the mark carried a
-page end. ``OVERRUN`` and trailer status bit 0 are set. An overrun can come
-from a burst of runs beyond the labeler's rate or from a long ``out_stop``.
+A mark whose line y is past 16,383 sends no TAG. When line y also had a run
+overflow, its run-overflow TAG is sent before the mark TAG. Lines y to
+y + n - 1 end in order, and the page ends if the mark carried a page end.
+Trailer status bit 0 is set. An overrun can come from a burst of runs beyond
+the labeler's rate, from text boxes beyond the merger's rate or from a long
+``out_stop``.
 
 Limits
 ------
@@ -1259,12 +1295,32 @@ Limits
      - ``LABEL_EXHAUSTED``, trailer bit 2
    * - More than 16,384 lines in a page
      - Lines past 16,383 are dropped with no run, tag or line end until the
-       page end. The trailer gives 16,383 as the last line index.
+       page end. The trailer gives 16,383 as the last line index, and
+       components still open at the page end close with ``ymax`` 16,383.
      - ``Y_OVERFLOW``, trailer bit 3
    * - More than 320 beats in a line
-     - Beats past the 320th are ignored, and the line ends at its
-       ``pix_eol``.
+     - Beats past the 320th lose their pixels, but their ``pix_eol`` and
+       ``pix_eop`` still end the line and the page. A run still open at the
+       320th beat ends at x = 5,119.
      - ``LINE_LONG``, trailer bit 4
+   * - A text line taller than 512 rows
+     - Once moved out of the comparator registers, such a line comes back
+       with a wrong ``ymax``.
+     - none
+   * - More than 63 text lines listed in one grid cell (320 pixels by
+       16 lines, rows repeating every 512 lines)
+     - The cell's line count wraps and the lines listed there are lost or
+       mislinked.
+     - none
+   * - More than 512 open text lines
+     - A box that would open a new line is dropped.
+     - none
+   * - More than 256 open blocks
+     - A new block is dropped.
+     - none
+
+The last four rows are limits of the merger in this version, and the
+testbench does not exercise them.
 
 Concurrent requests
 -------------------
@@ -1290,10 +1346,13 @@ Concurrent requests
      - The stop applies and the trailer waits until the stop is released.
    * - MBIST_RUN during a page
      - The BIST waits for the end of the page.
-   * - ``PAGE_SYNC`` while a BIST is requested or running
-     - Lost. The host writes it after ``BIST_ACTIVE`` has returned to 0.
+   * - ``PAGE_SYNC`` while a BIST is requested or running, or in the cycle
+       that a BIST ends
+     - Lost, and the discard starts. The host writes it after
+       ``BIST_ACTIVE`` has returned to 0.
    * - TAP reset during a BIST
-     - The request is withdrawn and the run stops at an operation boundary.
+     - The request is withdrawn and the run stops at the end of an address
+       step.
    * - ``rst_n`` during a BIST
      - The BIST is reset with the core and its result is lost.
    * - ``rst_n`` and ``jtag_trst_n`` together

@@ -39,10 +39,10 @@ Pipeline
      - 1 beat per ``pix_clk``
    * - Run extractor
      - ``seg_run_extract``
-     - Finds the black runs of each 16-pixel beat, carries a run across
-       beats, counts x and y, applies the intake rule and the line limits.
-     - 1 beat a cycle when the beat ends at most two runs, otherwise 2 run
-       ends a cycle
+     - Finds the black runs of each 16-pixel beat, two run ends a cycle,
+       into a 4-entry output queue. Carries a run across beats, counts x and
+       y, applies the intake rule and the line limits.
+     - 1 item a cycle
    * - Run FIFO
      - ``seg_fifo``
      - 32 entries between extractor and labeler
@@ -57,7 +57,7 @@ Pipeline
      - Links each run to the 8-connected runs of the line above, allocates,
        inherits and merges labels, accumulates box and black count, closes
        finished components
-     - 1 run a cycle, plus 1 cycle for each extra touched run
+     - 1 cycle for each touched run, plus 1 cycle a merge
    * - Classifier
      - ``seg_classifier``
      - Size, aspect and density tests against the thresholds, class noise,
@@ -67,10 +67,10 @@ Pipeline
      - ``seg_merger``
      - Files text boxes in the box grid, joins boxes into lines and lines into
        blocks by gap and overlap, passes rules, halftones and tags on
-     - 1 text box every 6 cycles with 8 comparators
+     - 4 cycles a text box at best (see Rate and limits)
    * - Descriptor output
      - ``seg_out``
-     - Descriptor FIFO of at least 16 entries in flops, 16-bit words on
+     - Descriptor FIFO of 16 entries in flops, 16-bit words on
        ``out_clk``, stop handling
      - 1 word per ``out_clk``
    * - SPI registers
@@ -135,10 +135,17 @@ order along streams B, C and D.
        the trailer follows all descriptors of its page.
 
 A RUN carries ``xmin = xs``, ``xmax = xe`` and ``ymin = ymax = y``. A LINE
-carries the index of the line that has just ended in ``ymax``. A COMP carries
-the component box, its black count and flag bit 0 for the overflow component.
-A PAGE carries the last line index in ``ymax`` and the page status in
-``flags``.
+carries the index of the line that has just ended in ``ymax`` and 0 in
+``ymin``. A COMP carries the component box, its black count and flag bit 0 for
+the overflow component. A PAGE carries the last line index in ``ymax``, 0 in
+``ymin`` and the page status in ``flags``. Only TAG items carry flags on to
+the descriptors. The classifier sends a count of 0 on every item and flags 0
+on BOX items.
+
+At a mark the extractor sends, in this order, the RUN of a run open at the
+cut, the run-overflow TAG of the damaged line if it has one, the mark TAG,
+the LINE items of the lines the mark ends and the PAGE item if it carries a
+page end.
 
 Rates
 -----
@@ -148,13 +155,13 @@ Back-to-back lines of 5,120 pixels are 320 beats, so a line arrives every
 8.333 ns.
 
 Each unit must keep up with one line per 768 core cycles on the dense-page
-workload. The extractor needs 320 cycles for a full line when each beat ends
-at most two runs, and 256 cycles for 512 runs at two run ends a cycle. The
-labeler sustains one run a cycle, so a 512-run line takes 512 cycles plus one
-cycle for each extra touched run, plus the closures at the line end and about
-six cycles to drain its pipeline. That leaves about 250 cycles a line for
-merges and closures at 512 runs. The classifier takes 384 components a line
-time and the output unit 96 descriptors (four words of 16.667 ns each).
+workload. The extractor sends one item a cycle, so a full line takes 320
+cycles, or one cycle a run when the line has more runs than beats. A line of
+512 runs takes the labeler 524 cycles, which leaves about 240 cycles a line
+for merges, parent hops and closures. The classifier takes 384 components a
+line time and the output unit 96 descriptors (four words of 16.667 ns each).
+The merger is slower than its share in this version (see Merger, section
+Rate and limits).
 
 Short bursts above these rates are absorbed by the 64-entry pixel FIFO and
 the 32-entry run FIFO. The case that sizes the pixel FIFO is a 1,280-pixel
@@ -233,8 +240,7 @@ Record bit maps
 
 Bits not listed are written as zero. The black count of a component is
 27 bits and saturates at 2^27 - 1. Its low 22 bits are kept in the component
-record and its top 5 bits in ``u_equiv``, which is written when the low part
-carries out and when components merge.
+record and its top 5 bits in ``u_equiv``.
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +284,7 @@ carries out and when components merge.
      - zero
    * - ``u_equiv``
      - 8:0
-     - parent label
+     - parent label, or the label itself for a root
    * -
      - 9
      - root (1 when the label is a root)
@@ -290,16 +296,19 @@ carries out and when components merge.
      - black count bits 26:22
    * - ``u_box_grid``
      - 8:0
-     - line table index of the first line of the cell
+     - line table index of the first line listed in the cell
    * -
      - 9
-     - cell flag (lines of this cell are in the line table)
+     - cell flag (the cell lists at least one line)
    * -
      - 15:10
-     - number of lines of this cell in the line table
+     - number of lines listed in the cell
    * -
-     - 31:16
-     - zero
+     - 24:16
+     - least ``xmin`` of the listed lines, in units of 16 pixels
+   * -
+     - 31:25
+     - largest ``xmax`` of the listed lines, in units of 64 pixels
    * - ``u_box_store``
      - 12:0
      - ``xmin``
@@ -332,7 +341,8 @@ carries out and when components merge.
      - box count, saturating at 63
    * -
      - 63:55
-     - link, line table index of the next line of the same cell
+     - link, line table index of the next line of the same cell or of the
+       free list
    * - ``u_block_table``
      - 12:0
      - ``xmin``
@@ -352,12 +362,16 @@ carries out and when components merge.
      - 63:62
      - class, always 0 (text)
 
-The grid address of a cell is ``{row, column}`` with column = x / 320
-(0 to 15) and row = (y / 16) mod 32. The labeler's tables are not cleared
-after reset or after a BIST, because the label state is held in flops and a
-record is written whole when its label is allocated. The merger likewise must
-write a grid entry, line record or block record before it reads it in a page,
-so the macro contents after power-on or BIST cannot reach a descriptor.
+The grid address of a cell is ``{row, column}``. A line is listed in the
+cell of its lower right corner, with column = ``xmax`` / 320 (0 to 15) and
+row = (``ymax`` / 16) mod 32.
+
+The labeler's tables are never cleared. The label state is held in flops, and
+a component record and its ``u_equiv`` word are written whole when the label
+is started. The merger clears ``u_box_grid`` in 512 cycles after reset and
+after each BIST and holds its ``idle`` output low meanwhile. It writes a line
+record or block record before it reads it in a page. The macro contents after
+power-on or BIST therefore cannot reach a descriptor.
 
 Labeler
 =======
@@ -380,7 +394,8 @@ runs that it touches are collected by following parent pointers.
   folded into it (``xmin`` minimum, ``xmax`` maximum, ``ymin`` minimum, count
   sum saturating at 2^27 - 1).
 * With no free label, r joins label 511, which is started like a new label if
-  it is not active, and the page status records label exhaustion.
+  it is not open, and the PAGE item of the page gets flag bit 2 (label
+  exhaustion).
 
 The label stored with r in the run buffer, for the walk of the next line, is
 the root at the time r is labelled.
@@ -388,125 +403,131 @@ the root at the time r is labelled.
 Labels change from used to free only at line ends, which keeps allocation
 independent of timing. At the end of line y the labels that closed at the end
 of line y-1 and the labels that became children during line y-1 are released.
-A run of line y takes the lowest label that is at that moment neither used nor
-waiting for release.
+A run of line y takes the lowest label that is free at that moment. Label 511
+passes through the waiting state like any other label, but it can be started
+again in the line after it closes, because no run of that line refers to it.
 
-The state of the labels is kept in four 512-bit flop vectors:
+Each label has a 3-bit state in flops, 1,536 flops in all:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 14 70
 
-   * - Vector
-     - Set for
-   * - ``seen_previous``
-     - roots with a run on the previous line
-   * - ``seen_current``
-     - roots with a run on the current line
-   * - ``used``
-     - labels allocated and not yet released
-   * - ``waiting``
-     - labels released at the next line end
+   * - State
+     - Code
+     - Meaning
+   * - free
+     - 000
+     - not in use
+   * - root
+     - 001, 010, 011
+     - bit 1 set when the root has a run on the previous line, bit 0 when it
+       has one on the current line
+   * - child
+     - 101
+     - merged into another root during the current line
+   * - waiting
+     - 100
+     - released at the next line end
 
-When roots merge, the survivor takes the OR of their two seen bits and the
-other roots lose theirs. At the end of line y the vectors are updated in one
-cycle:
+A root that a run is folded into gets bit 0. A new label starts as 001, and a
+root that loses a merge becomes 101. At the end of line y all states are
+updated in one cycle:
 
-* closed = ``seen_previous & ~seen_current``,
-* children of line y = ``used & ~waiting & ~(seen_previous | seen_current)``,
-* ``used`` loses the ``waiting`` labels,
-* ``waiting`` becomes closed plus the children of line y,
-* ``seen_previous`` takes ``seen_current``, which is cleared.
+* roots with bit 1 and without bit 0 have closed and become waiting,
+* children become waiting,
+* waiting labels become free,
+* roots with bit 0 become 010.
 
-The closed roots are sent as COMP items in ascending label order with
-``ymax = y - 1`` and flag bit 0 on label 511, and then the LINE item of line y
-is passed on. At a PAGE item all roots still open are closed the same way with
-``ymax`` equal to the last line index, then all vectors are cleared, so the
-next page starts with all labels free. TAG items pass through in order.
+Before the update the closed roots are sent as COMP items in ascending label
+order with ``ymax = y - 1`` and flag bit 0 on label 511, and then the LINE
+item of line y is passed on. At a PAGE item every root is closed the same way
+with ``ymax`` equal to the last line index, and then every state is cleared,
+so the next page starts with all labels free. TAG items pass through in
+order.
 
-Because closure is decided from the vectors, no table access per run is spent
-on it, and the tables need no clear.
+Because closure is decided from the label state, no table access per run is
+spent on it, and the tables need no clear.
 
 Run walk and schedule
 ---------------------
 
-The run buffer writes each arriving run of line y into bank ``y mod 2`` of
-``u_run_start`` and streams the runs of line y-1, with their labels, from the
-other bank into a short window ahead of the walk. Each cycle the walk takes
-one current run from the run FIFO and pairs it with the window by the touch
-rule. It steps past a previous run once that run ends left of the next
-current run, and it keeps a previous run that may also touch the next current
-run. A current run that touches n previous runs holds the walk for n cycles
-(one cycle when n is 0 or 1).
+The run buffer writes each run of line y into bank ``y mod 2`` of
+``u_run_start`` and ``u_run_label`` when the run is labelled. The runs of
+line y-1 stream from the other bank, with their labels, into a 6-entry
+prefetch queue. Each entry also carries a root bit, taken from the label
+state as the entry lands, and a merge during the line rewrites the losing
+label to the survivor in every entry. The walk compares the current run with
+the next two entries by the touch rule. It steps past a previous run that
+ends left of the current run in the same cycle as it handles the entry after
+it, and it keeps a previous run that may also touch the next current run.
 
-Cycles below are counted from the walk cycle t of a run r that touches one
-previous run with label L.
+Each walk cycle handles one touched previous run, or a run that touches
+none, and may issue one operation into a three-stage record pipeline:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 12 30 24 34
 
-   * - Cycle
-     - Action
-   * - t
-     - ``u_run_start`` write of r in the current bank. ``u_equiv`` port B
-       read of L.
-   * - t+3
-     - ``u_equiv`` data of L, replaced by the newest ``u_equiv`` write to L
-       issued in cycles t to t+3. If L is a root, R = L. Otherwise its parent
-       is read in turn (see stalls). The lowest free label is taken here for
-       a run that touches nothing. ``u_comp_lo`` and ``u_comp_hi`` port B read
-       of R.
-   * - t+6
-     - If a fold in cycles t+3 to t+5 made R a child, R is replaced by that
-       fold's survivor. Record data of R, replaced by the newest record write
-       to R issued in cycles t+3 to t+5. Run r is folded in. Port A write of
-       the record (it lands at edge t+8, three edges after the read).
-       ``u_equiv`` port A write of R when the top bits of the count change.
-       ``u_run_label`` write of R for r in the current bank.
+   * - Operation
+     - Issued for
+     - Port B read
+     - Port A write
+   * - NEW
+     - a run with no root and a free label
+     - none
+     - record of the run, ``u_equiv`` root word
+   * - FOLD
+     - the first root that a run touches
+     - record of that root
+     - record with the run folded in, ``u_equiv`` only when the top 5 count
+       bits change
+   * - MERGE
+     - a further root that a run touches
+     - record of that root
+     - union with the run's current root into the survivor, ``u_equiv`` root
+       word of the survivor
+   * - LINK
+     - the cycle after a MERGE
+     - none
+     - ``u_equiv`` parent of the losing root, root bit 0
 
-The walk issues one run a cycle, so up to three record writes and three
-``u_equiv`` writes are in flight when a read returns, and a fold may be
-writing in the same cycle. Each table has a forwarding buffer of its last
-three writes, matched by label, and the newest match, including the write of
-the same cycle, replaces the read data. A merge decided by a fold after the
-root lookup of a later run is caught at that run's fold, where the merged
-root is replaced by its survivor. The survivor's record was written by that
-merge, so it is in the forwarding buffer. While the walk holds for a merge
-or a hop, these windows stretch by the cycles held.
+A run that joins label 511 for lack of a free label is a FOLD into 511, or a
+NEW of 511 when 511 is not open. Touching a previous run of the run's own
+root issues nothing.
 
-Stalls and bypasses:
+An operation issued in cycle t reads port B of ``u_comp_lo``, ``u_comp_hi``
+and ``u_equiv`` in cycle t. The data returns in cycle t+3, where the record
+is combined and the port A write is issued. Up to three writes are then in
+flight that the read did not see. Their results are kept in a three-entry
+history, matched by label when the operation is issued, and the newest match
+replaces the read data. A port B read of the label that port A writes in the
+same cycle is not issued, because the kit leaves that access undefined, and
+its data comes from the history.
 
-* A port B read whose address equals the port A write issued in the same
-  cycle is not issued, since both would reach the macro at the same edge. The
-  data is taken from the forwarding buffer, which holds that write.
-* A run that touches k runs with different roots is a merge of k labels. The
-  root records are read one a cycle and folded into the survivor, so the
-  merge takes k cycles. The survivor's record is written once
-  after the last fold, and each other root gets a ``u_equiv`` write of its
-  parent and root bit, one a cycle.
-* A lookup that finds a child after forwarding reads the parent in the next
-  cycle, and the walk holds three cycles for each such hop. A chain grows by
-  one hop for each merge of its root since the run was labelled, and a label
-  that became a child is released one line later, so chains are short.
-* At a LINE item the walk stops until the last record write of the line has
-  been issued. The closed labels are then read in ascending order, one a
-  cycle on port B of ``u_comp_lo``, ``u_comp_hi`` and ``u_equiv``, and the
-  walk of the next line starts after the last closure read.
+Costs:
+
+* A run takes one cycle for each previous run it touches (one cycle when it
+  touches none), and each merge adds one cycle for its LINK. A run touching
+  k different roots therefore takes 2k - 1 cycles.
+* A queue entry whose label is no longer a root needs a parent hop. The walk
+  waits for the pipeline to drain, reads the parent from ``u_equiv`` and
+  rewrites the entry, which costs about 9 cycles. A label that became a child
+  is released one line later, so chains are short.
+* At a LINE or PAGE item the walk stops until the pipeline has drained. The
+  closed labels are then found by a scan of the label state and read in
+  ascending order on port B. A closure read is issued only when its record
+  will find room in the 4-entry output queue, and closures cost about
+  2.5 cycles each.
 * The walk holds while the labeler's output is not accepted.
-
-A run of line y therefore costs one cycle, plus one cycle for each touched
-previous run beyond the first and three cycles for each extra parent hop. The
-line end costs the drain of about six cycles and one cycle a closed
-component.
 
 Classifier
 ==========
 
 The classifier tests one COMP every two cycles, which spreads the product of
 ``HALFTONE_DENSITY`` and the 27-bit area and the density compare over two
-cycles. It takes a copy of the threshold registers at the first item of each
-page. Its rules are given in
+cycles. It takes a copy of the threshold registers when it accepts the first
+item of a page. Its rules are given in
 *Orontes-SEG interface*, section Classification. LINE, TAG and PAGE items pass
 through in order, and noise components are dropped.
 
@@ -516,80 +537,112 @@ Merger
 Structure
 ---------
 
-The merger takes BOX, TAG, LINE and PAGE items. Rule and halftone boxes and
-tags are passed on as descriptors at once. Text boxes wait in ``u_box_store``,
-a queue of 512 entries, until the merge loop takes them, so a burst of closing
-glyphs does not stall the classifier.
+The merger takes BOX, TAG, LINE and PAGE items. Text boxes wait in
+``u_box_store``, a queue of 512 entries, until the merge engine takes them,
+so a burst of closing glyphs does not stall the classifier. A box that finds
+the queue empty skips the store to save its read latency. Rule and halftone
+boxes, TAG, LINE and PAGE items wait in a 4-entry side queue, each tagged with
+the number of text boxes that entered before it. An item leaves the side
+queue only when all those text boxes have been merged, so stream order is
+kept. Rule, halftone and TAG items then go out as descriptors.
 
 ``MERGE_COMPARATORS`` registers (N, default 8, allowed 4 to 12) hold open
-lines, each with a gap and overlap comparator, so a box is compared with
-all of them in one cycle. ``u_line_table`` holds all open line records. Each
-register holds a copy of one table line with its index, and a merged record is
-written to its register and through to the table. ``u_box_grid`` lists the
-table lines of each cell through the head pointer and the link field, with a
-flag when the cell has lines in the table.
+lines, each with its own gap and overlap comparator. The gap and overlap
+tests are rewritten as comparisons of the line's edges against values worked
+out once a box, so a box is compared with all registers in one cycle. Every
+open line has a slot in ``u_line_table``, and a merged record is written
+through to its slot. When a new line needs a register and all are in use,
+the register with the oldest ``ymax`` is given up and its line is listed in
+``u_box_grid``. A background scan of one register a cycle keeps that victim
+ready. The grid thus lists the open lines held only in the table, chained
+through the link field of their records.
 
-Before it decides on a box, the merger loads and compares the table lines of
-every neighbouring cell whose flag is set, even when a register has already
-matched. A loaded line whose index is held in a register is skipped, because
-the register copy is current. This search makes the result independent of N,
-so the model's result holds for any N. More comparators only mean fewer
-refills. The cells searched must cover all open lines that can pass the gap
-and overlap tests with the box.
+For each of the 16 grid columns the merger keeps in flops the number of
+listed lines, their least ``xmin`` and their largest ``ymax`` row. A box
+searches the table only when these bounds admit a match, and then only the
+admitted columns and the rows from the box's ``ymin`` row to the largest
+``ymax`` row. The bounds kept in each grid word let the search skip cells
+out of the box's reach. A table line that matches is unlinked from its cell,
+joined into the union and its slot is freed. The search makes the result
+independent of N, so the model's result holds for any N. More comparators
+only mean fewer evictions and searches.
 
-Lines that close at a LINE item go to the block step, which joins them into
-block records in ``u_block_table`` and sends the blocks that close as BLOCK
-descriptors. At a PAGE item all lines and blocks close and the trailer is
-sent last. The rules are given in *Orontes-SEG interface*, section Lines and
-blocks.
+Table slots are taken from the slots never used in the page first, and then
+from a free list kept in the link field.
+
+At a LINE item the closing registers are found by a scan of the registers
+and the closing table lines by a walk of the grid rows where they can lie.
+The closed lines go to the block step one at a time in the order given in
+*Orontes-SEG interface*, section Lines and blocks. Open blocks are kept packed
+at the start of ``u_block_table``. The block step walks them with pipelined
+reads, joins the line with every matching block, writes the remaining blocks
+back packed and sends the blocks that close as BLOCK descriptors. At a PAGE
+item all lines and blocks close and the trailer is sent last.
 
 Merge loop
 ----------
 
-The loop from line record read to merged record written takes five edges, so
-the next box sees the merged line. Edges are counted from the edge at which
-the macro takes the read address. The wrapper's request flops take it one
-edge earlier.
+A box that needs neither an eviction nor a table search takes four cycles:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 90
+   :widths: 12 88
 
-   * - Edge
+   * - Cycle
      - Action
-   * - 1
-     - ``u_line_table`` takes the read address of a candidate line.
-   * - 2
-     - The line record is in the wrapper's read register.
-   * - 3
-     - Gap and overlap results against the box are registered with the
-       record.
-   * - 4
-     - The union record (box, count) is registered in its comparator register
-       and in the line table's write-side flops.
-   * - 5
-     - The union record is written into ``u_line_table``.
+   * - Compare
+     - The box is compared with all registers and the matches are held. The
+       table search, when the column bounds call for it, runs after this
+       cycle.
+   * - Union 1
+     - The destination is chosen: the lowest matching register, otherwise a
+       free register, otherwise the victim.
+   * - Union 2
+     - A table slot is taken for a new line, and a victim is evicted first
+       when needed.
+   * - Write
+     - The union record goes into the destination register and through to
+       its line table slot. The other matching registers are released.
 
-A box that matches only registers needs no table read, and the union is
-formed in the cycle after the compare. Table lines of the neighbouring cells
-are read one a cycle and follow each other through the loop. A line joined
-into another is removed from its register and unlinked from its cell. Any
-register can be given up for a new line, since its table copy is current,
-and the order of replacement does not change the result.
+Evictions, slots taken from the free list, slots released by the merge and
+the table search each add cycles to a box. The next box is compared only
+after the write, so it sees the merged line.
 
-The merger must sustain one text box every 6 cycles on the dense-page
-workload with N = 8. The ``MERGE_BUSY`` and ``TEXT_BOXES`` counters measure
-this as ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``.
+Rate and limits
+---------------
+
+The merger's ``perf_busy`` output counts the cycles in which a text box has
+entered the merger but is not yet merged, and ``MERGE_BUSY`` and
+``TEXT_BOXES`` give ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``. The
+merger must sustain one text box every 6 cycles on the dense-page workload
+with N = 8. This version measures about 14 cycles a text box on that
+workload. The box store absorbs the difference on short stretches of text,
+but on a long one it fills and stalls the classifier and then the labeler,
+and beats are dropped as an overrun once the pixel FIFO is full.
+
+The merger's tables limit it further in this version. The outcome of each
+limit at the pins is given in *Orontes-SEG interface*, section Limits.
+
+* ``u_line_table`` holds the height of a line in 9 bits, so a line taller
+  than 512 rows that has been moved to the table cannot be stored exactly.
+* A grid word counts its lines in 6 bits, so one cell can list at most
+  63 lines.
+* At most 512 lines can be open, one for each line table slot.
+* At most 256 blocks can be open, one for each ``u_block_table`` record.
 
 Descriptor output
 =================
 
-``seg_out`` holds at least 16 descriptors in a flop FIFO and turns each
-descriptor or trailer into four words. The words are launched by registers on
-the internal divided clock ``out_clk_div``, one word a period. ``out_stop`` is
+``seg_out`` holds 16 descriptors in a flop FIFO and turns each descriptor or
+trailer into four words. The words are launched by registers on the internal
+divided clock ``out_clk_div``, one word a period. The serializer takes an
+entry by toggling a pop request, which the ``clk`` side follows one edge
+later, and it waits while the two toggles differ. The transfer therefore
+works in either phase of the divider and in test mode. ``out_stop`` is
 synchronized in two stages on ``clk``, and while it is seen high no new word
-starts. The synchronizer delay and the words already launched make up the
-four words that the host must accept after raising ``out_stop``.
+starts, also between the words of one descriptor. The synchronizer delay and
+the words already launched stay within the four words that the host must
+accept after raising ``out_stop``.
 
 Clocks and resets
 =================
@@ -626,28 +679,33 @@ Clocks and resets
 
 A toggle register on the rising edge of ``clk`` divides it by two. Its output
 passes the test clock mux, which selects ``clk`` in test mode, and becomes
-``out_clk_div``. The forwarding register toggles on the falling edge of
-``clk`` in the phase that makes ``out_clk`` rise 1.5 ``clk`` periods (12.5 ns)
-after each rising edge of ``out_clk_div``. Data launched at time 0 then meets
-a rising ``out_clk`` at 12.5 ns and changes again at 16.667 ns.
+``out_clk_div``. The forwarding register takes the inverted divider on the
+falling edge of ``clk``, so ``out_clk`` rises 1.5 ``clk`` periods (12.5 ns)
+after each rising edge of ``out_clk_div``, whatever the phase after reset.
+Data launched at time 0 then meets a rising ``out_clk`` at 12.5 ns and
+changes again at 16.667 ns.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in each of the ``clk`` and ``pix_clk`` domains, both in
 ``seg_clock_reset``. It resets all ``clk`` and ``pix_clk`` registers,
 including the SPI registers, the output unit, the divider and the BIST
 controller. In test mode the synchronizers are bypassed and the reset comes
-straight from ``rst_n``. ``jtag_trst_n`` and the Test-Logic-Reset state reset
-the TAP, the instruction register, the boundary update registers and the
-``tck`` side of the BIST handshake. What each reset does at the ports, and its
+straight from ``rst_n``. ``jtag_trst_n`` resets the TAP, the instruction
+register, the boundary update stages and the ``tck`` side of the BIST
+handshake. The Test-Logic-Reset state resets the TAP and the instruction
+register and withdraws a BIST request, but the boundary update stages keep
+their values. In both cases IDCODE is selected, so the pads follow the core
+again. What each reset does at the ports, and its
 minimum length, are given in *Orontes-SEG interface*, section Resets.
 
 Clock domain crossings:
 
 * the pixel FIFO, with Gray pointers through ``seg_sync`` in two stages,
 * the SPI inputs and ``out_stop``, each synchronized in two stages on ``clk``,
-* the BIST request and acknowledge between ``tck`` and ``clk``, each a level
-  through a synchronizer, with the fail injection and result fields held
-  stable while they are read,
+* the BIST request and acknowledge between ``tck`` and ``clk``, a four-phase
+  handshake of two levels, each through a synchronizer. ``seg_mbist``
+  latches the inject settings when it takes the request, and the result is
+  held stable while the acknowledge is high,
 * the reset synchronizers.
 
 Test structure
@@ -676,9 +734,9 @@ is granted only with the pipeline idle and held. After a request the core
 finishes the page in progress and holds its intake. All ``MEN`` pins are low
 for a cycle, ``BIST_EN`` rises, the march runs, all ``MEN`` pins are low for a
 cycle again, and ``BIST_EN`` falls. Intake then restarts with the discard
-rule. A
-TAP reset withdraws the request, and the march stops at the next operation
-boundary and not inside an access.
+rule. A TAP reset withdraws the request, and the march stops at the end of
+the current address step, never inside an access. A request still pending
+from before ``rst_n`` is answered at once with ``done`` 0 and no test.
 
 Floorplan
 =========
@@ -826,8 +884,7 @@ The estimate by unit is:
 Cells are counted at the first synthesis, and ``MERGE_COMPARATORS`` is then
 set within 4 to 12 to come nearest 32,000 placed cells. One comparator is
 about 800 cells, or 2.5% of the total, so the chosen setting lands within
-about 400 cells of the target. Across that range the merger needs 8 cycles a
-text box at 4 comparators and 5 at 12.
+about 400 cells of the target.
 
 Timing budgets
 --------------
@@ -847,8 +904,8 @@ uncertainty, 50 ps hold uncertainty and 5% OCV derate.
        setup of the read register, so each read is registered at the pin
        edge of its macro with no logic in between.
    * - Merge loop
-     - Read address at edge 1, read register at edge 2, merge at edges 3 and
-       4, write at edge 5 (see Merge loop).
+     - Compare, two union stages and the write take one cycle each (see
+       Merge loop).
    * - Pixel input
      - Input delay 9 ns maximum and 2 ns minimum on ``pix_clk``. The pad and
        the input register have 20 - 9 = 11 ns, and the 2 ns minimum covers

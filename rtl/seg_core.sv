@@ -96,25 +96,63 @@ module seg_core
   );
 
   // run fifo
+  // entries carry only the fields the extractor can set: a TAG always ends at x 5119
+  // and keeps its first line where a RUN keeps its end, and a RUN sits on one line
+  localparam int RUN_ENTRY_BITS = 3 + 5 + X_BITS + Y_BITS + Y_BITS;
+
   logic run_valid;
   logic run_ready;
   item_t run_item;
+  logic [RUN_ENTRY_BITS-1:0] run_entry_in;
+  logic [RUN_ENTRY_BITS-1:0] run_entry_out;
+  logic [Y_BITS-1:0] run_field_in;
+  logic [Y_BITS-1:0] run_field_out;
   logic [5:0] run_fill;
+  logic run_out_tag;
+  logic run_out_run;
+
+  assign run_field_in = (extract_item.kind == ITEM_TAG) ? extract_item.ymin : {1'b0, extract_item.xmax};
+  assign run_entry_in = {extract_item.kind, extract_item.flags[4:0], extract_item.xmin, run_field_in, extract_item.ymax};
 
   seg_fifo #(
-    .WIDTH(ITEM_BITS),
+    .WIDTH(RUN_ENTRY_BITS),
     .DEPTH(32)
   ) u_run_fifo (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(extract_valid),
     .in_ready(extract_ready),
-    .in_data(extract_item),
+    .in_data(run_entry_in),
     .out_valid(run_valid),
     .out_ready(run_ready),
-    .out_data(run_item),
+    .out_data(run_entry_out),
     .fill(run_fill)
   );
+
+  assign run_field_out = run_entry_out[Y_BITS +: Y_BITS];
+  assign run_out_tag = (run_entry_out[RUN_ENTRY_BITS-1 -: 3] == ITEM_TAG);
+  assign run_out_run = (run_entry_out[RUN_ENTRY_BITS-1 -: 3] == ITEM_RUN);
+
+  always_comb begin
+    run_item = '0;
+    run_item.kind = run_entry_out[RUN_ENTRY_BITS-1 -: 3];
+    run_item.flags = {3'b000, run_entry_out[RUN_ENTRY_BITS-4 -: 5]};
+    run_item.xmin = run_entry_out[2*Y_BITS +: X_BITS];
+    run_item.xmax = run_out_tag ? X_LAST : run_field_out[X_BITS-1:0];
+    run_item.ymax = run_entry_out[Y_BITS-1:0];
+    run_item.ymin = run_out_tag ? run_field_out : (run_out_run ? run_entry_out[Y_BITS-1:0] : '0);
+  end
+
+  // the packing above holds only for what the extractor sends
+  always_ff @(posedge clk) begin
+    if (rst_n && extract_valid) begin
+      assert ((extract_item.count == '0) && (extract_item.cls == '0) && (extract_item.dtype == '0)
+              && (extract_item.flags[7:5] == '0));
+      assert ((extract_item.kind != ITEM_TAG) || (extract_item.xmax == X_LAST));
+      assert ((extract_item.kind != ITEM_RUN) || (extract_item.ymin == extract_item.ymax));
+      assert ((extract_item.kind == ITEM_RUN) || (extract_item.kind == ITEM_TAG) || (extract_item.ymin == '0));
+    end
+  end
 
   // labeler with its run buffers
   bist_req_t bist_req;

@@ -41,9 +41,7 @@ module seg_merger
     S_COMPARE,
     S_UNION1,
     S_UNION2,
-    S_EVICT,
-    S_EVICT_WAIT1,
-    S_EVICT_WAIT2,
+    S_EVICT_WAIT,
     S_EVICT_DATA,
     S_ALLOC,
     S_ALLOC_WAIT1,
@@ -446,7 +444,7 @@ module seg_merger
   always_comb begin
     case (state)
       S_SCAN: select = scan_index;
-      S_EVICT: select = dest;
+      S_UNION1: select = victim;
       S_FREE: select = lowest(free_pending);
       default: select = close_index;
     endcase
@@ -515,6 +513,13 @@ module seg_merger
   logic [8:0]  table_slot;
 
   assign any_register = |match_hold;
+
+  // the victim's cell is read while the union settles
+  logic       evict_now;
+  logic [8:0] evict_cell;
+
+  assign evict_now = !any_register && (&reg_valid);
+  assign evict_cell = {select_ymax[8:4], column_of(select_xmax)};
 
   // union, two stages
   logic [13:0] masked_xmin [PAD];
@@ -602,6 +607,7 @@ module seg_merger
   logic [14:0] walk_row_end;
   logic [8:0]  walk_cell;
   logic [8:0]  walk_cell_head;
+  logic [15:0] walk_cell_bounds;
   logic [5:0]  walk_cell_count;
   logic [8:0]  walk_new_head;
   logic [5:0]  walk_new_count;
@@ -632,7 +638,16 @@ module seg_merger
   logic       scan_found;
   logic       scan_issue;
 
-  assign scan_found = scan_pipe[2] && (grid_rdata[15:10] != 6'd0);
+  // each cell word also keeps the lowest xmin and highest xmax filed there, so a box skips cells out of its reach
+  logic [8:0] cell_left;
+  logic [6:0] cell_right;
+  logic       cell_reach;
+
+  assign cell_left = grid_rdata[24:16];
+  assign cell_right = grid_rdata[31:25];
+  assign cell_reach = walk_close || (({2'b00, cell_left, 4'h0} <= box_right)
+                                     && ($signed({2'b00, cell_right, 6'h3f}) >= box_left));
+  assign scan_found = scan_pipe[2] && (grid_rdata[15:10] != 6'd0) && cell_reach;
   assign scan_issue = (state == S_WALK_SCAN) && !scan_end && !scan_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -699,6 +714,7 @@ module seg_merger
   logic [8:0]  cand_link;
   logic [8:0]  cand_cell;
   logic [8:0]  cand_cell_head;
+  logic [15:0] cand_cell_bounds;
   logic [5:0]  cand_cell_count;
   logic [8:0]  cand_pred;
   logic        cand_pred_valid;
@@ -853,6 +869,23 @@ module seg_merger
   assign box_left_clamped = box_left[14] ? 13'd0 : box_left[12:0];
   assign box_col_first = column_of(box_left_clamped);
 
+  // bounds of a cell restart with its first line
+  logic [8:0] evict_left;
+  logic [6:0] evict_right;
+
+  always_comb begin
+    evict_left = cand_left;
+    evict_right = cand_xmax[12:6];
+    if (grid_rdata[15:10] != 6'd0) begin
+      if (cell_left < cand_left) begin
+        evict_left = cell_left;
+      end
+      if (cell_right > cand_xmax[12:6]) begin
+        evict_right = cell_right;
+      end
+    end
+  end
+
   // memory requests and pushes
   always_comb begin
     grid_en = 1'b0;
@@ -897,16 +930,16 @@ module seg_merger
         out_data.ymax = item_ymax;
       end
 
-      S_EVICT: begin
-        grid_en = 1'b1;
-        grid_addr = {select_ymax[8:4], column_of(select_xmax)};
+      S_UNION1: begin
+        grid_en = evict_now;
+        grid_addr = evict_cell;
       end
 
       S_EVICT_DATA: begin
         grid_en = 1'b1;
         grid_we = 1'b1;
         grid_addr = walk_cell;
-        grid_wdata = {16'b0, grid_rdata[15:10] + 6'd1, 1'b1, cand_slot};
+        grid_wdata = {evict_right, evict_left, grid_rdata[15:10] + 6'd1, 1'b1, cand_slot};
         line_en = 1'b1;
         line_we = 1'b1;
         line_addr = cand_slot;
@@ -951,7 +984,7 @@ module seg_merger
         grid_en = 1'b1;
         grid_we = 1'b1;
         grid_addr = cand_cell;
-        grid_wdata = {16'b0, cand_cell_count - 6'd1, cand_cell_count != 6'd1,
+        grid_wdata = {cand_cell_bounds, cand_cell_count - 6'd1, cand_cell_count != 6'd1,
                       cand_pred_valid ? cand_cell_head : cand_link};
         line_en = cand_pred_valid;
         line_we = 1'b1;
@@ -1040,7 +1073,7 @@ module seg_merger
         grid_en = walk_dirty;
         grid_we = 1'b1;
         grid_addr = walk_cell;
-        grid_wdata = {16'b0, walk_new_count, walk_new_count != 6'd0, walk_new_head};
+        grid_wdata = {walk_cell_bounds, walk_new_count, walk_new_count != 6'd0, walk_new_head};
       end
 
       default: begin
@@ -1149,6 +1182,7 @@ module seg_merger
       block_ymax_min <= '0;
       walk_dirty <= '0;
       walk_cell_head <= '0;
+      walk_cell_bounds <= '0;
       walk_cell_count <= '0;
       walk_new_head <= '0;
       walk_new_count <= '0;
@@ -1170,6 +1204,7 @@ module seg_merger
       cand_link <= '0;
       cand_cell <= '0;
       cand_cell_head <= '0;
+      cand_cell_bounds <= '0;
       cand_cell_count <= '0;
       cand_pred <= '0;
       cand_pred_valid <= '0;
@@ -1272,7 +1307,12 @@ module seg_merger
         end
 
         S_UNION1: begin
-          need_evict <= !any_register && (&reg_valid);
+          need_evict <= evict_now;
+          walk_cell <= evict_cell;
+          cand_slot <= select_slot;
+          cand_ymax <= select_ymax;
+          cand_left <= select_xmin[12:4];
+          cand_xmax <= select_xmax;
           need_alloc <= !any_register && !table_any;
           drop_box <= 1'b0;
           table_free_pending <= any_register && table_any;
@@ -1293,7 +1333,7 @@ module seg_merger
             fresh <= fresh + 10'd1;
           end
           if (need_evict) begin
-            state <= S_EVICT;
+            state <= S_EVICT_WAIT;
           end else if (need_alloc && fresh == 10'd512) begin
             state <= S_ALLOC;
           end else begin
@@ -1301,19 +1341,7 @@ module seg_merger
           end
         end
 
-        S_EVICT: begin
-          walk_cell <= {select_ymax[8:4], column_of(select_xmax)};
-          cand_slot <= select_slot;
-          cand_ymax <= select_ymax;
-          cand_left <= select_xmin[12:4];
-          state <= S_EVICT_WAIT1;
-        end
-
-        S_EVICT_WAIT1: begin
-          state <= S_EVICT_WAIT2;
-        end
-
-        S_EVICT_WAIT2: begin
+        S_EVICT_WAIT: begin
           state <= S_EVICT_DATA;
         end
 
@@ -1562,6 +1590,7 @@ module seg_merger
             walk_cell <= scan_cell[2];
             walk_rows_left <= scan_rows_left[2];
             walk_cell_head <= grid_rdata[8:0];
+            walk_cell_bounds <= grid_rdata[31:16];
             walk_cell_count <= grid_rdata[15:10];
             walk_new_head <= grid_rdata[8:0];
             walk_new_count <= grid_rdata[15:10];
@@ -1624,6 +1653,7 @@ module seg_merger
                 cand_link <= tl_link;
                 cand_cell <= walk_cell;
                 cand_cell_head <= walk_cell_head;
+                cand_cell_bounds <= walk_cell_bounds;
                 cand_cell_count <= walk_cell_count;
                 cand_pred <= walk_prev;
                 cand_pred_valid <= walk_prev_valid;
@@ -1726,7 +1756,7 @@ module seg_merger
   logic unused_inputs;
   assign unused_inputs = ^{in_item.dtype, in_item.count, thresholds.noise_max, thresholds.text_max,
                            thresholds.rule_thick, thresholds.rule_len, thresholds.halftone_density,
-                           grid_rdata[31:16], grid_rdata[9], store_rdata[63:BOX_BITS], side_fill,
+                           grid_rdata[9], store_rdata[63:BOX_BITS], side_fill,
                            cand_count, block_rdata[63:62], head_sum_up[0], union_xmin[13], union_xmax[13], close_high[3:0]};
 
 endmodule
