@@ -5,7 +5,9 @@ module seg_labeler
   input  logic       rst_n,
   input  logic       in_valid,
   output logic       in_ready,
+  // verilator lint_off UNUSEDSIGNAL
   input  item_t      in_item,
+  // verilator lint_on UNUSEDSIGNAL
   output logic       out_valid,
   input  logic       out_ready,
   output item_t      out_item,
@@ -89,7 +91,9 @@ module seg_labeler
   head_t head;
   logic head_valid;
   logic head_pop;
+  // verilator lint_off UNUSEDSIGNAL
   logic [1:0] in_fill;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     in_entry.kind = in_item.kind;
@@ -113,9 +117,9 @@ module seg_labeler
   out_entry_t out_head;
   logic out_push;
   logic out_space;
-  logic [1:0] out_fill;
+  logic [2:0] out_fill;
 
-  seg_fifo #(.WIDTH($bits(out_entry_t)), .DEPTH(2)) u_out_queue (
+  seg_fifo #(.WIDTH($bits(out_entry_t)), .DEPTH(4)) u_out_queue (
     .clk(clk), .rst_n(rst_n),
     .in_valid(out_push), .in_ready(out_space), .in_data(out_entry),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_head),
@@ -245,8 +249,10 @@ module seg_labeler
   logic equiv_read;
   logic [8:0] read_label;
   logic [31:0] comp_lo_rdata;
+  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] comp_hi_rdata;
   logic [15:0] equiv_rdata;
+  // verilator lint_on UNUSEDSIGNAL
   logic [31:0] comp_lo_unused;
   logic [31:0] comp_hi_unused;
   logic [15:0] equiv_unused;
@@ -302,6 +308,7 @@ module seg_labeler
   logic [8:0] forward_to;
   logic forward_root;
   logic queue_pop;
+  logic queue_pop_two;
   logic prev_done;
 
   assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]);
@@ -327,12 +334,14 @@ module seg_labeler
   end
 
   logic [2:0] count_after_pop;
-  assign count_after_pop = queue_count - 3'(queue_pop);
+  assign count_after_pop = queue_count - {queue_pop_two, queue_pop};
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue_next[i] = queue[i];
-      if (queue_pop && i < QUEUE_DEPTH - 1) begin
+      if (queue_pop_two && i < QUEUE_DEPTH - 2) begin
+        queue_next[i] = queue[i + 2];
+      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
         queue_next[i] = queue[i + 1];
       end else if (forward_valid && queue[i].label == forward_from) begin
         queue_next[i].label = forward_to;
@@ -354,20 +363,33 @@ module seg_labeler
   prev_run_t p1;
   logic p0_valid;
   logic p1_valid;
+  logic p2_valid;
 
   assign p0 = queue[0];
   assign p1 = queue[1];
   assign p0_valid = (queue_count != '0);
   assign p1_valid = (queue_count > 3'd1);
+  assign p2_valid = (queue_count > 3'd2);
 
   // walk of the current run against the line above
   logic run_here;
   logic walk_ready;
   logic left0;
   logic right0;
-  logic touch0;
-  logic right1;
   logic keep0;
+  logic left1;
+  logic right1;
+  logic touch1;
+  logic keep1;
+  logic right2;
+  logic skip;
+  logic [8:0] candidate_label;
+  logic candidate_root;
+  logic left_candidate;
+  logic right_candidate;
+  logic touch;
+  logic keep_candidate;
+  logic right_next;
   logic finish;
   logic need_resolve;
   logic need_new;
@@ -396,36 +418,51 @@ module seg_labeler
 
   assign left0 = p0_valid & (p0.xe_plus_one < {1'b0, head.xmin});
   assign right0 = ~p0_valid | ({1'b0, p0.xs} > head.xmax_plus_one);
-  assign touch0 = ~left0 & ~right0;
-  assign right1 = ~p1_valid | ({1'b0, p1.xs} > head.xmax_plus_one);
   assign keep0 = p0.xe_plus_one > head.xmax_plus_one;
-  assign finish = right0 | (left0 & right1) | (touch0 & (keep0 | right1));
-  assign queue_pop = step & (left0 | (touch0 & ~keep0));
+  assign left1 = p1_valid & (p1.xe_plus_one < {1'b0, head.xmin});
+  assign right1 = ~p1_valid | ({1'b0, p1.xs} > head.xmax_plus_one);
+  assign touch1 = ~left1 & ~right1;
+  assign keep1 = p1.xe_plus_one > head.xmax_plus_one;
+  assign right2 = ~p2_valid | ({1'b0, queue[2].xs} > head.xmax_plus_one);
 
-  assign need_resolve = touch0 & ~p0.root;
-  assign need_new = finish & ~touch0 & ~run_has_root;
+  // a previous run that ends left of the current run is passed over in the same cycle as the
+  // one after it. If that step also needs p2 and p2 has not landed, p0 alone is stepped past.
+  assign skip = left0 & (p2_valid | prev_done | right1 | (touch1 & keep1));
+  assign candidate_label = skip ? p1.label : p0.label;
+  assign candidate_root = skip ? p1.root : p0.root;
+  assign left_candidate = skip ? left1 : left0;
+  assign right_candidate = skip ? right1 : right0;
+  assign keep_candidate = skip ? keep1 : keep0;
+  assign right_next = skip ? right2 : right1;
+  assign touch = ~left_candidate & ~right_candidate;
+  assign finish = right_candidate | (left_candidate & right_next) | (touch & (keep_candidate | right_next));
+  assign queue_pop = step & (skip ^ (left_candidate | (touch & ~keep_candidate)));
+  assign queue_pop_two = step & skip & (left_candidate | (touch & ~keep_candidate));
+
+  assign need_resolve = touch & ~candidate_root;
+  assign need_new = finish & ~touch & ~run_has_root;
   assign new_from_scan = scan_found & ~close_mode;
   assign label_ready = ~need_new | new_from_scan | (scan_exhausted & ~close_mode);
   assign step = walk_ready & ~need_resolve & label_ready;
 
   // the overflow label survives any merge, otherwise the smaller label does
-  assign same_root = run_has_root & (p0.label == run_root);
-  assign merge = touch0 & run_has_root & ~same_root;
+  assign same_root = run_has_root & (candidate_label == run_root);
+  assign merge = touch & run_has_root & ~same_root;
   always_comb begin
-    if (run_root == OVERFLOW_LABEL || p0.label == OVERFLOW_LABEL) begin
+    if (run_root == OVERFLOW_LABEL || candidate_label == OVERFLOW_LABEL) begin
       winner = OVERFLOW_LABEL;
-    end else if (p0.label < run_root) begin
-      winner = p0.label;
+    end else if (candidate_label < run_root) begin
+      winner = candidate_label;
     end else begin
       winner = run_root;
     end
   end
-  assign loser = (winner == run_root) ? p0.label : run_root;
+  assign loser = (winner == run_root) ? candidate_label : run_root;
   assign new_label = new_from_scan ? scan_label : OVERFLOW_LABEL;
 
   always_comb begin
-    if (touch0) begin
-      run_label = merge ? winner : p0.label;
+    if (touch) begin
+      run_label = merge ? winner : candidate_label;
     end else if (run_has_root) begin
       run_label = run_root;
     end else begin
@@ -447,15 +484,15 @@ module seg_labeler
   logic resolve_issue;
 
   assign read_overflow = need_new & ~new_from_scan & overflow_open;
-  assign op_reads = touch0 ? (~run_has_root | merge) : read_overflow;
+  assign op_reads = touch ? (~run_has_root | merge) : read_overflow;
 
   always_comb begin
     if (control == CTRL_CLOSE) begin
       read_label = scan_label;
-    end else if (~touch0 & (resolve_state == RESOLVE_IDLE)) begin
+    end else if (~touch & (resolve_state == RESOLVE_IDLE)) begin
       read_label = OVERFLOW_LABEL;
     end else begin
-      read_label = p0.label;
+      read_label = candidate_label;
     end
   end
 
@@ -491,10 +528,10 @@ module seg_labeler
       issue_op.kind = OP_LINK;
       issue_op.label = link_loser;
       issue_op.parent = link_winner;
-    end else if (step & touch0) begin
+    end else if (step & touch) begin
       issue_op.valid = ~same_root;
       issue_op.kind = merge ? OP_MERGE : OP_FOLD;
-      issue_op.label = merge ? winner : p0.label;
+      issue_op.label = merge ? winner : candidate_label;
     end else if (step & need_new) begin
       issue_op.valid = 1'b1;
       issue_op.kind = read_overflow ? OP_FOLD : OP_NEW;
@@ -504,9 +541,9 @@ module seg_labeler
 
   assign scan_take = (step & need_new & new_from_scan) | emit_issue;
 
-  assign state_write = (step & (touch0 | need_new)) | link_pending;
-  assign state_label = link_pending ? link_loser : (touch0 ? p0.label : new_label);
-  assign state_new = ~link_pending & ~touch0 & ~read_overflow;
+  assign state_write = (step & (touch | need_new)) | link_pending;
+  assign state_label = link_pending ? link_loser : (touch ? candidate_label : new_label);
+  assign state_new = ~link_pending & ~touch & ~read_overflow;
   assign state_child = link_pending;
 
   // record pipeline: read at issue, combine when the data returns three cycles later
@@ -594,9 +631,14 @@ module seg_labeler
   logic [2:0] emit_delay;
   logic [2:0] emit_overflow;
   logic [1:0] emit_count;
+  logic out_pop;
 
+  // a closure read goes out only if its record will find room when it returns. This cycle's
+  // pop counts as room, so three reads stay in flight and closures leave one a cycle.
   assign emit_count = 2'(emit_delay[0]) + 2'(emit_delay[1]) + 2'(emit_delay[2]);
-  assign emit_issue = (control == CTRL_CLOSE) & scan_found & ((emit_count + out_fill) < 2'd2);
+  assign out_pop = out_valid & out_ready;
+  assign emit_issue = (control == CTRL_CLOSE) & scan_found
+                    & (({1'b0, emit_count} + out_fill) < (3'd4 + 3'(out_pop)));
 
   logic exhausted_in_page;
 
@@ -723,9 +765,9 @@ module seg_labeler
       if (step) begin
         if (finish) begin
           run_has_root <= 1'b0;
-        end else if (touch0) begin
+        end else if (touch) begin
           run_has_root <= 1'b1;
-          run_root <= merge ? winner : p0.label;
+          run_root <= merge ? winner : candidate_label;
         end
       end
 
@@ -752,7 +794,7 @@ module seg_labeler
         RESOLVE_READ2: resolve_state <= RESOLVE_LAND;
         default: begin
           resolve_state <= RESOLVE_IDLE;
-          forward_from <= p0.label;
+          forward_from <= candidate_label;
           forward_to <= equiv_rdata[8:0];
           forward_root <= root_bit;
         end

@@ -32,6 +32,7 @@ module seg_labeler_tb;
   item_t stimulus [$];
   int stimulus_page [$];
   bit timed_page [$];
+  int budget_page [$];
   string page_name [$];
   item_t expected [$];
   int page_number = 0;
@@ -56,9 +57,10 @@ module seg_labeler_tb;
     stimulus_page.push_back(page_number);
   endtask
 
-  task automatic begin_page(string name, bit timed);
+  task automatic begin_page(string name, bit timed, int budget = 0);
     page_name.push_back(name);
     timed_page.push_back(timed);
+    budget_page.push_back(budget);
     line_y = 0;
   endtask
 
@@ -354,9 +356,11 @@ module seg_labeler_tb;
     add_picture("parent chain", rows);
   endtask
 
+  int zigzag [4] = '{0, 1, 2, 1};
+
   task automatic build_dense_lines();
     // 512 one-pixel runs on every line, each under one run above
-    begin_page("512 runs a line, aligned", 1'b1);
+    begin_page("512 runs a line, aligned", 1'b1, 530);
     for (int y = 0; y < 6; y++) begin
       for (int k = 0; k < 512; k++) begin
         add_run(2 * k, 2 * k);
@@ -366,10 +370,21 @@ module seg_labeler_tb;
     end_page(0);
 
     // 512 runs a line, none touching the line above
-    begin_page("512 runs a line, staggered", 1'b1);
+    begin_page("512 runs a line, staggered", 1'b1, 1060);
     for (int y = 0; y < 4; y++) begin
       for (int k = 0; k < 512; k++) begin
         add_run(4 * k + 2 * (y % 2), 4 * k + 2 * (y % 2));
+      end
+      end_line();
+    end
+    end_page(0);
+
+    // two-pixel strokes that zigzag by one pixel, so on falling lines every run
+    // first passes a run above that ends left of it
+    begin_page("512 runs a line, zigzag", 1'b1, 530);
+    for (int y = 0; y < 12; y++) begin
+      for (int k = 0; k < 512; k++) begin
+        add_run(4 * k + zigzag[y % 4], 4 * k + zigzag[y % 4] + 1);
       end
       end_line();
     end
@@ -428,6 +443,7 @@ module seg_labeler_tb;
   int input_gap_percent = 20;
   int ready_percent = 70;
   bit timed = 0;
+  int budget = 0;
   int last_line_cycle = -1;
   int last_progress = 0;
   int errors = 0;
@@ -440,12 +456,18 @@ module seg_labeler_tb;
   int resolves = 0;
   int read_clashes = 0;
   int forwards [4] = '{0, 0, 0, 0};
+  int passes = 0;
+  int double_pops = 0;
+  int single_passes = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       if (dut.step && dut.merge) merges++;
       if (dut.resolve_issue) resolves++;
       if (dut.step && dut.op_reads && dut.read_clash) read_clashes++;
+      if (dut.step && dut.skip) passes++;
+      if (dut.queue_pop_two) double_pops++;
+      if (dut.step && dut.left0 && !dut.skip) single_passes++;
       if (dut.stage3.valid && dut.stage3.kind != 2'd0 && dut.stage3.kind != 2'd3) forwards[dut.stage3.forward]++;
 
       // the kit model is ideal here, the macro is not
@@ -467,6 +489,10 @@ module seg_labeler_tb;
         if (in_item.kind == ITEM_LINE && timed) begin
           if (last_line_cycle >= 0) begin
             $display("  line %0d taken %0d cycles after the line before", in_item.ymax, cycle - last_line_cycle);
+            if (budget > 0 && cycle - last_line_cycle > budget) begin
+              $display("ERROR: line %0d took more than %0d cycles", in_item.ymax, budget);
+              errors++;
+            end
           end
           last_line_cycle = cycle;
         end
@@ -476,13 +502,12 @@ module seg_labeler_tb;
       if ((!in_valid || in_ready) && stimulus_index < stimulus.size()) begin
         int page;
         page = stimulus_page[stimulus_index];
-        if (timed != timed_page[page]) begin
-          timed = timed_page[page];
-          last_line_cycle = -1;
-        end
         if (page != announced_page) begin
           $display("page %0d: %s", page, page_name[page]);
           announced_page = page;
+          timed = timed_page[page];
+          budget = budget_page[page];
+          last_line_cycle = -1;
         end
         if (timed || $urandom_range(0, 99) >= input_gap_percent) begin
           in_valid <= 1'b1;
@@ -559,7 +584,10 @@ module seg_labeler_tb;
     end
     $display("merges %0d, parent reads %0d, read clashes %0d, reads from memory %0d, forwarded from 1/2/3 writes back %0d/%0d/%0d",
              merges, resolves, read_clashes, forwards[0], forwards[1], forwards[2], forwards[3]);
-    if (merges == 0 || resolves == 0 || read_clashes == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0) begin
+    $display("runs above passed with the next %0d, of them two popped %0d, passed alone %0d",
+             passes, double_pops, single_passes);
+    if (merges == 0 || resolves == 0 || read_clashes == 0 || forwards[1] == 0 || forwards[2] == 0 || forwards[3] == 0
+        || passes == 0 || double_pops == 0 || single_passes == 0) begin
       $display("ERROR: a labeler hazard was not reached");
       errors++;
     end
