@@ -19,3 +19,20 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# boundary cells sample live pins and core outputs on tck; SAMPLE is only meaningful on pins that hold still
+if {!$scan} {
+  set_max_delay 20.0 -ignore_clock_latency -from [get_clocks {pix_clk out_clk_div}] -to [get_clocks tck]
+  # sampled pins have no hold relation to tck
+  set_false_path -hold -from [get_clocks {pix_clk out_clk_div}] -to [get_clocks tck]
+} else {
+  # scan modes: the pixel pins are timed against clk, which the bound above already covers toward tck
+  set_max_delay 20.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks tck]
+  # sampled pins have no hold relation to tck
+  set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks tck]
+}
+
+# in EXTEST the output pads are driven from tck-domain update stages, which the board samples on tck
+set_max_delay 25.0 -ignore_clock_latency -from [get_clocks tck] -to [get_ports {out_clk out_data* out_valid out_last}]
+# EXTEST drives are checked by the board on tck, so no hold relation to the output clock
+set_false_path -hold -from [get_clocks tck] -to [get_ports {out_clk out_data* out_valid out_last}]

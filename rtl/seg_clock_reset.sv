@@ -55,14 +55,12 @@ module seg_clock_reset (
   // forwarded clock
   // the falling-edge register copies the inverted divider, so it toggles on every
   // falling edge and always rises 1.5 clk periods after the divider rises.
+  // it has no reset: its value follows the divider half a period later, and a reset
+  // released on the rising edge would leave it only half a period of recovery.
   logic forward;
 
-  always_ff @(negedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      forward <= 1'b0;
-    end else begin
-      forward <= ~divider;
-    end
+  always_ff @(negedge clk) begin
+    forward <= ~divider;
   end
 
   assign out_clk_forward = forward;

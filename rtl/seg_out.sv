@@ -108,11 +108,23 @@ module seg_out
 
   // word serializer on the divided clock
   logic [EW-1:0] head;
+  logic [3:0] next_read_ptr;
   logic [1:0] word;
   logic send;
   logic [15:0] head_word;
 
-  assign head = storage[read_ptr];
+  // the head is registered on clk so the divided clock's half of the path starts at a flop;
+  // a push into the slot that becomes the head is taken straight from the input
+  assign next_read_ptr = read_ptr + 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (push && (write_ptr == next_read_ptr)) begin
+      head <= entry;
+    end else begin
+      head <= storage[next_read_ptr];
+    end
+  end
+
   assign send = (count != '0) & !pop & !stop_seen;
 
   always_comb begin
