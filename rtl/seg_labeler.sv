@@ -20,6 +20,7 @@ module seg_labeler
   localparam int LABELS = 512;
   localparam logic [8:0] OVERFLOW_LABEL = 9'd511;
   localparam int QUEUE_DEPTH = 6;
+  localparam int INPUT_DEPTH = 3;
 
   localparam logic [1:0] OP_NEW = 2'd0;
   localparam logic [1:0] OP_FOLD = 2'd1;
@@ -43,16 +44,24 @@ module seg_labeler
     logic [X_BITS-1:0] xmin;
     logic [X_BITS-1:0] xmax;
     logic [X_BITS:0] xmax_plus_one;
+    logic [X_BITS-1:0] left_limit;
     logic [Y_BITS-1:0] ymin;
     logic [Y_BITS-1:0] ymax;
   } head_t;
 
   typedef struct packed {
     logic [X_BITS-1:0] xs;
-    logic [X_BITS:0] xe_plus_one;
+    logic [X_BITS-1:0] xe;
     logic [8:0] label;
     logic root;
   } prev_run_t;
+
+  // where a run above lies against a run of this line
+  typedef struct packed {
+    logic left;
+    logic right;
+    logic keep;
+  } place_t;
 
   typedef struct packed {
     logic valid;
@@ -87,13 +96,19 @@ module seg_labeler
   logic [2:0] resolve_state;
 
   // input queue
+  // the walk reads entries 0 and 1 straight from flops. A third entry keeps entry 1 filled
+  // while a run leaves every cycle, since in_ready does not look at this cycle's pop.
   head_t in_entry;
+  head_t entry [INPUT_DEPTH];
+  logic [INPUT_DEPTH-1:0] entry_valid;
   head_t head;
+  head_t second;
   logic head_valid;
+  logic second_valid;
   logic head_pop;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [1:0] in_fill;
-  // verilator lint_on UNUSEDSIGNAL
+  logic in_push;
+  logic [INPUT_DEPTH:0] valid_up;
+  logic [INPUT_DEPTH:0] valid_down;
 
   always_comb begin
     in_entry.kind = in_item.kind;
@@ -101,16 +116,54 @@ module seg_labeler
     in_entry.xmin = in_item.xmin;
     in_entry.xmax = in_item.xmax;
     in_entry.xmax_plus_one = {1'b0, in_item.xmax} + 1'b1;
+    in_entry.left_limit = (in_item.xmin == '0) ? '0 : in_item.xmin - 1'b1;
     in_entry.ymin = in_item.ymin;
     in_entry.ymax = in_item.ymax;
   end
 
-  seg_fifo #(.WIDTH($bits(head_t)), .DEPTH(2)) u_in_queue (
-    .clk(clk), .rst_n(rst_n),
-    .in_valid(in_valid), .in_ready(in_ready), .in_data(in_entry),
-    .out_valid(head_valid), .out_ready(head_pop), .out_data(head),
-    .fill(in_fill)
-  );
+  assign in_ready = ~entry_valid[INPUT_DEPTH-1];
+  assign in_push = in_valid & in_ready;
+  assign head = entry[0];
+  assign second = entry[1];
+  assign head_valid = entry_valid[0];
+  assign second_valid = entry_valid[1];
+  assign valid_up = {1'b0, entry_valid};
+  assign valid_down = {entry_valid, 1'b1};
+
+  // the data selects do not wait for the pop, only the last mux does
+  head_t entry_shifted [INPUT_DEPTH];
+  head_t entry_held [INPUT_DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      entry_held[i] = entry_valid[i] ? entry[i] : in_entry;
+      if (i < INPUT_DEPTH - 1) begin
+        entry_shifted[i] = entry_valid[i + 1] ? entry[i + 1] : in_entry;
+      end else begin
+        entry_shifted[i] = in_entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INPUT_DEPTH; i++) begin
+      entry[i] <= head_pop ? entry_shifted[i] : entry_held[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < INPUT_DEPTH; i++) begin
+        if (head_pop) begin
+          entry_valid[i] <= valid_up[i + 1] | (in_push & entry_valid[i]);
+        end else begin
+          entry_valid[i] <= entry_valid[i] | (in_push & valid_down[i]);
+        end
+      end
+    end
+  end
 
   // output queue
   out_entry_t out_entry;
@@ -310,12 +363,13 @@ module seg_labeler
   logic queue_pop;
   logic queue_pop_two;
   logic prev_done;
+  logic fetch_done;
 
   assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]);
   assign landing = read_delay[2];
-  assign prev_done = (prev_index == prev_count) & (read_delay == '0);
+  assign prev_done = fetch_done & (read_delay == '0);
   assign prefetch = (control == CTRL_RUN) & (resolve_state == RESOLVE_IDLE)
-                  & (prev_index != prev_count)
+                  & ~fetch_done
                   & ((queue_count + in_flight) < 3'(QUEUE_DEPTH));
 
   // a label in the line above is a root unless it merged away since it was stored
@@ -324,7 +378,7 @@ module seg_labeler
 
   always_comb begin
     landing_entry.xs = buffer_xs;
-    landing_entry.xe_plus_one = {1'b0, buffer_xe} + 1'b1;
+    landing_entry.xe = buffer_xe;
     landing_entry.label = buffer_label;
     landing_entry.root = root_bit;
     if (forward_valid && buffer_label == forward_from) begin
@@ -356,6 +410,69 @@ module seg_labeler
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue[i] <= queue_next[i];
+    end
+  end
+
+  // window placement, one cycle ahead against either possible head
+  function automatic place_t place_of(prev_run_t run, head_t current);
+    place_t where;
+    where.left = run.xe < current.left_limit;
+    where.right = {1'b0, run.xs} > current.xmax_plus_one;
+    where.keep = run.xe > current.xmax;
+    return where;
+  endfunction
+
+  place_t window [3];
+  place_t window_next [3];
+  place_t stay [QUEUE_DEPTH - 1];
+  place_t move [QUEUE_DEPTH - 1];
+  place_t landing_stay;
+  place_t landing_move;
+  logic window_valid;
+
+  always_comb begin
+    for (int j = 0; j < QUEUE_DEPTH - 1; j++) begin
+      stay[j] = place_of(queue[j], head);
+      move[j] = place_of(queue[j], second);
+    end
+    landing_stay = place_of(landing_entry, head);
+    landing_move = place_of(landing_entry, second);
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      place_t shifted_stay;
+      place_t shifted_move;
+      if (queue_pop_two) begin
+        shifted_stay = stay[k + 2];
+        shifted_move = move[k + 2];
+      end else if (queue_pop) begin
+        shifted_stay = stay[k + 1];
+        shifted_move = move[k + 1];
+      end else begin
+        shifted_stay = stay[k];
+        shifted_move = move[k];
+      end
+      if (landing && count_after_pop == 3'(k)) begin
+        window_next[k] = head_pop ? landing_move : landing_stay;
+      end else begin
+        window_next[k] = head_pop ? shifted_move : shifted_stay;
+      end
+    end
+  end
+
+  // a head taken straight from the input has no placement yet and waits a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        window[k] <= '0;
+      end
+    end else begin
+      window_valid <= ~(head_pop | ~head_valid) | second_valid;
+      for (int k = 0; k < 3; k++) begin
+        window[k] <= window_next[k];
+      end
     end
   end
 
@@ -413,17 +530,17 @@ module seg_labeler
   logic pipeline_empty;
 
   assign run_here = head_valid & (head.kind == ITEM_RUN) & (control == CTRL_RUN);
-  assign walk_ready = run_here & ~link_pending & ~forward_valid & (resolve_state == RESOLVE_IDLE)
+  assign walk_ready = run_here & window_valid & ~link_pending & ~forward_valid & (resolve_state == RESOLVE_IDLE)
                     & (p0_valid | prev_done) & (p1_valid | prev_done);
 
-  assign left0 = p0_valid & (p0.xe_plus_one < {1'b0, head.xmin});
-  assign right0 = ~p0_valid | ({1'b0, p0.xs} > head.xmax_plus_one);
-  assign keep0 = p0.xe_plus_one > head.xmax_plus_one;
-  assign left1 = p1_valid & (p1.xe_plus_one < {1'b0, head.xmin});
-  assign right1 = ~p1_valid | ({1'b0, p1.xs} > head.xmax_plus_one);
+  assign left0 = p0_valid & window[0].left;
+  assign right0 = ~p0_valid | window[0].right;
+  assign keep0 = window[0].keep;
+  assign left1 = p1_valid & window[1].left;
+  assign right1 = ~p1_valid | window[1].right;
   assign touch1 = ~left1 & ~right1;
-  assign keep1 = p1.xe_plus_one > head.xmax_plus_one;
-  assign right2 = ~p2_valid | ({1'b0, queue[2].xs} > head.xmax_plus_one);
+  assign keep1 = window[1].keep;
+  assign right2 = ~p2_valid | window[2].right;
 
   // a previous run that ends left of the current run is passed over in the same cycle as the
   // one after it. If that step also needs p2 and p2 has not landed, p0 alone is stepped past.
@@ -441,8 +558,9 @@ module seg_labeler
 
   assign need_resolve = touch & ~candidate_root;
   assign need_new = finish & ~touch & ~run_has_root;
-  assign new_from_scan = scan_found & ~close_mode;
-  assign label_ready = ~need_new | new_from_scan | (scan_exhausted & ~close_mode);
+  // close_mode is always clear while the walk can step, so it stays off the step path
+  assign new_from_scan = scan_found;
+  assign label_ready = ~need_new | new_from_scan | scan_exhausted;
   assign step = walk_ready & ~need_resolve & label_ready;
 
   // the overflow label survives any merge, otherwise the smaller label does
@@ -470,10 +588,13 @@ module seg_labeler
     end
   end
 
+  logic item_pass;
+
   assign run_write = step & finish;
-  assign head_pop = run_write | (head_valid & (control == CTRL_RUN) & (head.kind != ITEM_RUN)
-                    & (head.kind != ITEM_LINE) & (head.kind != ITEM_PAGE) & out_space)
-                  | ((control == CTRL_PASS) & out_space);
+  assign item_pass = (head_valid & (control == CTRL_RUN) & (head.kind != ITEM_RUN)
+                      & (head.kind != ITEM_LINE) & (head.kind != ITEM_PAGE) & out_space)
+                   | ((control == CTRL_PASS) & out_space);
+  assign head_pop = run_write | item_pass;
 
   // op issue, forwarding select and read port B
   logic op_reads;
@@ -664,7 +785,7 @@ module seg_labeler
     end
   end
 
-  assign out_push = emit_delay[2] | (head_pop & ~run_write);
+  assign out_push = emit_delay[2] | item_pass;
 
   // line and page ends
   logic line_item;
@@ -683,6 +804,7 @@ module seg_labeler
       run_count <= '0;
       prev_count <= '0;
       prev_index <= '0;
+      fetch_done <= 1'b1;
       queue_count <= '0;
       read_delay <= '0;
       emit_delay <= '0;
@@ -701,6 +823,7 @@ module seg_labeler
 
       if (prefetch) begin
         prev_index <= prev_index + 1'b1;
+        fetch_done <= (prev_index + 1'b1 == prev_count);
       end
       queue_count <= count_after_pop + 3'(landing);
 
@@ -735,6 +858,7 @@ module seg_labeler
             prev_count <= close_page ? '0 : run_count;
             run_count <= '0;
             prev_index <= '0;
+            fetch_done <= close_page | (run_count == '0);
             queue_count <= '0;
             if (close_page) begin
               exhausted_in_page <= 1'b0;
