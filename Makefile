@@ -8,12 +8,12 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: check ci model cases lint bench signoff-function early floorplan-check place synth clean
+.PHONY: check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
-check: model lint signoff-function
+check: model bsdl lint signoff-function
 
-ci: check place early floorplan-check
+ci: check mutants place-gp early floorplan-check
 
 model:
 	$(PYTHON) model/test_model.py
@@ -32,7 +32,33 @@ bench:
 		echo "$$t: $$($(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1)"; done
 
 signoff-function:
-	signoff run signoff/orontes_seg.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/orontes_seg.toml --only lock,design,bench --out $(BUILD)/signoff/function -j $(THREADS)
+
+mutants:
+	signoff run signoff/orontes_seg.toml --only mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+
+bsdl:
+	$(PYTHON) scripts/make_bsdl.py --check
+
+# layout flow through placement
+FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/orontes_seg/base
+FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/flow \
+	FLOW_VARIANT=base NUM_CORES=$(THREADS)
+
+synth:
+	$(FLOW) synth
+
+place-gp:
+	$(FLOW) $(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb
+
+place:
+	$(FLOW) place
+
+early:
+	signoff run signoff/orontes_seg.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early -j $(THREADS)
+
+floorplan-check:
+	openroad -python -exit scripts/check_floorplan.py -- --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
 
 clean:
 	rm -rf $(BUILD)/*

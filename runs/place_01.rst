@@ -1,6 +1,6 @@
-===================================
+====================================
 place_01: first floorplan of the RTL
-===================================
+====================================
 
 Run
 ===
@@ -31,9 +31,9 @@ own ``sg13g2_tiehi`` (9,801 cells).
 
 The first power grid left the macro straps unconnected: ``pdngen`` cut the
 core TopMetal1 straps around each macro, because the macro grids use that
-layer, and the TopMetal2 straps over the pins met nothing. The macro grids now
-carry TopMetal1 straps on the core pitch, which abut the core straps at the
-macro edges and land only on the macro's TopMetal2 straps.
+layer, and the TopMetal2 straps over the pins met nothing. The macro grids were
+then given TopMetal1 straps of their own, which did not join them either
+(place_03 has the fix that holds).
 
 Figures
 =======

@@ -1,0 +1,88 @@
+export DESIGN_NAME = orontes_seg
+export DESIGN_NICKNAME = orontes_seg
+export PLATFORM = ihp-sg13g2
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := 1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16
+
+# synthesis
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+
+# the clock-gate wrapper is replaced by its kit cell, so its RTL model stays out
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/seg_clock_gate.sv,$(RTL_FILES))) \
+                       $(FLOW_DIR)/synth_map.v
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export DONT_USE_CELLS = sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export ORONTES_SDC = $(PROJECT_DIR)/constraints/orontes_seg.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_$(m)_c2_bm_bist.lef)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/RM_IHPSG13_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+# any entry here makes the slang front end treat every Liberty cell (pads, SRAMs, the clock-gate
+# cell) as a black box; the views themselves come in through the corner lists
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/RM_IHPSG13_$(m)_c2_bm_bist.gds)
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.05
+
+# floorplan
+export DIE_AREA = 0 0 2640 2640
+export CORE_AREA = 355.2 355.32 2285.28 2283.12
+export HELD_CORNER_AREA = 1635.36 1632.96 2285.28 2283.12
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_macro_links.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACE_HALO = 10 10
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# pad order follows the slot table of the interface document: west and east run north to south
+# and south to north, north and south west to east
+export PADS_WEST = pix_clk pix_data[15] pix_data[14] pix_data[13] pix_data[12] pix_data[11] \
+                   pix_data[10] pix_data[9] pix_data[8] \
+                   u_pad_iovdd_west u_pad_vdd_west u_pad_vss_west u_pad_iovss_west \
+                   pix_data[7] pix_data[6] pix_data[5] pix_data[4] pix_data[3] pix_data[2] \
+                   pix_data[1] pix_data[0] pix_valid pix_eol pix_eop
+export PADS_SOUTH = out_clk out_data[15] out_data[14] out_data[13] out_data[12] out_data[11] \
+                    out_data[10] out_data[9] out_data[8] \
+                    u_pad_iovdd_south u_pad_vdd_south u_pad_vss_south u_pad_iovss_south \
+                    out_data[7] out_data[6] out_data[5] out_data[4] out_data[3] out_data[2] \
+                    out_data[1] out_data[0] out_valid out_last out_stop
+export PADS_NORTH = clk rst_n spi_sclk spi_cs_n spi_mosi spi_miso irq \
+                    u_pad_vss_north u_pad_vdd_north \
+                    jtag_tck jtag_tdo jtag_tdi jtag_tms jtag_trst_n scan_en test_mode
+export PADS_EAST = u_pad_vdd0_east u_pad_vss0_east u_pad_iovdd_east u_pad_iovss_east \
+                   u_pad_vdd1_east u_pad_vss1_east u_pad_vdd2_east u_pad_vss2_east
+
+# macros: instance, lower-left x and y from the core origin, orientation
+export MACRO_PLAN = u_run_start1 0 1735.02 R0 u_run_label1 496.8 1735.02 R0 \
+                    u_run_start0 0 1440.18 MX u_run_label0 496.8 1440.18 MX \
+                    u_comp_hi 0 1016.82 R0 u_equiv 765.6 1016.82 R0 \
+                    u_comp_lo 0 695.52 MX \
+                    u_block_table 120.48 294.84 R0 u_box_store 1145.28 294.84 R0 \
+                    u_box_grid 488.64 0 MX u_line_table 1145.28 0 MX
+
+# placement
+export PLACE_DENSITY = 0.78
+# timing-driven global placement aborts here in the resizer's rebuffering (an OpenSTA vector
+# assertion, signal 6) in its second timing pass, so timing is left to the repair after placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_FRACTION = 0.02
+export SPARE_REACH = 150

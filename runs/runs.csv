@@ -1,0 +1,6 @@
+stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,commit,note
+floorplan,,,,,,1447595,84262,uncommitted,place_01: RTL at 6dd402d; L 77.6% full against 52% planned; macro straps found unjoined
+place_gp,-541.956,-4137453.25,-0.693,,,1505286,88189,uncommitted,place_02: before repair; slack held by unbuffered reset and scan enable; timing-driven mode aborts (signal 6)
+place_dp,-22.912,-30938.969,-0.686,,,1596366,100156,uncommitted,place_02: clk group -13.48 ns on a 50-cell labeler intake path; L 82.1%; macro supplies found unconnected
+place_gp,-543.047,-4063027.0,-0.685,,,1459046,85918,uncommitted,place_03: before repair; macro straps bridged to the core grid; spares legalized in the hook
+place_dp,-21.444,-28859.51,-0.685,,,1546707,97479,uncommitted,place_03: clk group -13.02 ns (labeler intake); L 80.6%; VDD and VSS fully connected
