@@ -8,12 +8,17 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
 
-ci: check mutants place-gp early floorplan-check
+# mutants and the layout checks run side by side, four threads each
+ci: check
+	$(MAKE) -j 2 mutants layout-checks
+
+layout-checks: place-gp
+	$(MAKE) -k placed-check early floorplan-check
 
 model:
 	$(PYTHON) model/test_model.py
@@ -56,6 +61,9 @@ place:
 
 early:
 	signoff run signoff/orontes_seg.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early -j $(THREADS)
+
+placed-check:
+	PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -exit -no_init -threads $(THREADS) scripts/check_placed.tcl
 
 floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py -- --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk

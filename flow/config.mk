@@ -37,16 +37,17 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
 
 # floorplan
-export DIE_AREA = 0 0 2640 2640
-export CORE_AREA = 355.2 355.32 2285.28 2283.12
-export HELD_CORNER_AREA = 1635.36 1632.96 2285.28 2283.12
+export DIE_AREA = 0 0 3060 3060
+export CORE_AREA = 355.2 355.32 2705.28 2703.12
+export HELD_CORNER_AREA = 2055.36 2052.96 2705.28 2703.12
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_macro_links.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export ORONTES_FLOW_DIR := $(FLOW_DIR)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -19,7 +19,7 @@ module seg_labeler
 
   localparam int LABELS = 512;
   localparam logic [8:0] OVERFLOW_LABEL = 9'd511;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 7;
   localparam int INPUT_DEPTH = 3;
 
   localparam logic [1:0] OP_NEW = 2'd0;
@@ -94,6 +94,11 @@ module seg_labeler
 
   logic [1:0] control;
   logic [2:0] resolve_state;
+  logic close_mode;
+  logic close_page;
+  logic pipeline_empty;
+  logic link_pending;
+  logic [8:0] link_loser;
 
   // input queue
   // the walk reads entries 0 and 1 straight from flops. A third entry keeps entry 1 filled
@@ -192,6 +197,9 @@ module seg_labeler
 
   // label state, three bits a label
   // free 000, root {seen above, seen here} 001/010/011, child made on this line 101, waiting 100
+  localparam int GROUPS = 16;
+  localparam int GROUP_SIZE = LABELS / GROUPS;
+
   logic [LABELS-1:0] state_a;
   logic [LABELS-1:0] state_b;
   logic [LABELS-1:0] state_c;
@@ -199,13 +207,52 @@ module seg_labeler
   logic [8:0] state_label;
   logic state_new;
   logic state_child;
-  logic line_end;
-  logic page_end;
-  logic [LABELS-1:0] state_hit;
+  logic overflow_write;
+  logic line_turn;
+
+  // every update lands a cycle after it is decided, through a registered copy of the request
+  // per group of 32 labels. A group only takes the line update while it holds a label, which
+  // also keeps the copies apart in synthesis.
+  logic [GROUPS-1:0] group_write;
+  logic [GROUPS-1:0] group_new;
+  logic [GROUPS-1:0] group_child;
+  logic [4:0] group_label [GROUPS];
+  logic [GROUPS-1:0] group_hit;
+  logic [GROUPS-1:0] group_used;
+  logic [GROUPS-1:0] group_line_end;
+  logic [GROUPS-1:0] group_page_end;
 
   always_comb begin
-    for (int i = 0; i < LABELS; i++) begin
-      state_hit[i] = state_write & (state_label == 9'(i));
+    for (int g = 0; g < GROUPS; g++) begin
+      group_hit[g] = state_write & (state_label[8:5] == 4'(g));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_write <= '0;
+      group_new <= '0;
+      group_child <= '0;
+      group_used <= '0;
+      group_line_end <= '0;
+      group_page_end <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_label[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_write[g] <= group_hit[g];
+        group_new[g] <= group_hit[g] & state_new;
+        group_child[g] <= group_hit[g] & state_child;
+        group_label[g] <= group_hit[g] ? state_label[4:0] : '0;
+        group_line_end[g] <= line_turn & ~close_page & group_used[g];
+        group_page_end[g] <= line_turn & close_page & group_used[g];
+        if (group_page_end[g]) begin
+          group_used[g] <= 1'b0;
+        end else if (group_write[g]) begin
+          group_used[g] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -214,31 +261,53 @@ module seg_labeler
       state_a <= '0;
       state_b <= '0;
       state_c <= '0;
-    end else if (page_end) begin
-      state_a <= '0;
-      state_b <= '0;
-      state_c <= '0;
-    end else if (line_end) begin
-      state_a <= (state_a & state_c) | (~state_a & state_b & ~state_c);
-      state_b <= ~state_a & state_c;
-      state_c <= '0;
     end else begin
-      for (int i = 0; i < LABELS; i++) begin
-        if (state_hit[i]) begin
-          state_a[i] <= state_child;
-          state_b[i] <= state_b[i] & ~state_new & ~state_child;
-          state_c[i] <= 1'b1;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < GROUP_SIZE; i++) begin
+          if (group_page_end[g]) begin
+            state_a[GROUP_SIZE*g + i] <= 1'b0;
+            state_b[GROUP_SIZE*g + i] <= 1'b0;
+            state_c[GROUP_SIZE*g + i] <= 1'b0;
+          end else if (group_line_end[g]) begin
+            state_a[GROUP_SIZE*g + i] <= (state_a[GROUP_SIZE*g + i] & state_c[GROUP_SIZE*g + i])
+                                       | (~state_a[GROUP_SIZE*g + i] & state_b[GROUP_SIZE*g + i]
+                                          & ~state_c[GROUP_SIZE*g + i]);
+            state_b[GROUP_SIZE*g + i] <= ~state_a[GROUP_SIZE*g + i] & state_c[GROUP_SIZE*g + i];
+            state_c[GROUP_SIZE*g + i] <= 1'b0;
+          end else if (group_write[g] && group_label[g] == 5'(i)) begin
+            state_a[GROUP_SIZE*g + i] <= group_child[g];
+            state_b[GROUP_SIZE*g + i] <= state_b[GROUP_SIZE*g + i] & ~group_new[g] & ~group_child[g];
+            state_c[GROUP_SIZE*g + i] <= 1'b1;
+          end
         end
       end
     end
   end
 
+  // the write still in flight, for the readers below
+  logic write_pending;
+  logic link_waiting;
+  logic [8:0] link_waiting_label;
+  logic overflow_waiting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      link_waiting <= 1'b0;
+      link_waiting_label <= '0;
+      overflow_waiting <= 1'b0;
+    end else begin
+      write_pending <= state_write;
+      link_waiting <= link_pending;
+      link_waiting_label <= link_loser;
+      overflow_waiting <= overflow_write;
+    end
+  end
+
   logic overflow_open;
-  assign overflow_open = ~state_a[511] & (state_b[511] | state_c[511]);
+  assign overflow_open = (~state_a[511] & (state_b[511] | state_c[511])) | overflow_waiting;
 
   // label scanner, shared by allocation and closure
-  logic close_mode;
-  logic close_page;
   logic [Y_BITS-1:0] close_ymax;
   logic [LABELS-1:0] scan_candidates;
   logic scan_restart;
@@ -247,10 +316,23 @@ module seg_labeler
   logic [8:0] scan_label;
   logic scan_exhausted;
 
+  // the scanner registers its group flags, so the candidates already follow the mode of the
+  // next cycle. The mode only changes on a restart, when the scanner ignores them.
+  logic close_mode_next;
+
+  assign close_mode_next = ((control == CTRL_DRAIN) & pipeline_empty)
+                         | (close_mode & ~((control == CTRL_PASS) & out_space));
+
+  // a line update still landing counts as done, because the first search of the next line
+  // can come in the same cycle
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
-      if (close_mode) begin
+      if (close_mode_next) begin
         scan_candidates[i] = ~state_a[i] & (close_page ? (state_b[i] | state_c[i]) : (state_b[i] & ~state_c[i]));
+      end else if (group_page_end[i / GROUP_SIZE]) begin
+        scan_candidates[i] = (i != 511);
+      end else if (group_line_end[i / GROUP_SIZE]) begin
+        scan_candidates[i] = ~state_c[i] & (state_a[i] | ~state_b[i]) & (i != 511);
       end else begin
         scan_candidates[i] = ~state_a[i] & ~state_b[i] & ~state_c[i] & (i != 511);
       end
@@ -269,6 +351,9 @@ module seg_labeler
   logic [9:0] run_count;
   logic [8:0] run_label;
   logic prefetch;
+  logic early_fetch;
+  logic fetch_bank;
+  logic [8:0] fetch_index;
   logic [9:0] prev_index;
   logic [9:0] prev_count;
   logic [X_BITS-1:0] buffer_xs;
@@ -281,7 +366,7 @@ module seg_labeler
     .write_bank(write_bank),
     .write_en(run_write), .write_index(run_count[8:0]),
     .write_xs(head.xmin), .write_xe(head.xmax), .write_label(run_label),
-    .read_en(prefetch), .read_index(prev_index[8:0]),
+    .read_en(prefetch | early_fetch), .read_bank(fetch_bank), .read_index(fetch_index),
     .read_xs(buffer_xs), .read_xe(buffer_xe), .read_label(buffer_label),
     .bist_req(bist_req), .bist_resp(buffer_bist_resp)
   );
@@ -348,11 +433,15 @@ module seg_labeler
 
   // line above, prefetched in x order
   prev_run_t queue [QUEUE_DEPTH];
+  prev_run_t queue_held [QUEUE_DEPTH];
   prev_run_t queue_next [QUEUE_DEPTH];
   logic [2:0] queue_count;
-  logic [2:0] read_delay;
+  logic [3:0] read_delay;
   logic [2:0] in_flight;
+  logic arriving;
   logic landing;
+  prev_run_t arrival;
+  prev_run_t arrival_next;
   prev_run_t landing_entry;
   logic [8:0] root_index;
   logic root_bit;
@@ -365,23 +454,46 @@ module seg_labeler
   logic prev_done;
   logic fetch_done;
 
-  assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]);
-  assign landing = read_delay[2];
+  assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]) + 3'(read_delay[3]);
+  assign arriving = read_delay[2];
+  assign landing = read_delay[3];
   assign prev_done = fetch_done & (read_delay == '0);
   assign prefetch = (control == CTRL_RUN) & (resolve_state == RESOLVE_IDLE)
                   & ~fetch_done
-                  & ((queue_count + in_flight) < 3'(QUEUE_DEPTH));
+                  & ((4'(queue_count) + 4'(in_flight)) < 4'(QUEUE_DEPTH));
+
+  // the first run of the line above is read while the line item leaves, which makes up for
+  // the arrival cycle
+  assign early_fetch = (control == CTRL_PASS) & out_space & ~close_page & (run_count != '0);
+  assign fetch_bank = (control == CTRL_PASS) ? write_bank : ~write_bank;
+  assign fetch_index = (control == CTRL_PASS) ? '0 : prev_index[8:0];
 
   // a label in the line above is a root unless it merged away since it was stored
   assign root_index = (resolve_state == RESOLVE_LAND) ? equiv_rdata[8:0] : buffer_label;
-  assign root_bit = ~state_a[root_index];
+  assign root_bit = ~state_a[root_index] & ~(link_waiting & (link_waiting_label == root_index));
+
+  // the 512-way root lookup gets a cycle of its own. A run read back waits in the arrival
+  // register, where forwarding treats it like a queue entry.
+  always_comb begin
+    arrival_next.xs = buffer_xs;
+    arrival_next.xe = buffer_xe;
+    arrival_next.label = buffer_label;
+    arrival_next.root = root_bit;
+    if (forward_valid && buffer_label == forward_from) begin
+      arrival_next.label = forward_to;
+      arrival_next.root = forward_root;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arriving) begin
+      arrival <= arrival_next;
+    end
+  end
 
   always_comb begin
-    landing_entry.xs = buffer_xs;
-    landing_entry.xe = buffer_xe;
-    landing_entry.label = buffer_label;
-    landing_entry.root = root_bit;
-    if (forward_valid && buffer_label == forward_from) begin
+    landing_entry = arrival;
+    if (forward_valid && arrival.label == forward_from) begin
       landing_entry.label = forward_to;
       landing_entry.root = forward_root;
     end
@@ -390,19 +502,26 @@ module seg_labeler
   logic [2:0] count_after_pop;
   assign count_after_pop = queue_count - {queue_pop_two, queue_pop};
 
+  // the landing run is placed behind the current entries first, so the pops only drive the
+  // final shift. The walk never steps while a forward is pending, so shifted entries need none.
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      queue_next[i] = queue[i];
-      if (queue_pop_two && i < QUEUE_DEPTH - 2) begin
-        queue_next[i] = queue[i + 2];
-      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
-        queue_next[i] = queue[i + 1];
-      end else if (forward_valid && queue[i].label == forward_from) begin
-        queue_next[i].label = forward_to;
-        queue_next[i].root = forward_root;
+      queue_held[i] = queue[i];
+      if (forward_valid && queue[i].label == forward_from) begin
+        queue_held[i].label = forward_to;
+        queue_held[i].root = forward_root;
       end
-      if (landing && count_after_pop == 3'(i)) begin
-        queue_next[i] = landing_entry;
+      if (landing && queue_count == 3'(i)) begin
+        queue_held[i] = landing_entry;
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_pop_two && i < QUEUE_DEPTH - 2) begin
+        queue_next[i] = queue_held[i + 2];
+      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
+        queue_next[i] = queue_held[i + 1];
+      end else begin
+        queue_next[i] = queue_held[i];
       end
     end
   end
@@ -424,19 +543,24 @@ module seg_labeler
 
   place_t window [3];
   place_t window_next [3];
-  place_t stay [QUEUE_DEPTH - 1];
-  place_t move [QUEUE_DEPTH - 1];
+  place_t stay [5];
+  place_t move [5];
   place_t landing_stay;
   place_t landing_move;
   logic window_valid;
 
   always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH - 1; j++) begin
-      stay[j] = place_of(queue[j], head);
-      move[j] = place_of(queue[j], second);
-    end
     landing_stay = place_of(landing_entry, head);
     landing_move = place_of(landing_entry, second);
+    for (int j = 0; j < 5; j++) begin
+      if (landing && queue_count == 3'(j)) begin
+        stay[j] = landing_stay;
+        move[j] = landing_move;
+      end else begin
+        stay[j] = place_of(queue[j], head);
+        move[j] = place_of(queue[j], second);
+      end
+    end
   end
 
   always_comb begin
@@ -453,11 +577,7 @@ module seg_labeler
         shifted_stay = stay[k];
         shifted_move = move[k];
       end
-      if (landing && count_after_pop == 3'(k)) begin
-        window_next[k] = head_pop ? landing_move : landing_stay;
-      end else begin
-        window_next[k] = head_pop ? shifted_move : shifted_stay;
-      end
+      window_next[k] = head_pop ? shifted_move : shifted_stay;
     end
   end
 
@@ -520,14 +640,11 @@ module seg_labeler
   logic [8:0] loser;
   logic [8:0] new_label;
   logic new_from_scan;
-  logic link_pending;
-  logic [8:0] link_loser;
   logic [8:0] link_winner;
   op_t stage1;
   op_t stage2;
   op_t stage3;
   op_t issue_op;
-  logic pipeline_empty;
 
   assign run_here = head_valid & (head.kind == ITEM_RUN) & (control == CTRL_RUN);
   assign walk_ready = run_here & window_valid & ~link_pending & ~forward_valid & (resolve_state == RESOLVE_IDLE)
@@ -663,6 +780,11 @@ module seg_labeler
   assign scan_take = (step & need_new & new_from_scan) | emit_issue;
 
   assign state_write = (step & (touch | need_new)) | link_pending;
+
+  // a write of the overflow label, decoded from the sources so the label select stays off it
+  assign overflow_write = step & ~link_pending
+                        & (touch ? (skip ? (&p1.label) : (&p0.label))
+                                 : (need_new & (~new_from_scan | (&scan_label))));
   assign state_label = link_pending ? link_loser : (touch ? candidate_label : new_label);
   assign state_new = ~link_pending & ~touch & ~read_overflow;
   assign state_child = link_pending;
@@ -687,18 +809,35 @@ module seg_labeler
   logic [9:0] count_high1;
   logic [9:0] count_high;
 
+  // the last stage's selects come decoded from their own flops, which keeps the wide
+  // fan-out off the one-cycle loop through history1
+  logic [3:0] base_pick;
+  logic operand_merge;
+  logic result_new;
+  logic count_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_pick <= 4'b0001;
+      operand_merge <= 1'b0;
+      result_new <= 1'b1;
+    end else begin
+      base_pick <= 4'b0001 << stage2.forward;
+      operand_merge <= (stage2.kind == OP_MERGE);
+      result_new <= (stage2.kind == OP_NEW);
+    end
+  end
+
   always_comb begin
-    case (stage3.forward)
-      2'd1: base = history1;
-      2'd2: base = history2;
-      2'd3: base = history3;
-      default: base = memory_record;
-    endcase
+    base = (memory_record & {$bits(record_t){base_pick[0]}})
+         | (history1 & {$bits(record_t){base_pick[1]}})
+         | (history2 & {$bits(record_t){base_pick[2]}})
+         | (history3 & {$bits(record_t){base_pick[3]}});
     run_record.xmin = stage3.xs;
     run_record.xmax = stage3.xe;
     run_record.ymin = stage3.y;
     run_record.count = COUNT_BITS'(stage3.length);
-    operand = (stage3.kind == OP_MERGE) ? accumulator : run_record;
+    operand = operand_merge ? accumulator : run_record;
     count_low = {1'b0, operand.count[8:0]} + {1'b0, base.count[8:0]};
     count_middle0 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]};
     count_middle1 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]} + 10'd1;
@@ -711,14 +850,20 @@ module seg_labeler
     result.xmax = (operand.xmax > base.xmax) ? operand.xmax : base.xmax;
     result.ymin = (operand.ymin < base.ymin) ? operand.ymin : base.ymin;
     result.count = count_sum[COUNT_BITS] ? '1 : count_sum[COUNT_BITS-1:0];
-    if (stage3.kind == OP_NEW) begin
+    if (result_new) begin
       result = run_record;
     end
   end
 
+  // a fold adds less than 2^22, so its upper count bits change exactly when the low 22 bits
+  // carry out and the sum does not saturate. This keeps the full sum off the write enable.
+  logic [22:0] fold_low;
+  assign fold_low = {1'b0, base.count[21:0]} + 23'(stage3.length);
+  assign count_changed = fold_low[22] & (base.count[26:22] != '1);
+
   assign write_label = stage3.label;
   assign table_write = stage3.valid & (stage3.kind != OP_LINK);
-  assign equiv_write = stage3.valid & ((stage3.kind != OP_FOLD) | (result.count[26:22] != base.count[26:22]));
+  assign equiv_write = stage3.valid & ((stage3.kind != OP_FOLD) | count_changed);
   assign comp_lo_wdata = {result.count[5:0], result.xmax, result.xmin};
   assign comp_hi_wdata = {2'b00, result.count[21:6], result.ymin};
   assign equiv_wdata = (stage3.kind == OP_LINK) ? {7'd0, stage3.parent}
@@ -790,8 +935,7 @@ module seg_labeler
   // line and page ends
   logic line_item;
   assign line_item = head_valid & ((head.kind == ITEM_LINE) | (head.kind == ITEM_PAGE));
-  assign line_end = (control == CTRL_PASS) & out_space & ~close_page;
-  assign page_end = (control == CTRL_PASS) & out_space & close_page;
+  assign line_turn = (control == CTRL_CLOSE) & scan_exhausted & (emit_delay == '0);
   assign scan_restart = ((control == CTRL_DRAIN) & pipeline_empty) | ((control == CTRL_PASS) & out_space);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -812,7 +956,7 @@ module seg_labeler
       exhausted_in_page <= 1'b0;
       ev_label_exhausted <= 1'b0;
     end else begin
-      read_delay <= {read_delay[1:0], prefetch};
+      read_delay <= {read_delay[2:0], prefetch | early_fetch};
       emit_delay <= {emit_delay[1:0], emit_issue};
       emit_overflow <= {emit_overflow[1:0], scan_label == OVERFLOW_LABEL};
       ev_label_exhausted <= step & need_new & ~new_from_scan;
@@ -857,8 +1001,8 @@ module seg_labeler
             write_bank <= ~write_bank;
             prev_count <= close_page ? '0 : run_count;
             run_count <= '0;
-            prev_index <= '0;
-            fetch_done <= close_page | (run_count == '0);
+            prev_index <= early_fetch ? 10'd1 : '0;
+            fetch_done <= close_page | (run_count <= 10'd1);
             queue_count <= '0;
             if (close_page) begin
               exhausted_in_page <= 1'b0;
@@ -927,6 +1071,6 @@ module seg_labeler
   end
 
   assign idle = ~head_valid & (out_fill == '0) & (control == CTRL_RUN) & pipeline_empty
-              & (resolve_state == RESOLVE_IDLE) & ~run_has_root;
+              & (resolve_state == RESOLVE_IDLE) & ~run_has_root & ~write_pending;
 
 endmodule

@@ -46,9 +46,15 @@ module seg_labeler_scan (
   logic [15:0] current_mask;
 
   // group search, 32 groups of 16 labels
-  always_comb begin
-    for (int g = 0; g < 32; g++) begin
-      group_any[g] = |candidates[16*g +: 16];
+  // the flags are a cycle behind the candidates, which the labeler already gives in the mode
+  // of the next cycle. Out of reset every group holds a free label.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_any <= '1;
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        group_any[g] <= |candidates[16*g +: 16];
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module seg_run_buffer
   input  logic [X_BITS-1:0] write_xe,
   input  logic [8:0]        write_label,
   input  logic              read_en,
+  input  logic              read_bank,
   input  logic [8:0]        read_index,
   output logic [X_BITS-1:0] read_xs,
   output logic [X_BITS-1:0] read_xe,
@@ -29,17 +30,19 @@ module seg_run_buffer
   assign start_wdata = {6'd0, write_xe, write_xs};
   assign label_wdata = {7'd0, write_label};
 
-  // the line being labelled writes one bank, the line above is read from the other
+  // the line being labelled writes one bank, the line above is read from the other. The first
+  // read of a line goes out before write_bank flips, so the read bank is given separately. It
+  // never names the bank taking a write.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      if (write_bank == b[0]) begin
-        bank_en[b] = write_en;
-        bank_we[b] = 1'b1;
-        bank_addr[b] = write_index;
-      end else begin
+      if (read_bank == b[0]) begin
         bank_en[b] = read_en;
         bank_we[b] = 1'b0;
         bank_addr[b] = read_index;
+      end else begin
+        bank_en[b] = write_en;
+        bank_we[b] = 1'b1;
+        bank_addr[b] = write_index;
       end
     end
   end
@@ -72,7 +75,7 @@ module seg_run_buffer
     .bist_req(bist_req), .bist_resp(bist_resp[3])
   );
 
-  // write_bank must not change while a read is in flight
+  // read data returns after write_bank has moved on to the line being labelled
   assign read_xs = write_bank ? start_rdata[0][12:0] : start_rdata[1][12:0];
   assign read_xe = write_bank ? start_rdata[0][25:13] : start_rdata[1][25:13];
   assign read_label = write_bank ? label_rdata[0][8:0] : label_rdata[1][8:0];
