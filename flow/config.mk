@@ -79,7 +79,7 @@ export MACRO_PLAN = u_run_start1 0 1735.02 R0 u_run_label1 496.8 1735.02 R0 \
                     u_box_grid 488.64 0 MX u_line_table 1145.28 0 MX
 
 # placement
-export PLACE_DENSITY = 0.78
+export PLACE_DENSITY = 0.65
 # timing-driven global placement aborts here in the resizer's rebuffering (an OpenSTA vector
 # assertion, signal 6) in its second timing pass, so timing is left to the repair after placement
 export GPL_TIMING_DRIVEN = 0
