@@ -11,8 +11,9 @@ set_max_delay 15.0 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 set_false_path -hold -to [get_ports {spi_miso irq}]
 
 if {$mode ne "func"} {
-  # test_mode and scan_en are held static while clocks run; bound them like the other asynchronous pins
-  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
-  # static test pins have no hold relation
-  set_false_path -hold -from [get_ports {test_mode scan_en}]
+  # shift enable and test mode come from the tester in step with clk
+  set test_pins [get_ports {test_mode scan_en}]
+  set tester_clock [at_mean_arrival clk]
+  set_input_delay {*}$tester_clock -max 9.0 $test_pins
+  set_input_delay {*}$tester_clock -min 2.0 $test_pins
 }

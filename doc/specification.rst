@@ -755,6 +755,15 @@ east side, hold only I/O fillers. The die and the corner are sized at RTL
 freeze from the measured cell and macro area, so that cells and macros fill
 52% of the L.
 
+The first synthesis and placement measured 1.55 mm2 of standard cells, 2.6 times
+the 0.60 mm2 planned, which would fill 80.6% of the planned L. The sizing rule
+above was therefore applied at the first placement: the die is 3,060 um square
+and the core box 2,350.08 x 2,347.80 um (from 355.2, 355.32 to 2,705.28,
+2,703.12 um), with the held corner kept at 649.92 x 650.16 um. The L then has
+2,350.08 x 2,347.80 - 649.92 x 650.16 = 5.517 - 0.423 = 5.095 mm2, and cells and
+macros (1.55 + 1.113 = 2.66 mm2) fill 52% of it. The rule is applied again at
+RTL freeze.
+
 The west arm holds the pixel interface, the extractor, the labeler and its
 seven macros. The south arm holds the merger, its four macros and the output
 unit. The classifier sits at the inside corner, and the link between the arms

@@ -126,6 +126,9 @@ foreach place $places {
 utl::info FLW 920 "spares: $index groups, [expr {$index * $group_size}] cells on a [format %.0f [expr {$pitch / 0.97 / $dbu}]] um grid,\
  [format %.1f [expr {100.0 * $index * $group_size / $instance_count}]]% of $instance_count instances"
 
+# the new cells' supply pins join the grid nets
+global_connect
+
 # legalize here so that the global placement database already passes the floorplan check;
 # the flow legalizes again after repair
 detailed_placement

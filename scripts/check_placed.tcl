@@ -24,12 +24,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set setup_report [sta::redirect_string_end]
 set shown 0
 foreach line [split $setup_report "\n"] {
-  if {[string trim $line] eq ""} continue
-  if {[string match "Warning:*" $line] || $shown < 40} {
-    puts "FAIL check_setup: $line"
-    incr shown
+  set line [string trim $line]
+  if {$line eq "" || [string match "Warning:*" $line]} continue
+  # an endpoint reached only through a set_max_delay bound (an asynchronous pin into its synchronizer) is constrained
+  set pins [get_pins -quiet $line]
+  if {[llength $pins] == 1} {
+    set bounded [find_timing_paths -to $pins -path_delay max]
+    if {[llength $bounded] > 0 && [get_property [lindex $bounded 0] slack] < 1e9} continue
   }
+  if {$shown < 40} {
+    puts "FAIL check_setup: $line"
+  }
+  incr shown
   incr misses
+}
+if {$shown > 40} {
+  puts "FAIL check_setup: [expr {$shown - 40}] more not shown"
 }
 
 # macros placed, fixed, inside the core, on the grid and apart

@@ -20,6 +20,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# the output registers' divided clock, clk / 2
+[[timing.clock]]
+name = "out_clk_div"
+modes = ["func"]
+period_ns = 16.666
+
 [[mode]]
 name = "func"
 sdc = ["constraints/orontes_seg.sdc"]
