@@ -10,10 +10,15 @@ set_max_delay 15.0 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 # the host samples spi_miso and irq asynchronously, so there is no hold relation
 set_false_path -hold -to [get_ports {spi_miso irq}]
 
-if {$mode ne "func"} {
+if {$scan} {
   # shift enable and test mode come from the tester in step with clk
   set test_pins [get_ports {test_mode scan_en}]
   set tester_clock [at_mean_arrival clk]
   set_input_delay {*}$tester_clock -max 9.0 $test_pins
   set_input_delay {*}$tester_clock -min 2.0 $test_pins
+} elseif {$mode eq "flow"} {
+  # the flow times functional clocks with the test pins free; they are static there, so a bound keeps their wires short
+  set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+  # static test pins have no hold relation in the flow
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
