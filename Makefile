@@ -47,7 +47,7 @@ bsdl:
 
 # layout flow through placement
 FLOW_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/orontes_seg/base
-FLOW := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/flow \
+FLOW := MAKEFLAGS= $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/flow \
 	FLOW_VARIANT=base NUM_CORES=$(THREADS)
 
 synth:

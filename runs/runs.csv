@@ -4,3 +4,5 @@ place_gp,-541.956,-4137453.25,-0.693,,,1505286,88189,uncommitted,place_02: befor
 place_dp,-22.912,-30938.969,-0.686,,,1596366,100156,uncommitted,place_02: clk group -13.48 ns on a 50-cell labeler intake path; L 82.1%; macro supplies found unconnected
 place_gp,-543.047,-4063027.0,-0.685,,,1459046,85918,uncommitted,place_03: before repair; macro straps bridged to the core grid; spares legalized in the hook
 place_dp,-21.444,-28859.51,-0.685,,,1546707,97479,uncommitted,place_03: clk group -13.02 ns (labeler intake); L 80.6%; VDD and VSS fully connected
+place_gp,,,,,,1420990,79373,20578cf,place_04: die 3060 um; L 50.5%; ties shared
+place_dp,-10.581,-8076.81,-0.686,,,1553920,94293,20578cf,place_04: merger control state to grid address; labeler read-delay fanout
