@@ -2,8 +2,8 @@
 Orontes-SEG design review
 =========================
 
-The plan was reviewed before design work by reviewers with no part in it, who
-worked concrete cases through it and recomputed its budgets (rows R1 to R11).
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets (rows R1 to R11).
 A second reading of the plan found five more cases (rows S1 to S5). Each fix
 is part of the design as now specified. The last column names the testbench
 run (``+test=NAME``) or the check that covers the row.
@@ -129,7 +129,9 @@ run (``+test=NAME``) or the check that covers the row.
        not classed halftone.
      - medium
      - Black count of 27 bits, the top 5 bits in ``u_equiv``.
-     - ``limits`` (large dense component classed halftone)
+     - not covered yet: the ``dense_count`` page (288,000 beats) is loaded by
+       ``limits`` but not sent, since it would take the bench past its
+       run-time budget
    * - S5
      - A match in a comparator register stopped the search of neighbouring
        cells, so the result depended on register replacement and on

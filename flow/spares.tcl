@@ -81,6 +81,8 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # spare flops sit on the core clock so they are timed and join the tree like any register
 set core_clock [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
 
 set index 0
 foreach place $places {
@@ -111,9 +113,16 @@ foreach place $places {
     }
   }
 
+  # supplies are joined here, before dont-touch, which global_connect respects
   # the ties and the logic cells keep their place through repair; the flop stays free for the clock tree
   set offset 0
   foreach cell $members {
+    foreach iterm [$cell getITerms] {
+      switch -- [[$iterm getMTerm] getSigType] {
+        POWER { $iterm connect $power_net }
+        GROUND { $iterm connect $ground_net }
+      }
+    }
     $cell setLocation [expr {$x + $offset}] $y
     $cell setPlacementStatus PLACED
     set offset [expr {$offset + [[$cell getMaster] getWidth]}]
@@ -125,9 +134,6 @@ foreach place $places {
 }
 utl::info FLW 920 "spares: $index groups, [expr {$index * $group_size}] cells on a [format %.0f [expr {$pitch / 0.97 / $dbu}]] um grid,\
  [format %.1f [expr {100.0 * $index * $group_size / $instance_count}]]% of $instance_count instances"
-
-# the new cells' supply pins join the grid nets
-global_connect
 
 # legalize here so that the global placement database already passes the floorplan check;
 # the flow legalizes again after repair
