@@ -47,7 +47,9 @@
     else tap_state <= tap_next(tap_state, jtag_tms);
   end
 
-  // tck, with the tdo checks one ns before each edge
+  // tck, with the tdo checks one ns before each edge. Clearing tck_running holds tck low.
+  bit tck_running = 1'b1;
+
   initial begin
     #7.0;
     forever begin
@@ -62,7 +64,7 @@
         end
       end
       #1.0;
-      jtag_tck = 1'b1;
+      if (tck_running) jtag_tck = 1'b1;
       #(TCK_PERIOD / 2.0 - 1.0);
       if (tap_checks && jtag_trst_n && $realtime - trst_change_time > TCK_PERIOD && jtag_tdo !== tdo_before_rise)
         fail($sformatf("jtag_tdo changed from %b to %b while jtag_tck was high", tdo_before_rise, jtag_tdo));

@@ -37,6 +37,17 @@
 
   always @(posedge out_stop) stop_words = 0;
 
+  // outputs change half a clk period after an out_clk rise, which leaves a period and a half before the next
+  realtime out_clk_rise_time = 0;
+
+  always @(posedge out_clk) out_clk_rise_time = $realtime;
+
+  always @(posedge out_valid) begin
+    if (checks_on && monitor_on && rst_n && ($realtime - out_clk_rise_time < 0.25 * clk_period
+                                             || $realtime - out_clk_rise_time > 0.75 * clk_period))
+      fail($sformatf("out_valid rose %0.3f ns after out_clk", $realtime - out_clk_rise_time));
+  end
+
   task automatic clear_output();
     got_words.delete();
     got_pages = 0;

@@ -28,6 +28,14 @@
     spi_expect(REG_ID, CHIP_ID, what);
   endtask
 
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    #200;
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+  endtask
+
   // time for beats of beat_mem from 0 on, idle cycles included, with margin
   function automatic real stream_time(input int beats);
     longint cycles;
@@ -560,6 +568,53 @@
 
     // the core still works
     short_page_check("page after boundary scan");
+
+    test_mode_page();
+  endtask
+
+  // in test mode the output registers run on clk, so each word is valid for one clk period. out_data[3:0]
+  // carries the scan outputs there, so only out_valid and out_last are counted.
+  task automatic test_mode_page();
+    int words;
+    int valid_cycles;
+    int lasts;
+    realtime limit;
+
+    new_stream();
+    build_short_page();
+    words = expected_words.size();
+    monitor_on = 1'b0;
+    test_mode = 1'b1;
+    pulse_rst_n();
+    wait_status(STATUS_READY, 1'b1, 20000.0, "READY in test mode");
+    page_sync();
+
+    valid_cycles = 0;
+    lasts = 0;
+    fork
+      send_all_beats();
+    join_none
+    limit = $realtime + stream_time(beat_count);
+    while (lasts == 0 && $realtime < limit) begin
+      @(negedge clk);
+      if (out_valid === 1'b1) valid_cycles++;
+      if (out_valid === 1'b1 && out_last === 1'b1) lasts++;
+    end
+    repeat (40) begin
+      @(negedge clk);
+      if (out_valid === 1'b1) valid_cycles++;
+    end
+    if (lasts != 1 || valid_cycles != words)
+      fail($sformatf("test mode: out_valid high for %0d clk periods with %0d trailer ends, expected %0d and 1",
+                     valid_cycles, lasts, words));
+
+    test_mode = 1'b0;
+    pulse_rst_n();
+    wait_status(STATUS_READY, 1'b1, 20000.0, "READY after test mode");
+    page_sync();
+    clear_output();
+    monitor_on = 1'b1;
+    short_page_check("page after test mode");
   endtask
 
   // 7. mbist
@@ -643,6 +698,29 @@
     spi_expect(REG_STATUS, 16'h0009, "STATUS after rst_n mid-BIST");
     page_sync();
     short_page_check("page after rst_n mid-BIST");
+
+    // rst_n inside the hand-back of a passing run
+    // tck stops so that the acknowledge synchronizer still reads high when it restarts after rst_n, and
+    // MBIST_STATUS is then loaded from a reset controller. Three edges let the TAP take the result and drop
+    // its request.
+    mbist_start(1'b0, 4'd0);
+    tck_running = 1'b0;
+    wait_status(STATUS_BIST_ACTIVE, 1'b1, 20000.0, "BIST with tck stopped");
+    wait_status(STATUS_BIST_ACTIVE, 1'b0, 1000000.0, "BIST end with tck stopped");
+    #1000;
+    tck_running = 1'b1;
+    repeat (3) @(posedge jtag_tck);
+    tck_running = 1'b0;
+    #1000;
+    pulse_rst_n();
+    #1000;
+    tck_running = 1'b1;
+    mbist_status(result);
+    if (result !== 13'b11 && result !== 13'b0)
+      fail($sformatf("rst_n in the hand-back: MBIST_STATUS %b, neither the result nor cleared", result));
+    wait_status(STATUS_READY, 1'b1, 20000.0, "READY after rst_n in the hand-back");
+    page_sync();
+    short_page_check("page after rst_n in the hand-back");
   endtask
 
   // 8. overrun
@@ -700,6 +778,32 @@
     note($sformatf("%s: %0d descriptors, %0d tags, %0d damaged lines", what, seen.size(), tags, covered.size()));
   endtask
 
+  // the line ends inside the marks keep every y, and only tags and rules, whole or cut at a mark, come out
+  task automatic check_long_mark_page(input int last_line, input string what);
+    logic [63:0] seen[$];
+    logic [63:0] trailer;
+    bit ok;
+    logic [15:0] w0;
+    logic [15:0] w1;
+    logic [15:0] w2;
+    logic [15:0] w3;
+
+    take_page(got_words, seen, trailer, ok, what);
+    if (!ok) return;
+    if (trailer[15:0] != seen.size()) fail($sformatf("%s: trailer counts %0d, %0d came out", what, trailer[15:0], seen.size()));
+    if (trailer[31:16] != 16'(last_line)) fail($sformatf("%s: %s, last line should be %0d", what, describe(trailer), last_line));
+    if (trailer[32] !== 1'b1) fail($sformatf("%s: %s without the overrun flag", what, describe(trailer)));
+    foreach (seen[i]) begin
+      {w0, w1, w2, w3} = seen[i];
+      if (w0[15:13] == DESC_TAG) begin
+        if (w1[13] !== 1'b1 || w1[12:0] != 13'd5119 || w2 > w3 || w3 > 16'(last_line))
+          fail($sformatf("%s: bad tag %s", what, describe(seen[i])));
+      end else if (w0[12:0] != 13'd8 || w1[12:0] > 13'd279 || w2 != w3 || w2[0] !== 1'b1 || w2 > 16'd199) begin
+        fail($sformatf("%s: unexpected %s", what, describe(seen[i])));
+      end
+    end
+  endtask
+
   task automatic run_overrun();
     int words_at_fall;
 
@@ -745,6 +849,28 @@
                        "dither overrun");
     spi_expect(REG_INT_STATUS, 16'h0001 << INT_OVERRUN, "INT_STATUS.OVERRUN after a dither",
                16'h0001 << INT_OVERRUN);
+
+    // a mark of more than 4,096 lines that takes the page end: out_stop held over a stream of one-beat lines
+    spi_write(REG_INT_STATUS, 16'hFFFF);
+    page_sync();
+    new_stream();
+    new_page();
+    for (int y = 1; y <= 199; y += 2) add_rect(new_group(), 8, 279, y, y);
+    build_lines(0, 199, 18, 1'b0);
+    build_lines(200, 4399, 1, 1'b1);
+    allow_time(stream_time(beat_count) + 1000000.0);
+    clear_output();
+    fork
+      send_all_beats();
+    join_none
+    wait_lines(10, "long mark");
+    wait_word_leaving(20000.0, "long mark");
+    out_stop = 1'b1;
+    while (sending) #100;
+    #1000;
+    out_stop = 1'b0;
+    wait_pages(1, stream_time(beat_count), "long mark");
+    check_long_mark_page(4399, "mark of over 4,096 lines");
 
     page_sync();
     short_page_check("page after the overruns");
@@ -872,11 +998,66 @@
     send_and_compare(0, beat_count, name);
   endtask
 
+  // two lines that close together at the page end, the first taller than the second and around it, so the
+  // block that the second joins keeps the first one's ymax. The short line sits between the tall line's parts,
+  // more than LINE_GAP_X from each part it shares rows with.
+  task automatic nested_lines_page();
+    new_stream();
+    new_page();
+    case_info.delete();
+    case_thresholds();
+    add_rect(new_group(), 100, 110, 20, 25);
+    add_rect(new_group(), 0, 10, 0, 100);
+    add_rect(new_group(), 40, 50, 30, 100);
+    add_rect(new_group(), 90, 110, 30, 100);
+    build_lines(0, 109, 8, 1'b1);
+    expect_desc(DESC_BLOCK, 3'd0, 0, 110, 0, 100);
+    expect_trailer(8'h00, 109, 1);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "short line inside a taller block");
+  endtask
+
+  // forty one-glyph columns, so the block walks at the page end pass more than 32 open blocks
+  task automatic many_blocks_page();
+    new_stream();
+    new_page();
+    for (int k = 0; k < 40; k++) add_rect(new_group(), 60 * k + 4, 60 * k + 11, 10, 20);
+    build_lines(0, 29, 160, 1'b1);
+    expect_groups(29, 8'h00);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "forty open blocks");
+  endtask
+
+  // twelve columns of two glyphs, more lines than registers, so that some lines close from the table. Each
+  // lower glyph joins the block of the one above only if that line closed on time.
+  task automatic table_close_page();
+    new_stream();
+    new_page();
+    case_info.delete();
+    case_info["line_close"] = "6";
+    case_info["block_gap_y"] = "4";
+    case_info["block_close"] = "30";
+    case_thresholds();
+    for (int k = 0; k < 12; k++) begin
+      add_rect(new_group(), 64 * k, 64 * k + 7, 0, 5);
+      add_rect(new_group(), 64 * k, 64 * k + 7, 8, 13);
+      expect_desc(DESC_BLOCK, 3'd0, 64 * k, 64 * k + 7, 0, 13);
+    end
+    build_lines(0, 59, 48, 1'b1);
+    expect_trailer(8'h00, 59, 12);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "lines closed from the table");
+  endtask
+
   task automatic run_merge_search();
     allow_time(200000.0);
     bench_start(1'b0);
     run_case("merge_search");
     run_case("close_early");
+    page_sync();
+    nested_lines_page();
+    many_blocks_page();
+    table_close_page();
   endtask
 
   // 12. labels
@@ -906,6 +1087,32 @@
     build_lines(0, 21, 320, 1'b1);
     expect_groups(21, 8'h00);
     send_and_compare(0, beat_count, what);
+  endtask
+
+  // every label in use on line 0, so that a run on line 1 starts the overflow component, which then wins a merge
+  // with label 0 on line 2, and label 329 becomes a child of 328 on line 3
+  task automatic exhaustion_page();
+    new_stream();
+    new_page();
+    add_rect(-1, 5, 5, 0, 4);
+    add_shape(SHAPE_DOTS, -1, 15, 5105, 0, 4, 10);
+    add_rect(-1, 3285, 3295, 3, 3);
+    add_rect(-1, 0, 1, 1, 1);
+    add_rect(-1, 0, 5, 2, 2);
+
+    // the bars are dense enough for halftone, and only the overflow component makes the merged box one
+    component_thresholds(255);
+    build_lines(0, 4, 320, 1'b1);
+    expect_desc(DESC_HALFTONE, 3'd0, 0, 5, 0, 4);
+    expect_desc(DESC_RULE, 3'd0, 3285, 3295, 0, 4);
+    for (int k = 1; k < 511; k++) begin
+      if (k != 328 && k != 329) expect_desc(DESC_HALFTONE, 3'd0, 10 * k + 5, 10 * k + 5, 0, 4);
+    end
+    expect_trailer(PAGE_LABEL_EXHAUSTED, 4, 510);
+    spi_write(REG_INT_STATUS, 16'hFFFF);
+    send_and_compare(0, beat_count, "overflow component merged with label 0");
+    spi_expect(REG_INT_STATUS, 16'h0001 << INT_LABEL_EXHAUSTED, "INT_STATUS after the overflow merge",
+               16'h0001 << INT_LABEL_EXHAUSTED);
   endtask
 
   task automatic run_labels();
@@ -940,6 +1147,8 @@
     boxes[2] = '{670, 671, 4, 11};
     boxes[3] = '{660, 671, 12, 13};
     glyph_page(4, boxes, "run under three runs");
+
+    exhaustion_page();
 
     // the model's labeler cases
     run_case("glyph_o");
