@@ -45,6 +45,7 @@ module seg_labeler
     logic [X_BITS-1:0] xmax;
     logic [X_BITS:0] xmax_plus_one;
     logic [X_BITS-1:0] left_limit;
+    logic [X_BITS-1:0] length;
     logic [Y_BITS-1:0] ymin;
     logic [Y_BITS-1:0] ymax;
   } head_t;
@@ -100,11 +101,29 @@ module seg_labeler
   logic link_pending;
   logic [8:0] link_loser;
 
+  // intake register
+  // the run FIFO's read mux ends in this register, so no labeler logic sits behind it. It
+  // refills in the cycle it hands over, which keeps one run a cycle.
+  logic intake_valid;
+  logic [2:0] intake_kind;
+  logic [7:0] intake_flags;
+  logic [X_BITS-1:0] intake_xmin;
+  logic [X_BITS-1:0] intake_xmax;
+  logic [Y_BITS-1:0] intake_ymin;
+  logic [Y_BITS-1:0] intake_ymax;
+  logic intake_take;
+
   // input queue
-  // the walk reads entries 0 and 1 straight from flops. A third entry keeps entry 1 filled
-  // while a run leaves every cycle, since in_ready does not look at this cycle's pop.
+  // a ring of four slots holding at most three items. A third item keeps the second one
+  // filled while a run leaves every cycle, since the intake does not look at this cycle's pop.
+  // The pop only moves the slot pointers, which keeps the walk's step off the item flops.
+  localparam int ENTRY_SLOTS = 4;
+
   head_t in_entry;
-  head_t entry [INPUT_DEPTH];
+  head_t entry [ENTRY_SLOTS];
+  logic [1:0] head_slot;
+  logic [1:0] second_slot;
+  logic [1:0] free_slot;
   logic [INPUT_DEPTH-1:0] entry_valid;
   head_t head;
   head_t second;
@@ -115,51 +134,68 @@ module seg_labeler
   logic [INPUT_DEPTH:0] valid_up;
   logic [INPUT_DEPTH:0] valid_down;
 
-  always_comb begin
-    in_entry.kind = in_item.kind;
-    in_entry.flags = in_item.flags;
-    in_entry.xmin = in_item.xmin;
-    in_entry.xmax = in_item.xmax;
-    in_entry.xmax_plus_one = {1'b0, in_item.xmax} + 1'b1;
-    in_entry.left_limit = (in_item.xmin == '0) ? '0 : in_item.xmin - 1'b1;
-    in_entry.ymin = in_item.ymin;
-    in_entry.ymax = in_item.ymax;
+  assign in_ready = ~intake_valid | intake_take;
+  assign intake_take = ~entry_valid[INPUT_DEPTH-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= (in_valid & in_ready) | (intake_valid & ~intake_take);
+    end
   end
 
-  assign in_ready = ~entry_valid[INPUT_DEPTH-1];
-  assign in_push = in_valid & in_ready;
-  assign head = entry[0];
-  assign second = entry[1];
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) begin
+      intake_kind <= in_item.kind;
+      intake_flags <= in_item.flags;
+      intake_xmin <= in_item.xmin;
+      intake_xmax <= in_item.xmax;
+      intake_ymin <= in_item.ymin;
+      intake_ymax <= in_item.ymax;
+    end
+  end
+
+  always_comb begin
+    in_entry.kind = intake_kind;
+    in_entry.flags = intake_flags;
+    in_entry.xmin = intake_xmin;
+    in_entry.xmax = intake_xmax;
+    in_entry.xmax_plus_one = {1'b0, intake_xmax} + 1'b1;
+    in_entry.left_limit = (intake_xmin == '0) ? '0 : intake_xmin - 1'b1;
+    in_entry.length = intake_xmax - intake_xmin + 1'b1;
+    in_entry.ymin = intake_ymin;
+    in_entry.ymax = intake_ymax;
+  end
+
+  assign in_push = intake_valid & intake_take;
+  assign head = entry[head_slot];
+  assign second = entry[second_slot];
   assign head_valid = entry_valid[0];
   assign second_valid = entry_valid[1];
   assign valid_up = {1'b0, entry_valid};
   assign valid_down = {entry_valid, 1'b1};
 
-  // the data selects do not wait for the pop, only the last mux does
-  head_t entry_shifted [INPUT_DEPTH];
-  head_t entry_held [INPUT_DEPTH];
-
-  always_comb begin
-    for (int i = 0; i < INPUT_DEPTH; i++) begin
-      entry_held[i] = entry_valid[i] ? entry[i] : in_entry;
-      if (i < INPUT_DEPTH - 1) begin
-        entry_shifted[i] = entry_valid[i + 1] ? entry[i + 1] : in_entry;
-      end else begin
-        entry_shifted[i] = in_entry;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    for (int i = 0; i < INPUT_DEPTH; i++) begin
-      entry[i] <= head_pop ? entry_shifted[i] : entry_held[i];
+    if (in_push) begin
+      entry[free_slot] <= in_entry;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      head_slot <= 2'd0;
+      second_slot <= 2'd1;
+      free_slot <= 2'd0;
       entry_valid <= '0;
     end else begin
+      if (head_pop) begin
+        head_slot <= head_slot + 1'b1;
+        second_slot <= second_slot + 1'b1;
+      end
+      if (in_push) begin
+        free_slot <= free_slot + 1'b1;
+      end
       for (int i = 0; i < INPUT_DEPTH; i++) begin
         if (head_pop) begin
           entry_valid[i] <= valid_up[i + 1] | (in_push & entry_valid[i]);
@@ -167,6 +203,23 @@ module seg_labeler
           entry_valid[i] <= entry_valid[i] | (in_push & valid_down[i]);
         end
       end
+    end
+  end
+
+  // the head's kind is kept in flops of its own as well, so the control decodes do not wait
+  // for the slot select
+  logic [2:0] head_kind;
+  logic [2:0] kind_if_stay;
+  logic [2:0] kind_if_pop;
+
+  assign kind_if_stay = (in_push && free_slot == head_slot) ? in_entry.kind : head.kind;
+  assign kind_if_pop = (in_push && free_slot == second_slot) ? in_entry.kind : second.kind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_kind <= '0;
+    end else begin
+      head_kind <= head_pop ? kind_if_pop : kind_if_stay;
     end
   end
 
@@ -210,9 +263,29 @@ module seg_labeler
   logic overflow_write;
   logic line_turn;
 
-  // every update lands a cycle after it is decided, through a registered copy of the request
-  // per group of 32 labels. A group only takes the line update while it holds a label, which
-  // also keeps the copies apart in synthesis.
+  // a label update lands two cycles after it is decided. The request is registered once beside
+  // the walk and then again per group of 32 labels, so the wires out to the groups start at a
+  // flop. A group only takes the line update while it holds a label, which also keeps the
+  // copies apart in synthesis.
+  logic request_write;
+  logic [8:0] request_label;
+  logic request_new;
+  logic request_child;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      request_label <= '0;
+      request_new <= 1'b0;
+      request_child <= 1'b0;
+    end else begin
+      request_write <= state_write;
+      request_label <= state_label;
+      request_new <= state_new;
+      request_child <= state_child;
+    end
+  end
+
   logic [GROUPS-1:0] group_write;
   logic [GROUPS-1:0] group_new;
   logic [GROUPS-1:0] group_child;
@@ -224,7 +297,7 @@ module seg_labeler
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_hit[g] = state_write & (state_label[8:5] == 4'(g));
+      group_hit[g] = request_write & (request_label[8:5] == 4'(g));
     end
   end
 
@@ -242,9 +315,9 @@ module seg_labeler
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         group_write[g] <= group_hit[g];
-        group_new[g] <= group_hit[g] & state_new;
-        group_child[g] <= group_hit[g] & state_child;
-        group_label[g] <= group_hit[g] ? state_label[4:0] : '0;
+        group_new[g] <= group_hit[g] & request_new;
+        group_child[g] <= group_hit[g] & request_child;
+        group_label[g] <= group_hit[g] ? request_label[4:0] : '0;
         group_line_end[g] <= line_turn & ~close_page & group_used[g];
         group_page_end[g] <= line_turn & close_page & group_used[g];
         if (group_page_end[g]) begin
@@ -284,64 +357,78 @@ module seg_labeler
     end
   end
 
-  // the write still in flight, for the readers below
+  // the writes still in flight, for the readers below
   logic write_pending;
   logic link_waiting;
   logic [8:0] link_waiting_label;
-  logic overflow_waiting;
+  logic link_landing;
+  logic [8:0] link_landing_label;
+  logic [1:0] overflow_waiting;
+  logic state_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       link_waiting <= 1'b0;
       link_waiting_label <= '0;
-      overflow_waiting <= 1'b0;
+      link_landing <= 1'b0;
+      link_landing_label <= '0;
+      overflow_waiting <= '0;
     end else begin
-      write_pending <= state_write;
+      write_pending <= request_write;
       link_waiting <= link_pending;
       link_waiting_label <= link_loser;
-      overflow_waiting <= overflow_write;
+      link_landing <= link_waiting;
+      link_landing_label <= link_waiting_label;
+      overflow_waiting <= {overflow_waiting[0], overflow_write};
     end
   end
 
+  assign state_settled = ~request_write & ~write_pending;
+
   logic overflow_open;
-  assign overflow_open = (~state_a[511] & (state_b[511] | state_c[511])) | overflow_waiting;
+  assign overflow_open = (~state_a[511] & (state_b[511] | state_c[511])) | (|overflow_waiting);
 
   // label scanner, shared by allocation and closure
   logic [Y_BITS-1:0] close_ymax;
-  logic [LABELS-1:0] scan_candidates;
+  logic [LABELS-1:0] free_candidates;
+  logic [LABELS-1:0] close_candidates;
   logic scan_restart;
   logic scan_take;
   logic scan_found;
   logic [8:0] scan_label;
   logic scan_exhausted;
 
-  // the scanner registers its group flags, so the candidates already follow the mode of the
-  // next cycle. The mode only changes on a restart, when the scanner ignores them.
+  // both candidate sets go to the scanner, so the mode decode reaches only its 32 group flags.
+  // The mode changes only on a restart, which the label masks ignore. A line update still
+  // landing counts as done, because the first search of the next line can come in the same
+  // cycle.
   logic close_mode_next;
 
   assign close_mode_next = ((control == CTRL_DRAIN) & pipeline_empty)
                          | (close_mode & ~((control == CTRL_PASS) & out_space));
 
-  // a line update still landing counts as done, because the first search of the next line
-  // can come in the same cycle
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
-      if (close_mode_next) begin
-        scan_candidates[i] = ~state_a[i] & (close_page ? (state_b[i] | state_c[i]) : (state_b[i] & ~state_c[i]));
-      end else if (group_page_end[i / GROUP_SIZE]) begin
-        scan_candidates[i] = (i != 511);
-      end else if (group_line_end[i / GROUP_SIZE]) begin
-        scan_candidates[i] = ~state_c[i] & (state_a[i] | ~state_b[i]) & (i != 511);
+      if (close_page) begin
+        close_candidates[i] = ~state_a[i] & (state_b[i] | state_c[i]);
       end else begin
-        scan_candidates[i] = ~state_a[i] & ~state_b[i] & ~state_c[i] & (i != 511);
+        close_candidates[i] = ~state_a[i] & state_b[i] & ~state_c[i];
+      end
+      if (group_page_end[i / GROUP_SIZE]) begin
+        free_candidates[i] = (i != 511);
+      end else if (group_line_end[i / GROUP_SIZE]) begin
+        free_candidates[i] = ~state_c[i] & (state_a[i] | ~state_b[i]) & (i != 511);
+      end else begin
+        free_candidates[i] = ~state_a[i] & ~state_b[i] & ~state_c[i] & (i != 511);
       end
     end
   end
 
   seg_labeler_scan u_scan (
     .clk(clk), .rst_n(rst_n),
-    .restart(scan_restart), .candidates(scan_candidates), .take(scan_take),
+    .restart(scan_restart), .close_mode(close_mode), .close_mode_next(close_mode_next),
+    .free_candidates(free_candidates), .close_candidates(close_candidates), .take(scan_take),
     .found(scan_found), .label(scan_label), .exhausted(scan_exhausted)
   );
 
@@ -363,7 +450,6 @@ module seg_labeler
 
   seg_run_buffer u_run_buffer (
     .clk(clk), .rst_n(rst_n),
-    .write_bank(write_bank),
     .write_en(run_write), .write_index(run_count[8:0]),
     .write_xs(head.xmin), .write_xe(head.xmax), .write_label(run_label),
     .read_en(prefetch | early_fetch), .read_bank(fetch_bank), .read_index(fetch_index),
@@ -451,13 +537,17 @@ module seg_labeler
   logic forward_root;
   logic queue_pop;
   logic queue_pop_two;
+  logic pop_one_on_step;
+  logic pop_two_on_step;
+  logic step;
+  logic finish;
+  logic item_pass;
   logic prev_done;
   logic fetch_done;
 
   assign in_flight = 3'(read_delay[0]) + 3'(read_delay[1]) + 3'(read_delay[2]) + 3'(read_delay[3]);
   assign arriving = read_delay[2];
   assign landing = read_delay[3];
-  assign prev_done = fetch_done & (read_delay == '0);
   assign prefetch = (control == CTRL_RUN) & (resolve_state == RESOLVE_IDLE)
                   & ~fetch_done
                   & ((4'(queue_count) + 4'(in_flight)) < 4'(QUEUE_DEPTH));
@@ -468,20 +558,46 @@ module seg_labeler
   assign fetch_bank = (control == CTRL_PASS) ? write_bank : ~write_bank;
   assign fetch_index = (control == CTRL_PASS) ? '0 : prev_index[8:0];
 
-  // a label in the line above is a root unless it merged away since it was stored
-  assign root_index = (resolve_state == RESOLVE_LAND) ? equiv_rdata[8:0] : buffer_label;
-  assign root_bit = ~state_a[root_index] & ~(link_waiting & (link_waiting_label == root_index));
+  // the line above is done once its last read has landed. The flag is kept in its own flop
+  // so the read pipeline stays off the walk.
+  logic fetch_done_kept;
 
-  // the 512-way root lookup gets a cycle of its own. A run read back waits in the arrival
-  // register, where forwarding treats it like a queue entry.
+  assign fetch_done_kept = ((control == CTRL_PASS) & out_space) ? (close_page | (run_count == '0))
+                                                                 : fetch_done;
+
+  logic prev_done_next;
+
+  assign prev_done_next = fetch_done_kept & ~prefetch & ~early_fetch & (read_delay[2:0] == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prev_done <= 1'b1;
+    end else begin
+      prev_done <= prev_done_next;
+    end
+  end
+
+  // a label in the line above is a root unless it merged away since it was stored. The link
+  // still landing in the state is checked beside the lookup.
+  assign root_index = equiv_rdata[8:0];
+  assign root_bit = ~state_a[root_index]
+                  & ~(link_waiting & (link_waiting_label == root_index))
+                  & ~(link_landing & (link_landing_label == root_index));
+
+  // a run read back waits a cycle in the arrival register, where forwarding treats it like a
+  // queue entry. Its root is looked up while it lands, and each group of 32 labels keeps its
+  // own copy of the label's low bits, so no select spreads over all 512 labels.
+  logic [4:0] lookup_index [GROUPS];
+  logic [GROUPS-1:0] lookup_child;
+  logic landing_root;
+
   always_comb begin
     arrival_next.xs = buffer_xs;
     arrival_next.xe = buffer_xe;
     arrival_next.label = buffer_label;
-    arrival_next.root = root_bit;
+    arrival_next.root = 1'b1;
     if (forward_valid && buffer_label == forward_from) begin
       arrival_next.label = forward_to;
-      arrival_next.root = forward_root;
     end
   end
 
@@ -489,10 +605,26 @@ module seg_labeler
     if (arriving) begin
       arrival <= arrival_next;
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (arriving && arrival_next.label[8:5] == 4'(g)) begin
+        lookup_index[g] <= arrival_next.label[4:0];
+      end
+    end
   end
 
   always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      lookup_child[g] = state_a[GROUP_SIZE*g + 32'(lookup_index[g])];
+    end
+  end
+
+  assign landing_root = ~lookup_child[arrival.label[8:5]]
+                      & ~(link_waiting & (link_waiting_label == arrival.label))
+                      & ~(link_landing & (link_landing_label == arrival.label));
+
+  always_comb begin
     landing_entry = arrival;
+    landing_entry.root = landing_root;
     if (forward_valid && arrival.label == forward_from) begin
       landing_entry.label = forward_to;
       landing_entry.root = forward_root;
@@ -502,8 +634,11 @@ module seg_labeler
   logic [2:0] count_after_pop;
   assign count_after_pop = queue_count - {queue_pop_two, queue_pop};
 
-  // the landing run is placed behind the current entries first, so the pops only drive the
-  // final shift. The walk never steps while a forward is pending, so shifted entries need none.
+  // the landing run is placed behind the current entries first. The shift is chosen from the
+  // walk's placement flags and step only picks it at the end. The walk never steps while a
+  // forward is pending, so shifted entries need none.
+  prev_run_t queue_shifted [QUEUE_DEPTH];
+
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       queue_held[i] = queue[i];
@@ -516,13 +651,14 @@ module seg_labeler
       end
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_pop_two && i < QUEUE_DEPTH - 2) begin
-        queue_next[i] = queue_held[i + 2];
-      end else if (queue_pop && i < QUEUE_DEPTH - 1) begin
-        queue_next[i] = queue_held[i + 1];
+      if (pop_two_on_step && i < QUEUE_DEPTH - 2) begin
+        queue_shifted[i] = queue_held[i + 2];
+      end else if (pop_one_on_step && i < QUEUE_DEPTH - 1) begin
+        queue_shifted[i] = queue_held[i + 1];
       end else begin
-        queue_next[i] = queue_held[i];
+        queue_shifted[i] = queue_held[i];
       end
+      queue_next[i] = step ? queue_shifted[i] : queue_held[i];
     end
   end
 
@@ -563,21 +699,26 @@ module seg_labeler
     end
   end
 
+  // a step and a passed item never come together, so step alone picks between the two
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       place_t shifted_stay;
       place_t shifted_move;
-      if (queue_pop_two) begin
+      place_t after_step;
+      place_t after_pass;
+      if (pop_two_on_step) begin
         shifted_stay = stay[k + 2];
         shifted_move = move[k + 2];
-      end else if (queue_pop) begin
+      end else if (pop_one_on_step) begin
         shifted_stay = stay[k + 1];
         shifted_move = move[k + 1];
       end else begin
         shifted_stay = stay[k];
         shifted_move = move[k];
       end
-      window_next[k] = head_pop ? shifted_move : shifted_stay;
+      after_step = finish ? shifted_move : shifted_stay;
+      after_pass = item_pass ? move[k] : stay[k];
+      window_next[k] = step ? after_step : after_pass;
     end
   end
 
@@ -596,6 +737,47 @@ module seg_labeler
     end
   end
 
+  // a previous run that ends left of the current run is passed over in the same cycle as the
+  // one after it. If that step also needs p2 and p2 has not landed, p0 alone is stepped past.
+  function automatic logic skip_of(place_t first, place_t next, logic [2:0] filled, logic done);
+    logic left_first;
+    logic left_next;
+    logic right_next;
+    left_first = filled[0] & first.left;
+    left_next = filled[1] & next.left;
+    right_next = ~filled[1] | next.right;
+    return left_first & (filled[2] | done | right_next | (~left_next & ~right_next & next.keep));
+  endfunction
+
+  // the queue fill and the skip decision are kept in flops, loaded from the values the walk
+  // moves to, so the walk starts from them
+  logic [2:0] queue_count_next;
+  logic [2:0] queue_filled;
+  logic skip;
+
+  assign queue_count_next = ((control == CTRL_PASS) & out_space) ? '0 : count_after_pop + 3'(landing);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_filled <= '0;
+      skip <= 1'b0;
+    end else begin
+      queue_filled[0] <= (queue_count_next != '0);
+      queue_filled[1] <= (queue_count_next > 3'd1);
+      queue_filled[2] <= (queue_count_next > 3'd2);
+      skip <= skip_of(window_next[0], window_next[1],
+                      {queue_count_next > 3'd2, queue_count_next > 3'd1, queue_count_next != '0},
+                      prev_done_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (skip == skip_of(window[0], window[1], queue_filled, prev_done));
+      assert (queue_filled == {queue_count > 3'd2, queue_count > 3'd1, queue_count != '0});
+    end
+  end
+
   prev_run_t p0;
   prev_run_t p1;
   logic p0_valid;
@@ -604,9 +786,9 @@ module seg_labeler
 
   assign p0 = queue[0];
   assign p1 = queue[1];
-  assign p0_valid = (queue_count != '0);
-  assign p1_valid = (queue_count > 3'd1);
-  assign p2_valid = (queue_count > 3'd2);
+  assign p0_valid = queue_filled[0];
+  assign p1_valid = queue_filled[1];
+  assign p2_valid = queue_filled[2];
 
   // walk of the current run against the line above
   logic run_here;
@@ -619,7 +801,6 @@ module seg_labeler
   logic touch1;
   logic keep1;
   logic right2;
-  logic skip;
   logic [8:0] candidate_label;
   logic candidate_root;
   logic left_candidate;
@@ -627,11 +808,9 @@ module seg_labeler
   logic touch;
   logic keep_candidate;
   logic right_next;
-  logic finish;
   logic need_resolve;
   logic need_new;
   logic label_ready;
-  logic step;
   logic run_has_root;
   logic [8:0] run_root;
   logic same_root;
@@ -646,7 +825,7 @@ module seg_labeler
   op_t stage3;
   op_t issue_op;
 
-  assign run_here = head_valid & (head.kind == ITEM_RUN) & (control == CTRL_RUN);
+  assign run_here = head_valid & (head_kind == ITEM_RUN) & (control == CTRL_RUN);
   assign walk_ready = run_here & window_valid & ~link_pending & ~forward_valid & (resolve_state == RESOLVE_IDLE)
                     & (p0_valid | prev_done) & (p1_valid | prev_done);
 
@@ -659,9 +838,6 @@ module seg_labeler
   assign keep1 = window[1].keep;
   assign right2 = ~p2_valid | window[2].right;
 
-  // a previous run that ends left of the current run is passed over in the same cycle as the
-  // one after it. If that step also needs p2 and p2 has not landed, p0 alone is stepped past.
-  assign skip = left0 & (p2_valid | prev_done | right1 | (touch1 & keep1));
   assign candidate_label = skip ? p1.label : p0.label;
   assign candidate_root = skip ? p1.root : p0.root;
   assign left_candidate = skip ? left1 : left0;
@@ -670,8 +846,10 @@ module seg_labeler
   assign right_next = skip ? right2 : right1;
   assign touch = ~left_candidate & ~right_candidate;
   assign finish = right_candidate | (left_candidate & right_next) | (touch & (keep_candidate | right_next));
-  assign queue_pop = step & (skip ^ (left_candidate | (touch & ~keep_candidate)));
-  assign queue_pop_two = step & skip & (left_candidate | (touch & ~keep_candidate));
+  assign pop_one_on_step = skip ^ (left_candidate | (touch & ~keep_candidate));
+  assign pop_two_on_step = skip & (left_candidate | (touch & ~keep_candidate));
+  assign queue_pop = step & pop_one_on_step;
+  assign queue_pop_two = step & pop_two_on_step;
 
   assign need_resolve = touch & ~candidate_root;
   assign need_new = finish & ~touch & ~run_has_root;
@@ -705,11 +883,9 @@ module seg_labeler
     end
   end
 
-  logic item_pass;
-
   assign run_write = step & finish;
-  assign item_pass = (head_valid & (control == CTRL_RUN) & (head.kind != ITEM_RUN)
-                      & (head.kind != ITEM_LINE) & (head.kind != ITEM_PAGE) & out_space)
+  assign item_pass = (head_valid & (control == CTRL_RUN) & (head_kind != ITEM_RUN)
+                      & (head_kind != ITEM_LINE) & (head_kind != ITEM_PAGE) & out_space)
                    | ((control == CTRL_PASS) & out_space);
   assign head_pop = run_write | item_pass;
 
@@ -759,7 +935,7 @@ module seg_labeler
     issue_op.xs = head.xmin;
     issue_op.xe = head.xmax;
     issue_op.y = head.ymax;
-    issue_op.length = 13'(head.xmax_plus_one - {1'b0, head.xmin});
+    issue_op.length = head.length;
     issue_op.forward = forward_select;
     if (link_pending) begin
       issue_op.valid = 1'b1;
@@ -790,76 +966,146 @@ module seg_labeler
   assign state_child = link_pending;
 
   // record pipeline: read at issue, combine when the data returns three cycles later
-  record_t history1;
-  record_t history2;
-  record_t history3;
-  record_t accumulator;
-  record_t base;
-  record_t operand;
-  record_t run_record;
-  record_t result;
-  logic [COUNT_BITS:0] count_sum;
+  function automatic record_t combine(record_t operand, record_t base);
+    record_t merged;
+    logic [9:0] count_low;
+    logic [9:0] count_middle0;
+    logic [9:0] count_middle1;
+    logic [9:0] count_high0;
+    logic [9:0] count_high1;
+    logic carry_middle;
+    logic carry_high;
+    logic [9:0] count_middle;
+    logic [9:0] count_high;
 
-  // three carry-select blocks keep the 27-bit sum off a ripple chain
-  logic [9:0] count_low;
-  logic [9:0] count_middle0;
-  logic [9:0] count_middle1;
-  logic [9:0] count_middle;
-  logic [9:0] count_high0;
-  logic [9:0] count_high1;
-  logic [9:0] count_high;
-
-  // the last stage's selects come decoded from their own flops, which keeps the wide
-  // fan-out off the one-cycle loop through history1
-  logic [3:0] base_pick;
-  logic operand_merge;
-  logic result_new;
-  logic count_changed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_pick <= 4'b0001;
-      operand_merge <= 1'b0;
-      result_new <= 1'b1;
-    end else begin
-      base_pick <= 4'b0001 << stage2.forward;
-      operand_merge <= (stage2.kind == OP_MERGE);
-      result_new <= (stage2.kind == OP_NEW);
-    end
-  end
-
-  always_comb begin
-    base = (memory_record & {$bits(record_t){base_pick[0]}})
-         | (history1 & {$bits(record_t){base_pick[1]}})
-         | (history2 & {$bits(record_t){base_pick[2]}})
-         | (history3 & {$bits(record_t){base_pick[3]}});
-    run_record.xmin = stage3.xs;
-    run_record.xmax = stage3.xe;
-    run_record.ymin = stage3.y;
-    run_record.count = COUNT_BITS'(stage3.length);
-    operand = operand_merge ? accumulator : run_record;
+    // three carry-select blocks, both upper carries found side by side
     count_low = {1'b0, operand.count[8:0]} + {1'b0, base.count[8:0]};
     count_middle0 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]};
     count_middle1 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]} + 10'd1;
     count_high0 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]};
     count_high1 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]} + 10'd1;
-    count_middle = count_low[9] ? count_middle1 : count_middle0;
-    count_high = count_middle[9] ? count_high1 : count_high0;
-    count_sum = {count_high, count_middle[8:0], count_low[8:0]};
-    result.xmin = (operand.xmin < base.xmin) ? operand.xmin : base.xmin;
-    result.xmax = (operand.xmax > base.xmax) ? operand.xmax : base.xmax;
-    result.ymin = (operand.ymin < base.ymin) ? operand.ymin : base.ymin;
-    result.count = count_sum[COUNT_BITS] ? '1 : count_sum[COUNT_BITS-1:0];
-    if (result_new) begin
-      result = run_record;
+    carry_middle = count_low[9];
+    carry_high = count_middle0[9] | (count_middle1[9] & count_low[9]);
+    count_middle = carry_middle ? count_middle1 : count_middle0;
+    count_high = carry_high ? count_high1 : count_high0;
+
+    merged.xmin = (operand.xmin < base.xmin) ? operand.xmin : base.xmin;
+    merged.xmax = (operand.xmax > base.xmax) ? operand.xmax : base.xmax;
+    merged.ymin = (operand.ymin < base.ymin) ? operand.ymin : base.ymin;
+    merged.count = {count_high[8:0], count_middle[8:0], count_low[8:0]} | {COUNT_BITS{count_high[9]}};
+    return merged;
+  endfunction
+
+  // a run has fewer than 2^13 pixels, so a fold needs a 13-bit sum and an increment above it
+  function automatic record_t fold(record_t run, record_t base);
+    record_t merged;
+    logic [13:0] count_low;
+    logic [13:0] count_high;
+
+    count_low = {1'b0, run.count[12:0]} + {1'b0, base.count[12:0]};
+    count_high = base.count[26:13] + 14'd1;
+
+    merged.xmin = (run.xmin < base.xmin) ? run.xmin : base.xmin;
+    merged.xmax = (run.xmax > base.xmax) ? run.xmax : base.xmax;
+    merged.ymin = (run.ymin < base.ymin) ? run.ymin : base.ymin;
+    if (!count_low[13]) begin
+      merged.count = {base.count[26:13], count_low[12:0]};
+    end else if (&base.count[26:13]) begin
+      merged.count = '1;
+    end else begin
+      merged.count = {count_high, count_low[12:0]};
     end
-  end
+    return merged;
+  endfunction
 
   // a fold adds less than 2^22, so its upper count bits change exactly when the low 22 bits
   // carry out and the sum does not saturate. This keeps the full sum off the write enable.
-  logic [22:0] fold_low;
-  assign fold_low = {1'b0, base.count[21:0]} + 23'(stage3.length);
-  assign count_changed = fold_low[22] & (base.count[26:22] != '1);
+  function automatic logic fold_carries(logic [COUNT_BITS-1:0] count, logic [X_BITS-1:0] length);
+    logic [22:0] low;
+    low = {1'b0, count[21:0]} + 23'(length);
+    return low[22] & (count[26:22] != '1);
+  endfunction
+
+  record_t history1;
+  record_t history2;
+  record_t history3;
+  record_t older;
+  record_t accumulator;
+  record_t accumulator_next;
+  record_t operand;
+  record_t run_record;
+  record_t result_memory;
+  record_t result_latest;
+  record_t result_older;
+  record_t result;
+  logic pick_latest;
+  logic pick_memory;
+  logic result_new;
+  logic count_changed;
+
+  // the op is combined with memory, the last result and an older result side by side, and the
+  // forward pick comes last. Its selects come from flops loaded in stage 2, so their fan-out
+  // stays off both the memory path and the one-cycle loop through history1.
+  always_ff @(posedge clk) begin
+    pick_latest <= (stage2.forward == 2'd1);
+    pick_memory <= (stage2.forward == 2'd0);
+    result_new <= (stage2.kind == OP_NEW);
+    older <= (stage2.forward == 2'd2) ? history1 : history2;
+  end
+
+  // the operand is chosen while the op is in stage 2, so a merge takes the record that the op
+  // ahead of it is just writing
+  record_t operand_held;
+  logic operand_takes_result;
+
+  always_comb begin
+    run_record.xmin = stage2.xs;
+    run_record.xmax = stage2.xe;
+    run_record.ymin = stage2.y;
+    run_record.count = COUNT_BITS'(stage2.length);
+  end
+
+  assign accumulator_next = (stage3.valid && stage3.kind != OP_LINK) ? result : accumulator;
+  assign operand_held = (stage2.kind == OP_MERGE) ? accumulator : run_record;
+  assign operand_takes_result = (stage2.kind == OP_MERGE) & stage3.valid & (stage3.kind != OP_LINK);
+
+  always_ff @(posedge clk) begin
+    operand <= operand_takes_result ? result : operand_held;
+  end
+
+  // only a fold can take the last result, because a link op always follows a merge. The
+  // last-result path therefore adds a single run.
+  always_ff @(posedge clk) begin
+    if (rst_n && stage2.valid && stage2.kind == OP_MERGE) begin
+      assert (stage2.forward != 2'd1);
+    end
+  end
+
+  assign result_memory = combine(operand, memory_record);
+  assign result_latest = fold(operand, history1);
+  assign result_older = combine(operand, older);
+
+  always_comb begin
+    if (result_new) begin
+      result = operand;
+    end else if (pick_memory) begin
+      result = result_memory;
+    end else if (pick_latest) begin
+      result = result_latest;
+    end else begin
+      result = result_older;
+    end
+  end
+
+  always_comb begin
+    if (pick_memory) begin
+      count_changed = fold_carries(memory_record.count, stage3.length);
+    end else if (pick_latest) begin
+      count_changed = fold_carries(history1.count, stage3.length);
+    end else begin
+      count_changed = fold_carries(older.count, stage3.length);
+    end
+  end
 
   assign write_label = stage3.label;
   assign table_write = stage3.valid & (stage3.kind != OP_LINK);
@@ -885,13 +1131,11 @@ module seg_labeler
     history1 <= result;
     history2 <= history1;
     history3 <= history2;
-    if (stage3.valid && stage3.kind != OP_LINK) begin
-      accumulator <= result;
-    end
+    accumulator <= accumulator_next;
   end
 
   assign pipeline_empty = ~stage1.valid & ~stage2.valid & ~stage3.valid & ~link_pending
-                        & ~forward_valid & (read_delay == '0);
+                        & ~forward_valid & (read_delay == '0) & state_settled;
 
   // closure emission
   logic [2:0] emit_delay;
@@ -909,14 +1153,14 @@ module seg_labeler
   logic exhausted_in_page;
 
   always_comb begin
-    out_entry.kind = head.kind;
+    out_entry.kind = head_kind;
     out_entry.flags = head.flags;
     out_entry.xmin = head.xmin;
     out_entry.xmax = head.xmax;
     out_entry.ymin = head.ymin;
     out_entry.ymax = head.ymax;
     out_entry.count = '0;
-    if (head.kind == ITEM_PAGE) begin
+    if (head_kind == ITEM_PAGE) begin
       out_entry.flags[PAGE_LABEL_EXHAUSTED] = head.flags[PAGE_LABEL_EXHAUSTED] | exhausted_in_page;
     end
     if (emit_delay[2]) begin
@@ -934,7 +1178,7 @@ module seg_labeler
 
   // line and page ends
   logic line_item;
-  assign line_item = head_valid & ((head.kind == ITEM_LINE) | (head.kind == ITEM_PAGE));
+  assign line_item = head_valid & ((head_kind == ITEM_LINE) | (head_kind == ITEM_PAGE));
   assign line_turn = (control == CTRL_CLOSE) & scan_exhausted & (emit_delay == '0);
   assign scan_restart = ((control == CTRL_DRAIN) & pipeline_empty) | ((control == CTRL_PASS) & out_space);
 
@@ -969,7 +1213,7 @@ module seg_labeler
         prev_index <= prev_index + 1'b1;
         fetch_done <= (prev_index + 1'b1 == prev_count);
       end
-      queue_count <= count_after_pop + 3'(landing);
+      queue_count <= queue_count_next;
 
       if (run_write) begin
         run_count <= run_count + 1'b1;
@@ -979,8 +1223,8 @@ module seg_labeler
         CTRL_RUN: begin
           if (line_item) begin
             control <= CTRL_DRAIN;
-            close_page <= (head.kind == ITEM_PAGE);
-            close_ymax <= (head.kind == ITEM_PAGE) ? head.ymax : head.ymax - 1'b1;
+            close_page <= (head_kind == ITEM_PAGE);
+            close_ymax <= (head_kind == ITEM_PAGE) ? head.ymax : head.ymax - 1'b1;
           end
         end
         CTRL_DRAIN: begin
@@ -1003,7 +1247,6 @@ module seg_labeler
             run_count <= '0;
             prev_index <= early_fetch ? 10'd1 : '0;
             fetch_done <= close_page | (run_count <= 10'd1);
-            queue_count <= '0;
             if (close_page) begin
               exhausted_in_page <= 1'b0;
             end
@@ -1070,7 +1313,7 @@ module seg_labeler
     end
   end
 
-  assign idle = ~head_valid & (out_fill == '0) & (control == CTRL_RUN) & pipeline_empty
-              & (resolve_state == RESOLVE_IDLE) & ~run_has_root & ~write_pending;
+  assign idle = ~intake_valid & ~head_valid & (out_fill == '0) & (control == CTRL_RUN) & pipeline_empty
+              & (resolve_state == RESOLVE_IDLE) & ~run_has_root;
 
 endmodule

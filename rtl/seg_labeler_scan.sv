@@ -2,7 +2,10 @@ module seg_labeler_scan (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         restart,
-  input  logic [511:0] candidates,
+  input  logic         close_mode,
+  input  logic         close_mode_next,
+  input  logic [511:0] free_candidates,
+  input  logic [511:0] close_candidates,
   input  logic         take,
   output logic         found,
   output logic [8:0]   label,
@@ -36,9 +39,13 @@ module seg_labeler_scan (
   logic [31:0] open_groups;
   logic [31:0] first_group;
   logic [31:0] through_first;
+  logic [31:0] open_below;
   logic search_active;
   logic pending_valid;
   logic [4:0] pending_group;
+  logic [31:0] pending_free;
+  logic [31:0] pending_close;
+  logic [15:0] pending_mask;
   logic next_valid;
   logic [4:0] next_group;
   logic [15:0] next_mask;
@@ -46,21 +53,36 @@ module seg_labeler_scan (
   logic [15:0] current_mask;
 
   // group search, 32 groups of 16 labels
-  // the flags are a cycle behind the candidates, which the labeler already gives in the mode
-  // of the next cycle. Out of reset every group holds a free label.
+  // the flags are a cycle behind the candidates, so they take the mode of the next cycle. Only
+  // these 32 selects wait for it, the label masks use the registered mode. Out of reset every
+  // group holds a free label.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_any <= '1;
     end else begin
       for (int g = 0; g < 32; g++) begin
-        group_any[g] <= |candidates[16*g +: 16];
+        if (close_mode_next) begin
+          group_any[g] <= |close_candidates[16*g +: 16];
+        end else begin
+          group_any[g] <= |free_candidates[16*g +: 16];
+        end
       end
     end
   end
 
+  // lowest open group and every group below it
+  always_comb begin
+    logic [31:0] prefix;
+    prefix = open_groups;
+    for (int span = 1; span < 32; span = span * 2) begin
+      prefix = prefix | (prefix << span);
+    end
+    open_below = prefix << 1;
+  end
+
   assign open_groups = group_any & ~searched;
-  assign first_group = open_groups & ~(open_groups - 32'd1);
-  assign through_first = open_groups ^ (open_groups - 32'd1);
+  assign first_group = open_groups & ~open_below;
+  assign through_first = ~open_below;
 
   // pick the lowest candidate from the current group, else from the next one
   logic current_empty;
@@ -81,12 +103,34 @@ module seg_labeler_scan (
   assign pending_moves = pending_valid & (~next_valid | next_moves);
   assign search_step = search_active & (~pending_valid | pending_moves);
 
+  // the pending group is also kept one-hot per mode, so its mask is an and-or of the
+  // candidates. A restart clears it, so its mode always matches close_mode.
+  always_comb begin
+    pending_mask = '0;
+    for (int g = 0; g < 32; g++) begin
+      pending_mask = pending_mask | (free_candidates[16*g +: 16] & {16{pending_free[g]}})
+                                  | (close_candidates[16*g +: 16] & {16{pending_close[g]}});
+    end
+  end
+
+  // exhausted is kept in a flop, found from the state the search moves to, because the walk
+  // and the line end both wait on it
+  logic search_active_next;
+  logic pending_valid_next;
+  logic next_valid_next;
+
+  assign search_active_next = search_active & ~(search_step & (open_groups == '0));
+  assign pending_valid_next = search_step ? (open_groups != '0) : (pending_valid & ~pending_moves);
+  assign next_valid_next = pending_moves | (next_valid & ~next_moves);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       searched <= '0;
       search_active <= 1'b1;
       pending_valid <= 1'b0;
       pending_group <= '0;
+      pending_free <= '0;
+      pending_close <= '0;
       next_valid <= 1'b0;
       next_group <= '0;
       next_mask <= '0;
@@ -94,6 +138,7 @@ module seg_labeler_scan (
       current_mask <= '0;
       found <= 1'b0;
       label <= '0;
+      exhausted <= 1'b0;
     end else if (restart) begin
       searched <= '0;
       search_active <= 1'b1;
@@ -101,11 +146,17 @@ module seg_labeler_scan (
       next_valid <= 1'b0;
       current_mask <= '0;
       found <= 1'b0;
+      exhausted <= 1'b0;
     end else begin
+      exhausted <= ~search_active_next & ~pending_valid_next & ~next_valid_next
+                 & advance & (source_mask == '0);
+
       if (search_step) begin
         if (open_groups != '0) begin
           pending_valid <= 1'b1;
           pending_group <= encode32(first_group);
+          pending_free <= close_mode ? '0 : first_group;
+          pending_close <= close_mode ? first_group : '0;
           searched <= searched | through_first;
         end else begin
           pending_valid <= 1'b0;
@@ -118,7 +169,7 @@ module seg_labeler_scan (
       if (pending_moves) begin
         next_valid <= 1'b1;
         next_group <= pending_group;
-        next_mask <= candidates[16*pending_group +: 16];
+        next_mask <= pending_mask;
       end else if (next_moves) begin
         next_valid <= 1'b0;
       end
@@ -133,7 +184,5 @@ module seg_labeler_scan (
       end
     end
   end
-
-  assign exhausted = ~search_active & ~pending_valid & ~next_valid & current_empty & ~found;
 
 endmodule

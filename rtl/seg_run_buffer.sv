@@ -3,7 +3,6 @@ module seg_run_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              write_bank,
   input  logic              write_en,
   input  logic [8:0]        write_index,
   input  logic [X_BITS-1:0] write_xs,
@@ -31,8 +30,8 @@ module seg_run_buffer
   assign label_wdata = {7'd0, write_label};
 
   // the line being labelled writes one bank, the line above is read from the other. The first
-  // read of a line goes out before write_bank flips, so the read bank is given separately. It
-  // never names the bank taking a write.
+  // read of a line goes out before the labeler swaps banks, so the read bank is given with each
+  // read. It never names the bank taking a write.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (read_bank == b[0]) begin
@@ -75,9 +74,20 @@ module seg_run_buffer
     .bist_req(bist_req), .bist_resp(bist_resp[3])
   );
 
-  // read data returns after write_bank has moved on to the line being labelled
-  assign read_xs = write_bank ? start_rdata[0][12:0] : start_rdata[1][12:0];
-  assign read_xe = write_bank ? start_rdata[0][25:13] : start_rdata[1][25:13];
-  assign read_label = write_bank ? label_rdata[0][8:0] : label_rdata[1][8:0];
+  // the read bank travels with the read to the read registers three cycles later, so the
+  // output select comes from a flop and not from the labeler's bank state
+  logic [2:0] return_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_bank <= '0;
+    end else begin
+      return_bank <= {return_bank[1:0], read_bank};
+    end
+  end
+
+  assign read_xs = return_bank[2] ? start_rdata[1][12:0] : start_rdata[0][12:0];
+  assign read_xe = return_bank[2] ? start_rdata[1][25:13] : start_rdata[0][25:13];
+  assign read_label = return_bank[2] ? label_rdata[1][8:0] : label_rdata[0][8:0];
 
 endmodule
