@@ -393,28 +393,26 @@ module seg_labeler
   logic [Y_BITS-1:0] close_ymax;
   logic [LABELS-1:0] free_candidates;
   logic [LABELS-1:0] close_candidates;
+  logic [LABELS-1:0] page_candidates;
   logic scan_restart;
   logic scan_take;
   logic scan_found;
   logic [8:0] scan_label;
   logic scan_exhausted;
 
-  // both candidate sets go to the scanner, so the mode decode reaches only its 32 group flags.
-  // The mode changes only on a restart, which the label masks ignore. A line update still
-  // landing counts as done, because the first search of the next line can come in the same
-  // cycle.
-  logic close_mode_next;
+  // every candidate set goes to the scanner, so the modes reach only its 32 group flags. A
+  // restart while draining starts the closure, one while passing the line item starts the
+  // allocation. A line update still landing counts as done, because the first search of the
+  // next line can come in the same cycle.
+  logic restart_close;
 
-  assign close_mode_next = ((control == CTRL_DRAIN) & pipeline_empty)
-                         | (close_mode & ~((control == CTRL_PASS) & out_space));
+  assign restart_close = (control == CTRL_DRAIN);
 
+  // a page end closes the roots seen on this line as well, which the scanner adds per group
   always_comb begin
     for (int i = 0; i < LABELS; i++) begin
-      if (close_page) begin
-        close_candidates[i] = ~state_a[i] & (state_b[i] | state_c[i]);
-      end else begin
-        close_candidates[i] = ~state_a[i] & state_b[i] & ~state_c[i];
-      end
+      close_candidates[i] = ~state_a[i] & state_b[i] & ~state_c[i];
+      page_candidates[i] = ~state_a[i] & state_c[i];
       if (group_page_end[i / GROUP_SIZE]) begin
         free_candidates[i] = (i != 511);
       end else if (group_line_end[i / GROUP_SIZE]) begin
@@ -427,8 +425,9 @@ module seg_labeler
 
   seg_labeler_scan u_scan (
     .clk(clk), .rst_n(rst_n),
-    .restart(scan_restart), .close_mode(close_mode), .close_mode_next(close_mode_next),
-    .free_candidates(free_candidates), .close_candidates(close_candidates), .take(scan_take),
+    .restart(scan_restart), .close_mode(close_mode), .restart_close(restart_close),
+    .close_page(close_page), .free_candidates(free_candidates), .close_candidates(close_candidates),
+    .page_candidates(page_candidates), .take(scan_take),
     .found(scan_found), .label(scan_label), .exhausted(scan_exhausted)
   );
 
