@@ -431,7 +431,7 @@ Black pixels are grouped into 8-connected components. A run is a maximal
 sequence of black pixels within a line. Run r on line y touches run p on line
 y-1 when ``r.xs <= p.xe + 1`` and ``p.xs <= r.xe + 1``, and a component is a
 set of runs joined by touches. Each component has a box (``xmin``, ``xmax``,
-``ymin``, ``ymax``) and a black count of 27 bits, saturating at 2^27 - 1. A
+``ymin``, ``ymax``) and a black count of 27 bits, which a page cannot fill. A
 component closes at the end of the first line that has none of its runs, or
 at the end of the page.
 

@@ -239,8 +239,9 @@ Record bit maps
 ---------------
 
 Bits not listed are written as zero. The black count of a component is
-27 bits and saturates at 2^27 - 1. Its low 22 bits are kept in the component
-record and its top 5 bits in ``u_equiv``.
+27 bits. A page holds at most 16,384 x 5,120 pixels, fewer than 2^27, so the
+count cannot overflow and has no saturation logic. Its low 22 bits are kept in
+the component record and its top 5 bits in ``u_equiv``.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +393,7 @@ runs that it touches are collected by following parent pointers.
 * With several roots, the survivor is label 511 if it is among them, otherwise
   the lowest label. The other roots become its children and their records are
   folded into it (``xmin`` minimum, ``xmax`` maximum, ``ymin`` minimum, count
-  sum saturating at 2^27 - 1).
+  sum).
 * With no free label, r joins label 511, which is started like a new label if
   it is not open, and the PAGE item of the page gets flag bit 2 (label
   exhaustion).
@@ -451,6 +452,10 @@ spent on it, and the tables need no clear.
 
 Run walk and schedule
 ---------------------
+
+A run leaves the run FIFO into an intake register and then a four-slot input
+ring, so each item reaches the walk one cycle after it leaves the FIFO, and
+the ring keeps the rate of one run a cycle.
 
 The run buffer writes each run of line y into bank ``y mod 2`` of
 ``u_run_start`` and ``u_run_label`` when the run is labelled. The runs of
@@ -515,8 +520,12 @@ Costs:
   rewrites the entry, which costs about 9 cycles. A label that became a child
   is released one line later, so chains are short.
 * At a LINE or PAGE item the walk stops until the pipeline has drained. The
-  closed labels are then found by a scan of the label state and read in
-  ascending order on port B. A closure read is issued only when its record
+  label-state updates land two cycles after the walk decides them and the
+  drain waits for them, which adds one cycle at a line end (or before a
+  parent hop) when the last run issued no table operation. The closed labels
+  are then found by a scan of the label state and read in ascending order on
+  port B. The scan takes the 32 group flags when it restarts and finds the
+  lowest remaining group in four blocks of eight, one group a cycle. A closure read is issued only when its record
   will find room in the 4-entry output queue, and closures cost about
   2.5 cycles each.
 * The walk holds while the labeler's output is not accepted.
@@ -608,6 +617,12 @@ Evictions, slots taken from the free list, slots released by the merge and
 the table search each add cycles to a box. The next box is compared only
 after the write, so it sees the merged line.
 
+The control state is one-hot. Every select and decision that a wide group of
+registers uses (register writes, the close choice, the table-line join, the
+candidate updates and the block-walk emit) is registered a cycle before it is
+used, so the schedule above is unchanged while no state decode fans out in
+the cycle that uses it.
+
 Rate and limits
 ---------------
 
@@ -615,8 +630,8 @@ The merger's ``perf_busy`` output counts the cycles in which a text box has
 entered the merger but is not yet merged, and ``MERGE_BUSY`` and
 ``TEXT_BOXES`` give ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``. The
 merger must sustain one text box every 6 cycles on the dense-page workload
-with N = 8. This version measures about 14 cycles a text box on that
-workload. The box store absorbs the difference on short stretches of text,
+with N = 8. This version, with N = 4, measures 11.49 cycles a text box on
+that workload. The box store absorbs the difference on short stretches of text,
 but on a long one it fills and stalls the classifier and then the labeler,
 and beats are dropped as an overrun once the pixel FIFO is full.
 

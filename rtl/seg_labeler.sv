@@ -528,12 +528,11 @@ module seg_labeler
   prev_run_t arrival;
   prev_run_t arrival_next;
   prev_run_t landing_entry;
-  logic [8:0] root_index;
-  logic root_bit;
   logic forward_valid;
   logic [8:0] forward_from;
   logic [8:0] forward_to;
   logic forward_root;
+  logic forward_looked_up;
   logic queue_pop;
   logic queue_pop_two;
   logic pop_one_on_step;
@@ -576,19 +575,18 @@ module seg_labeler
     end
   end
 
-  // a label in the line above is a root unless it merged away since it was stored. The link
-  // still landing in the state is checked beside the lookup.
-  assign root_index = equiv_rdata[8:0];
-  assign root_bit = ~state_a[root_index]
-                  & ~(link_waiting & (link_waiting_label == root_index))
-                  & ~(link_landing & (link_landing_label == root_index));
-
   // a run read back waits a cycle in the arrival register, where forwarding treats it like a
   // queue entry. Its root is looked up while it lands, and each group of 32 labels keeps its
-  // own copy of the label's low bits, so no select spreads over all 512 labels.
+  // own copy of the label's low bits, so no select spreads over all 512 labels. The group
+  // itself is kept one-hot.
   logic [4:0] lookup_index [GROUPS];
   logic [GROUPS-1:0] lookup_child;
+  logic [GROUPS-1:0] arrival_group;
+  logic [GROUPS-1:0] parent_group;
+  logic resolve_landing;
   logic landing_root;
+
+  assign resolve_landing = (resolve_state == RESOLVE_LAND);
 
   always_comb begin
     arrival_next.xs = buffer_xs;
@@ -600,14 +598,33 @@ module seg_labeler
     end
   end
 
+  // a parent read at the end of a hop borrows the same copies. No run arrives then, because
+  // the hop waits for the prefetch to drain, and the state holds still until the walk steps.
   always_ff @(posedge clk) begin
     if (arriving) begin
       arrival <= arrival_next;
     end
     for (int g = 0; g < GROUPS; g++) begin
+      if (arriving) begin
+        arrival_group[g] <= (arrival_next.label[8:5] == 4'(g));
+      end
+      if (resolve_landing) begin
+        parent_group[g] <= (equiv_rdata[8:5] == 4'(g));
+      end
       if (arriving && arrival_next.label[8:5] == 4'(g)) begin
         lookup_index[g] <= arrival_next.label[4:0];
+      end else if (resolve_landing && equiv_rdata[8:5] == 4'(g)) begin
+        lookup_index[g] <= equiv_rdata[4:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && resolve_landing) begin
+      assert (!arriving && !link_waiting && !link_landing && state_settled);
+    end
+    if (rst_n && forward_valid && forward_looked_up) begin
+      assert (!landing && !arriving && state_settled);
     end
   end
 
@@ -617,9 +634,13 @@ module seg_labeler
     end
   end
 
-  assign landing_root = ~lookup_child[arrival.label[8:5]]
+  assign landing_root = ~|(lookup_child & arrival_group)
                       & ~(link_waiting & (link_waiting_label == arrival.label))
                       & ~(link_landing & (link_landing_label == arrival.label));
+
+  // a merge forwards its winner, which is a root. A hop forwards the parent it read, looked
+  // up in the cycle after it lands.
+  assign forward_root = ~forward_looked_up | ~|(lookup_child & parent_group);
 
   always_comb begin
     landing_entry = arrival;
@@ -965,64 +986,64 @@ module seg_labeler
   assign state_child = link_pending;
 
   // record pipeline: read at issue, combine when the data returns three cycles later
+
+  // carry out of every bit of a + b, from a parallel prefix so the sum never ripples
+  function automatic logic [COUNT_BITS-1:0] carries(logic [COUNT_BITS-1:0] a, logic [COUNT_BITS-1:0] b);
+    logic [COUNT_BITS-1:0] generate_bits;
+    logic [COUNT_BITS-1:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < COUNT_BITS; span = span * 2) begin
+      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
+      propagate_bits = propagate_bits & (propagate_bits << span);
+    end
+    return generate_bits;
+  endfunction
+
+  // a page holds at most 16384 lines of 5120 pixels, fewer than 2^27, so no count sum can
+  // reach the saturation value and the sum needs no clamp
+  function automatic logic [COUNT_BITS-1:0] count_sum(logic [COUNT_BITS-1:0] a, logic [COUNT_BITS-1:0] b);
+    logic [COUNT_BITS-1:0] carry;
+    carry = carries(a, b);
+    return a ^ b ^ {carry[COUNT_BITS-2:0], 1'b0};
+  endfunction
+
+  // a < b by the same prefix, the upper bits deciding
+  function automatic logic below(logic [Y_BITS-1:0] a, logic [Y_BITS-1:0] b);
+    logic [Y_BITS-1:0] less;
+    logic [Y_BITS-1:0] equal;
+    less = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < Y_BITS; span = span * 2) begin
+      less = less | (equal & (less << span));
+      equal = equal & (equal << span);
+    end
+    return less[Y_BITS-1];
+  endfunction
+
   function automatic record_t combine(record_t operand, record_t base);
     record_t merged;
-    logic [9:0] count_low;
-    logic [9:0] count_middle0;
-    logic [9:0] count_middle1;
-    logic [9:0] count_high0;
-    logic [9:0] count_high1;
-    logic carry_middle;
-    logic carry_high;
-    logic [9:0] count_middle;
-    logic [9:0] count_high;
-
-    // three carry-select blocks, both upper carries found side by side
-    count_low = {1'b0, operand.count[8:0]} + {1'b0, base.count[8:0]};
-    count_middle0 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]};
-    count_middle1 = {1'b0, operand.count[17:9]} + {1'b0, base.count[17:9]} + 10'd1;
-    count_high0 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]};
-    count_high1 = {1'b0, operand.count[26:18]} + {1'b0, base.count[26:18]} + 10'd1;
-    carry_middle = count_low[9];
-    carry_high = count_middle0[9] | (count_middle1[9] & count_low[9]);
-    count_middle = carry_middle ? count_middle1 : count_middle0;
-    count_high = carry_high ? count_high1 : count_high0;
-
-    merged.xmin = (operand.xmin < base.xmin) ? operand.xmin : base.xmin;
-    merged.xmax = (operand.xmax > base.xmax) ? operand.xmax : base.xmax;
-    merged.ymin = (operand.ymin < base.ymin) ? operand.ymin : base.ymin;
-    merged.count = {count_high[8:0], count_middle[8:0], count_low[8:0]} | {COUNT_BITS{count_high[9]}};
+    merged.xmin = below(Y_BITS'(operand.xmin), Y_BITS'(base.xmin)) ? operand.xmin : base.xmin;
+    merged.xmax = below(Y_BITS'(base.xmax), Y_BITS'(operand.xmax)) ? operand.xmax : base.xmax;
+    merged.ymin = below(operand.ymin, base.ymin) ? operand.ymin : base.ymin;
+    merged.count = count_sum(operand.count, base.count);
     return merged;
   endfunction
 
-  // a run has fewer than 2^13 pixels, so a fold needs a 13-bit sum and an increment above it
+  // a run has fewer than 2^13 pixels, which leaves an increment above the low 13 bits
   function automatic record_t fold(record_t run, record_t base);
-    record_t merged;
-    logic [13:0] count_low;
-    logic [13:0] count_high;
-
-    count_low = {1'b0, run.count[12:0]} + {1'b0, base.count[12:0]};
-    count_high = base.count[26:13] + 14'd1;
-
-    merged.xmin = (run.xmin < base.xmin) ? run.xmin : base.xmin;
-    merged.xmax = (run.xmax > base.xmax) ? run.xmax : base.xmax;
-    merged.ymin = (run.ymin < base.ymin) ? run.ymin : base.ymin;
-    if (!count_low[13]) begin
-      merged.count = {base.count[26:13], count_low[12:0]};
-    end else if (&base.count[26:13]) begin
-      merged.count = '1;
-    end else begin
-      merged.count = {count_high, count_low[12:0]};
-    end
-    return merged;
+    record_t short_run;
+    short_run = run;
+    short_run.count = COUNT_BITS'(run.count[X_BITS-1:0]);
+    return combine(short_run, base);
   endfunction
 
-  // a fold adds less than 2^22, so its upper count bits change exactly when the low 22 bits
-  // carry out and the sum does not saturate. This keeps the full sum off the write enable.
+  // the upper five count bits change exactly when the low 22 bits carry out. This keeps the
+  // full sum off the write enable.
   function automatic logic fold_carries(logic [COUNT_BITS-1:0] count, logic [X_BITS-1:0] length);
-    logic [22:0] low;
-    low = {1'b0, count[21:0]} + 23'(length);
-    return low[22] & (count[26:22] != '1);
+    logic [COUNT_BITS-1:0] carry;
+    carry = carries({5'd0, count[21:0]}, COUNT_BITS'(length));
+    return carry[21];
   endfunction
 
   record_t history1;
@@ -1266,7 +1287,7 @@ module seg_labeler
       forward_valid <= 1'b0;
       forward_from <= '0;
       forward_to <= '0;
-      forward_root <= 1'b0;
+      forward_looked_up <= 1'b0;
       resolve_state <= RESOLVE_IDLE;
     end else begin
       link_pending <= step & merge;
@@ -1286,7 +1307,7 @@ module seg_labeler
         link_winner <= winner;
         forward_from <= loser;
         forward_to <= winner;
-        forward_root <= 1'b1;
+        forward_looked_up <= 1'b0;
       end
 
       case (resolve_state)
@@ -1306,7 +1327,7 @@ module seg_labeler
           resolve_state <= RESOLVE_IDLE;
           forward_from <= candidate_label;
           forward_to <= equiv_rdata[8:0];
-          forward_root <= root_bit;
+          forward_looked_up <= 1'b1;
         end
       endcase
     end

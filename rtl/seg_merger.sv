@@ -70,7 +70,14 @@ module seg_merger
     S_WALK_NEXT
   } state_t;
 
-  state_t state;
+  localparam int STATES = int'(S_WALK_NEXT) + 1;
+
+  logic [STATES-1:0] state;
+  logic [STATES-1:0] state_next;
+
+  function automatic logic [STATES-1:0] one_hot(input state_t step);
+    return STATES'(1) << step;
+  endfunction
 
   function automatic logic [3:0] column_of(input logic [12:0] x);
     logic [16:0] above;
@@ -116,6 +123,70 @@ module seg_merger
 
   function automatic logic [13:0] max2(input logic [13:0] a, input logic [13:0] b);
     return (a > b) ? a : b;
+  endfunction
+
+  // least and greatest of four by one compare per pair and a one-hot pick; no valid input gives the empty bound
+  function automatic logic [13:0] least4(input logic [3:0][13:0] value, input logic [3:0] valid);
+    logic [3:0] win;
+    logic [13:0] result;
+    logic below [4][4];
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < k; j++) begin
+        below[k][j] = value[k] < value[j];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      win[k] = valid[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j < k) begin
+          win[k] = win[k] && (!valid[j] || below[k][j]);
+        end else if (j > k) begin
+          win[k] = win[k] && (!valid[j] || !below[j][k]);
+        end
+      end
+    end
+    result = (valid == '0) ? Y_TOP : '0;
+    for (int k = 0; k < 4; k++) begin
+      result = result | (win[k] ? value[k] : '0);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [13:0] greatest4(input logic [3:0][13:0] value, input logic [3:0] valid);
+    logic [3:0] win;
+    logic [13:0] result;
+    logic above [4][4];
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < k; j++) begin
+        above[k][j] = value[k] > value[j];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      win[k] = valid[k];
+      for (int j = 0; j < 4; j++) begin
+        if (j < k) begin
+          win[k] = win[k] && (!valid[j] || above[k][j]);
+        end else if (j > k) begin
+          win[k] = win[k] && (!valid[j] || !above[j][k]);
+        end
+      end
+    end
+    result = '0;
+    for (int k = 0; k < 4; k++) begin
+      result = result | (win[k] ? value[k] : '0);
+    end
+    return result;
+  endfunction
+
+  // carry-select sum, so the box load holds no full-width carry chain
+  function automatic logic [14:0] sum15(input logic [14:0] a, input logic [14:0] b, input logic carry);
+    logic [8:0] low;
+    logic [6:0] high;
+    logic [6:0] high_carry;
+    low = {1'b0, a[7:0]} + {1'b0, b[7:0]} + {8'd0, carry};
+    high = a[14:8] + b[14:8];
+    high_carry = a[14:8] + b[14:8] + 7'd1;
+    return {low[8] ? high_carry : high, low[7:0]};
   endfunction
 
   function automatic logic [5:0] add_sat63(input logic [5:0] a, input logic [5:0] b);
@@ -189,27 +260,70 @@ module seg_merger
   logic [9:0] box_finished;
   logic [9:0] store_written;
   logic [9:0] box_read;
-  logic [9:0] store_used;
+  logic       store_empty;
+  logic       store_full;
   logic       side_valid;
   logic       side_pop;
   logic [SIDE_BITS-1:0] side_data;
   logic [$clog2(SIDE_DEPTH):0] side_fill;
   logic       side_ready;
+  logic       side_queued;
+  logic       side_take;
+  logic       side_direct;
+  logic [2:0] side_held;
+  logic       side_load;
+  logic [SIDE_BITS-1:0] side_queue_data;
 
-  assign store_used = store_written - box_read;
-  assign in_ready = (store_used != 10'd512) && side_ready;
+  assign store_empty = (store_written == box_read);
+  assign store_full = (store_written[8:0] == box_read[8:0]) && (store_written[9] != box_read[9]);
+  assign in_ready = !store_full && side_ready && (side_held != 3'(SIDE_DEPTH));
   assign in_take = in_valid && in_ready;
   assign in_text = (in_item.kind == ITEM_BOX) && (in_item.cls == CLS_TEXT);
   assign box_enter = in_take && in_text;
   assign perf_text_box = box_enter;
 
+  logic [SIDE_BITS-1:0] side_entry;
+
+  assign side_entry = {box_entered, in_item.kind, in_item.cls, in_item.flags, in_item.xmin, in_item.xmax, in_item.ymin, in_item.ymax};
+
   seg_fifo #(.WIDTH(SIDE_BITS), .DEPTH(SIDE_DEPTH)) u_side_fifo (
     .clk(clk), .rst_n(rst_n),
-    .in_valid(in_take && !in_text), .in_ready(side_ready),
-    .in_data({box_entered, in_item.kind, in_item.cls, in_item.flags,
-              in_item.xmin, in_item.xmax, in_item.ymin, in_item.ymax}),
-    .out_valid(side_valid), .out_ready(side_pop), .out_data(side_data), .fill(side_fill)
+    .in_valid(in_take && !in_text && !side_direct), .in_ready(side_ready),
+    .in_data(side_entry),
+    .out_valid(side_queued), .out_ready(side_take), .out_data(side_queue_data), .fill(side_fill)
   );
+
+  // head of the side queue in flops, so the tag compare starts at a register; an item meeting an empty queue goes straight to the head
+  assign side_take = side_queued && (!side_valid || side_pop);
+  assign side_direct = in_take && !in_text && !side_queued && (!side_valid || side_pop);
+  assign side_load = side_take || side_direct;
+
+  // the head register counts against the queue depth, so the input sees the same room as before it was added
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_held <= '0;
+    end else begin
+      side_held <= side_held + {2'b00, in_take && !in_text} - {2'b00, side_pop};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+    end else if (side_load) begin
+      side_valid <= 1'b1;
+    end else if (side_pop) begin
+      side_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_take) begin
+      side_data <= side_queue_data;
+    end else if (side_direct) begin
+      side_data <= side_entry;
+    end
+  end
 
   logic [9:0]  side_tag;
   logic [2:0]  side_kind;
@@ -248,17 +362,17 @@ module seg_merger
   // box store as a queue, prefetched into flops
   logic [2:0]  read_pipe;
   logic [2:0]  prefetch_fill;
-  logic [1:0]  prefetch_write;
-  logic [1:0]  prefetch_read;
+  logic [2:0]  prefetch_claimed;
+  logic        prefetch_pop;
+  logic        prefetch_push;
+  logic [BOX_BITS-1:0] prefetch_data;
   logic [BOX_BITS-1:0] prefetch [4];
-  logic [2:0]  reads_in_flight;
   logic        prep_load;
 
-  assign reads_in_flight = {2'b00, read_pipe[0]} + {2'b00, read_pipe[1]} + {2'b00, read_pipe[2]};
   // a box meeting an empty queue skips the store to save its read latency
-  assign box_bypass = box_enter && (store_used == 10'd0) && (reads_in_flight == 3'd0) && (prefetch_fill != 3'd4);
+  assign box_bypass = box_enter && store_empty && (read_pipe == 3'd0) && (prefetch_fill != 3'd4);
   assign store_write = box_enter && !box_bypass;
-  assign store_read = !store_write && (store_used != 10'd0) && ((prefetch_fill + reads_in_flight) < 3'd4);
+  assign store_read = !store_write && !store_empty && !prefetch_claimed[2];
 
   always_comb begin
     store_en = store_write || store_read;
@@ -274,8 +388,8 @@ module seg_merger
       box_read <= '0;
       read_pipe <= '0;
       prefetch_fill <= '0;
-      prefetch_write <= '0;
-      prefetch_read <= '0;
+      prefetch_claimed <= '0;
+      prefetch_pop <= 1'b0;
     end else begin
       if (box_enter) begin
         box_entered <= box_entered + 10'd1;
@@ -287,28 +401,30 @@ module seg_merger
         box_read <= box_read + 10'd1;
       end
       read_pipe <= {read_pipe[1:0], store_read};
-      if (read_pipe[2] || box_bypass) begin
-        prefetch_write <= prefetch_write + 2'd1;
-      end
-      if (prep_load) begin
-        prefetch_read <= prefetch_read + 2'd1;
-      end
-      prefetch_fill <= prefetch_fill + {2'b00, read_pipe[2] || box_bypass} - {2'b00, prep_load};
+      prefetch_fill <= prefetch_fill + {2'b00, prefetch_push} - {2'b00, prep_load};
+      prefetch_claimed <= prefetch_claimed + {2'b00, store_read} + {2'b00, box_bypass} - {2'b00, prep_load};
+      prefetch_pop <= prep_load;
     end
   end
 
+  assign prefetch_push = read_pipe[2] || box_bypass;
+  assign prefetch_data = read_pipe[2] ? store_rdata[BOX_BITS-1:0] : store_wdata[BOX_BITS-1:0];
+
+  // the head box sits in entry 0 and a taken box leaves a cycle later, while the held box keeps the head unread;
+  // the first free entry takes the incoming word every cycle, and only a push counts it
   always_ff @(posedge clk) begin
-    if (read_pipe[2]) begin
-      prefetch[prefetch_write] <= store_rdata[BOX_BITS-1:0];
-    end else if (box_bypass) begin
-      prefetch[prefetch_write] <= store_wdata[BOX_BITS-1:0];
+    for (int k = 0; k < 4; k++) begin
+      if (prefetch_fill == 3'(k)) begin
+        prefetch[k] <= prefetch_data;
+      end else if (prefetch_pop) begin
+        prefetch[k] <= prefetch[(k + 1) % 4];
+      end
     end
   end
 
   // page thresholds
   logic        page_open;
   logic        page_flush;
-  logic        threshold_copy;
   logic [12:0] line_gap;
   logic [13:0] line_close;
   logic [13:0] block_gap;
@@ -322,12 +438,13 @@ module seg_merger
   assign close_now = page_open ? line_close : thresholds.line_close;
   assign block_close_now = page_open ? block_close : thresholds.block_close;
 
+  // copied every cycle until the page opens, so the copy never waits on the item handshake
   always_ff @(posedge clk) begin
-    if (threshold_copy) begin
-      line_gap <= thresholds.line_gap_x;
-      line_close <= thresholds.line_close;
+    line_gap <= gap_now;
+    line_close <= close_now;
+    block_close <= block_close_now;
+    if (!page_open) begin
       block_gap <= thresholds.block_gap_y;
-      block_close <= thresholds.block_close;
     end
   end
 
@@ -348,13 +465,15 @@ module seg_merger
   logic [12:0] head_xmax;
   logic [13:0] head_ymin;
   logic [13:0] head_ymax;
-  logic [14:0] head_sum;
-  logic [14:0] head_sum_up;
+  logic [14:0] head_right;
+  logic signed [14:0] head_left;
+  logic [8:0]  box_reach_right;
+  logic [6:0]  box_reach_left;
 
   assign prep_load = (!prep_valid || prep_done) && (prefetch_fill != 3'd0) && !side_due && !page_flush;
-  assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[prefetch_read];
-  assign head_sum = {1'b0, head_ymin} + {1'b0, head_ymax};
-  assign head_sum_up = head_sum + 15'd1;
+  assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[0];
+  assign head_right = sum15({2'b00, head_xmax}, {2'b00, gap_now}, 1'b1);
+  assign head_left = $signed(sum15({2'b00, head_xmin}, ~{2'b00, gap_now}, 1'b0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,16 +493,23 @@ module seg_merger
     end
   end
 
+  // the box constants follow the queue head while no box is held, so their load waits on no handshake
+  logic box_free;
+
+  assign box_free = !prep_valid || state[S_WRITE] || state[S_FREE];
+
   always_ff @(posedge clk) begin
-    if (prep_load) begin
+    if (box_free) begin
       box_xmin <= head_xmin;
       box_xmax <= head_xmax;
       box_ymin <= head_ymin;
       box_ymax <= head_ymax;
-      box_left <= $signed({2'b00, head_xmin}) - $signed({2'b00, gap_now}) - 15'sd1;
-      box_right <= {2'b00, head_xmax} + {2'b00, gap_now} + 15'd1;
-      box_floor <= head_sum[14:1];
-      box_ceil <= head_sum_up[14:1];
+      box_left <= head_left;
+      box_right <= head_right;
+      box_reach_right <= (head_right[14:13] != 2'b00) ? 9'h1ff : head_right[12:4];
+      box_reach_left <= head_left[14] ? 7'd0 : head_left[12:6];
+      box_floor <= (head_ymin & head_ymax) + ((head_ymin ^ head_ymax) >> 1);
+      box_ceil <= (head_ymin | head_ymax) - ((head_ymin ^ head_ymax) >> 1);
       box_top2 <= {head_ymax, 1'b1};
       box_bottom2 <= $signed({1'b0, head_ymin, 1'b0}) - 16'sd1;
     end
@@ -410,6 +536,7 @@ module seg_merger
   logic [14:0]  reg_sum [N];
   logic [5:0]   reg_count [N];
   logic [8:0]   reg_slot [N];
+  logic [3:0]   reg_column [N];
   logic [N-1:0] reg_match;
   logic [N-1:0] reg_closing;
 
@@ -425,34 +552,42 @@ module seg_merger
   logic [IW-1:0] dest;
   logic [8:0]    dest_slot;
   logic          need_evict;
+  logic          others_pending;
   logic          need_alloc;
   logic          drop_box;
   logic          table_free_pending;
 
-  // one register read port for scans, eviction and frees
-  logic [IW-1:0] select;
-  logic [12:0]   select_xmin;
-  logic [12:0]   select_xmax;
-  logic [13:0]   select_ymin;
-  logic [13:0]   select_ymax;
-  logic [8:0]    select_slot;
   logic [IW-1:0] scan_index;
   logic [IW-1:0] victim;
   logic [IW-1:0] close_index;
   logic [N-1:0]  free_pending;
 
-  always_comb begin
-    case (state)
-      S_SCAN: select = scan_index;
-      S_UNION1: select = victim;
-      S_FREE: select = lowest(free_pending);
-      default: select = close_index;
-    endcase
-    select_xmin = reg_xmin[select];
-    select_xmax = reg_xmax[select];
-    select_ymin = reg_ymin[select];
-    select_ymax = reg_ymax[select];
-    select_slot = reg_slot[select];
+  // register read ports for the close choice and the slot frees
+  logic [12:0]   close_xmin;
+  logic [12:0]   close_xmax;
+  logic [13:0]   close_ymin;
+  logic [13:0]   close_ymax;
+  logic [8:0]    close_slot;
+  logic [IW-1:0] free_index;
+  logic [8:0]    free_slot;
+
+  assign close_xmin = reg_xmin[close_index];
+  assign close_xmax = reg_xmax[close_index];
+  assign close_ymin = reg_ymin[close_index];
+  assign close_ymax = reg_ymax[close_index];
+  assign close_slot = reg_slot[close_index];
+  assign free_index = lowest(free_pending);
+  assign free_slot = reg_slot[free_index];
+
+  // scan fetch, one register ahead of the compare
+  logic [IW-1:0] scan_which;
+  logic [26:0]   scan_key;
+  logic          scan_closing;
+
+  always_ff @(posedge clk) begin
+    scan_which <= scan_index;
+    scan_key <= {reg_ymin[scan_index], reg_xmin[scan_index]};
+    scan_closing <= reg_closing[scan_index];
   end
 
   // victim search runs in the background, one register a cycle
@@ -461,12 +596,25 @@ module seg_merger
   logic [13:0]   victim_best_ymax;
   logic          victim_best_valid;
   logic          victim_take;
+  logic [N-1:0]  victim_ring;
+  logic [13:0]   victim_ymax;
+  logic          victim_valid;
 
-  assign victim_take = reg_valid[victim_scan] && (!victim_best_valid || (reg_ymax[victim_scan] < victim_best_ymax));
+  // a one-hot copy of the scan position selects the register without a decoder
+  always_comb begin
+    victim_ymax = '0;
+    for (int i = 0; i < N; i++) begin
+      victim_ymax = victim_ymax | (victim_ring[i] ? reg_ymax[i] : '0);
+    end
+    victim_valid = (victim_ring & reg_valid) != '0;
+  end
+
+  assign victim_take = victim_valid && (!victim_best_valid || (victim_ymax < victim_best_ymax));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       victim_scan <= '0;
+      victim_ring <= N'(1);
       victim_best <= '0;
       victim_best_ymax <= '0;
       victim_best_valid <= 1'b0;
@@ -474,13 +622,15 @@ module seg_merger
     end else begin
       if (victim_scan == IW'(N - 1)) begin
         victim_scan <= '0;
+        victim_ring <= N'(1);
         victim_best_valid <= 1'b0;
         victim <= victim_take ? victim_scan : victim_best;
       end else begin
         victim_scan <= victim_scan + 1'b1;
+        victim_ring <= victim_ring << 1;
         if (victim_take) begin
           victim_best <= victim_scan;
-          victim_best_ymax <= reg_ymax[victim_scan];
+          victim_best_ymax <= victim_ymax;
           victim_best_valid <= 1'b1;
         end
       end
@@ -519,7 +669,7 @@ module seg_merger
   logic [8:0] evict_cell;
 
   assign evict_now = !any_register && (&reg_valid);
-  assign evict_cell = {select_ymax[8:4], column_of(select_xmax)};
+  assign evict_cell = {reg_ymax[victim][8:4], reg_column[victim]};
 
   // union, two stages
   logic [13:0] masked_xmin [PAD];
@@ -539,21 +689,17 @@ module seg_merger
   logic [5:0]  union_count;
   logic [9:0]  union_total;
 
+  logic [PAD-1:0] masked_hold;
+
+  // the bounds skip the match mask, which enters only the winner select
   always_comb begin
     for (int i = 0; i < PAD; i++) begin
-      if (i < N && match_hold[i % N]) begin
-        masked_xmin[i] = {1'b0, reg_xmin[i % N]};
-        masked_xmax[i] = {1'b0, reg_xmax[i % N]};
-        masked_ymin[i] = reg_ymin[i % N];
-        masked_ymax[i] = reg_ymax[i % N];
-        masked_count[i] = reg_count[i % N];
-      end else begin
-        masked_xmin[i] = Y_TOP;
-        masked_xmax[i] = '0;
-        masked_ymin[i] = Y_TOP;
-        masked_ymax[i] = '0;
-        masked_count[i] = '0;
-      end
+      masked_hold[i] = (i < N) && match_hold[i % N];
+      masked_xmin[i] = {1'b0, reg_xmin[i % N]};
+      masked_xmax[i] = {1'b0, reg_xmax[i % N]};
+      masked_ymin[i] = reg_ymin[i % N];
+      masked_ymax[i] = reg_ymax[i % N];
+      masked_count[i] = masked_hold[i] ? reg_count[i % N] : '0;
     end
   end
 
@@ -565,13 +711,13 @@ module seg_merger
   end
 
   always_ff @(posedge clk) begin
-    if (state == S_UNION1) begin
+    if (state[S_UNION1]) begin
       for (int g = 0; g < 3; g++) begin
         if (g < GROUPS) begin
-          union1_xmin[g] <= min2(min2(masked_xmin[4*g], masked_xmin[4*g+1]), min2(masked_xmin[4*g+2], masked_xmin[4*g+3]));
-          union1_xmax[g] <= max2(max2(masked_xmax[4*g], masked_xmax[4*g+1]), max2(masked_xmax[4*g+2], masked_xmax[4*g+3]));
-          union1_ymin[g] <= min2(min2(masked_ymin[4*g], masked_ymin[4*g+1]), min2(masked_ymin[4*g+2], masked_ymin[4*g+3]));
-          union1_ymax[g] <= max2(max2(masked_ymax[4*g], masked_ymax[4*g+1]), max2(masked_ymax[4*g+2], masked_ymax[4*g+3]));
+          union1_xmin[g] <= least4({masked_xmin[4*g+3], masked_xmin[4*g+2], masked_xmin[4*g+1], masked_xmin[4*g]}, masked_hold[4*g +: 4]);
+          union1_xmax[g] <= greatest4({masked_xmax[4*g+3], masked_xmax[4*g+2], masked_xmax[4*g+1], masked_xmax[4*g]}, masked_hold[4*g +: 4]);
+          union1_ymin[g] <= least4({masked_ymin[4*g+3], masked_ymin[4*g+2], masked_ymin[4*g+1], masked_ymin[4*g]}, masked_hold[4*g +: 4]);
+          union1_ymax[g] <= greatest4({masked_ymax[4*g+3], masked_ymax[4*g+2], masked_ymax[4*g+1], masked_ymax[4*g]}, masked_hold[4*g +: 4]);
           union1_count[g] <= ({2'b00, masked_count[4*g]} + {2'b00, masked_count[4*g+1]})
                            + ({2'b00, masked_count[4*g+2]} + {2'b00, masked_count[4*g+3]});
         end else begin
@@ -588,12 +734,40 @@ module seg_merger
       union1_ymax[3] <= table_any ? max2(box_ymax, table_ymax) : box_ymax;
       union1_count[3] <= table_any ? {2'b00, table_sum_count} : 8'd0;
     end
-    if (state == S_UNION2) begin
-      union_xmin <= min2(min2(union1_xmin[0], union1_xmin[1]), min2(union1_xmin[2], union1_xmin[3]));
-      union_xmax <= max2(max2(union1_xmax[0], union1_xmax[1]), max2(union1_xmax[2], union1_xmax[3]));
-      union_ymin <= min2(min2(union1_ymin[0], union1_ymin[1]), min2(union1_ymin[2], union1_ymin[3]));
-      union_ymax <= max2(max2(union1_ymax[0], union1_ymax[1]), max2(union1_ymax[2], union1_ymax[3]));
+    if (state[S_UNION2]) begin
+      union_xmin <= least4({union1_xmin[3], union1_xmin[2], union1_xmin[1], union1_xmin[0]}, '1);
+      union_xmax <= greatest4({union1_xmax[3], union1_xmax[2], union1_xmax[1], union1_xmax[0]}, '1);
+      union_ymin <= least4({union1_ymin[3], union1_ymin[2], union1_ymin[1], union1_ymin[0]}, '1);
+      union_ymax <= greatest4({union1_ymax[3], union1_ymax[2], union1_ymax[1], union1_ymax[0]}, '1);
       union_count <= (union_total > 10'd63) ? 6'd63 : union_total[5:0];
+    end
+  end
+
+  // a dropped box also writes its register, which stays invalid
+  logic [N-1:0] reg_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_write <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        reg_write[i] <= state_next[S_WRITE] && (dest == IW'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      if (reg_write[i]) begin
+        reg_xmin[i] <= union_xmin[12:0];
+        reg_xmax[i] <= union_xmax[12:0];
+        reg_ymin[i] <= union_ymin;
+        reg_ymax[i] <= union_ymax;
+        reg_sum[i] <= {1'b0, union_ymin} + {1'b0, union_ymax};
+        reg_count[i] <= union_count;
+        reg_slot[i] <= dest_slot;
+        reg_column[i] <= column_of(union_xmax[12:0]);
+      end
     end
   end
 
@@ -645,22 +819,30 @@ module seg_merger
 
   assign cell_left = grid_rdata[24:16];
   assign cell_right = grid_rdata[31:25];
-  assign cell_reach = walk_close || (({2'b00, cell_left, 4'h0} <= box_right)
-                                     && ($signed({2'b00, cell_right, 6'h3f}) >= box_left));
+  logic [8:0] scan_reach_right;
+  logic [6:0] scan_reach_left;
+
+  // the reach copies lag the box load by a cycle, and a probe result comes three cycles after the walk starts
+  always_ff @(posedge clk) begin
+    scan_reach_right <= box_reach_right;
+    scan_reach_left <= box_reach_left;
+  end
+
+  assign cell_reach = walk_close || ((cell_left <= scan_reach_right) && (cell_right >= scan_reach_left));
   assign scan_found = scan_pipe[2] && (grid_rdata[15:10] != 6'd0) && cell_reach;
-  assign scan_issue = (state == S_WALK_SCAN) && !scan_end && !scan_found;
+  assign scan_issue = state[S_WALK_SCAN] && !scan_end && !scan_found;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_pipe <= '0;
       scan_end <= 1'b0;
     end else begin
-      if (state == S_WALK_SCAN && !scan_found) begin
+      if (state[S_WALK_SCAN] && !scan_found) begin
         scan_pipe <= {scan_pipe[1:0], scan_issue};
       end else begin
         scan_pipe <= '0;
       end
-      if (state != S_WALK_SCAN) begin
+      if (!state[S_WALK_SCAN]) begin
         scan_end <= 1'b0;
       end else if (scan_issue && walk_last_cell) begin
         scan_end <= 1'b1;
@@ -684,15 +866,16 @@ module seg_merger
   logic [12:0] tl_xmax;
   logic [13:0] tl_ymin;
   logic [13:0] tl_ymax;
-  logic [14:0] tl_sum;
   logic [5:0]  tl_count;
   logic [8:0]  tl_link;
   logic [8:0]  tl_slot;
-  logic        tl_match;
-  logic        tl_closing;
   logic        walk_free_now;
 
-  assign tl_match = line_match(tl_xmin, tl_xmax, tl_ymin, tl_ymax, tl_sum);
+  logic [13:0] decode_ymax;
+  logic [14:0] decode_sum;
+
+  assign decode_ymax = line_rdata[39:26] + {5'b0, line_rdata[48:40]};
+  assign decode_sum = {line_rdata[39:26], 1'b0} + {6'b0, line_rdata[48:40]};
 
   // closing candidates
   logic signed [15:0] line_threshold;
@@ -720,7 +903,40 @@ module seg_merger
   logic        cand_pred_valid;
   logic [14:0] above_min;
 
-  assign tl_closing = $signed({2'b00, tl_ymax}) <= line_threshold;
+
+  // line handed to the block stage
+  logic [12:0] closed_xmin;
+  logic [12:0] closed_xmax;
+  logic [13:0] closed_ymin;
+  logic [13:0] closed_ymax;
+
+  // the choice between the table and the register candidate is settled while the engine sits in S_LINE_NEXT
+  logic choose_table;
+  logic choose_register;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choose_table <= 1'b0;
+      choose_register <= 1'b0;
+    end else begin
+      choose_table <= state_next[S_CHOOSE] && cand_found && (!reg_found || cand_key < reg_key);
+      choose_register <= state_next[S_CHOOSE] && !(cand_found && (!reg_found || cand_key < reg_key));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose_table) begin
+      closed_xmin <= cand_key[12:0];
+      closed_xmax <= cand_xmax;
+      closed_ymin <= cand_key[26:13];
+      closed_ymax <= cand_ymax;
+    end else if (choose_register) begin
+      closed_xmin <= close_xmin;
+      closed_xmax <= close_xmax;
+      closed_ymin <= close_ymin;
+      closed_ymax <= close_ymax;
+    end
+  end
 
   logic [N-1:0] closing_now;
   logic         table_closing_now;
@@ -734,11 +950,71 @@ module seg_merger
 
   assign table_closing_now = (table_count != 10'd0) && ($signed({1'b0, table_low}) <= line_threshold);
 
-  // line handed to the block stage
-  logic [12:0] closed_xmin;
-  logic [12:0] closed_xmax;
-  logic [13:0] closed_ymin;
-  logic [13:0] closed_ymax;
+  logic        table_join;
+  logic        cand_update;
+  logic        above_update;
+  logic        decode_closing;
+
+  assign decode_closing = $signed({2'b00, decode_ymax}) <= line_threshold;
+
+  // the table line tests settle in S_WALK_DECODE, so each flag is a ready enable for S_WALK_EVAL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_join <= 1'b0;
+      cand_update <= 1'b0;
+      above_update <= 1'b0;
+    end else begin
+      table_join <= state[S_WALK_DECODE] && !walk_close
+                  && line_match(line_rdata[12:0], line_rdata[25:13], line_rdata[39:26], decode_ymax, decode_sum);
+      cand_update <= state[S_WALK_DECODE] && walk_close && decode_closing
+                   && (!cand_found || {line_rdata[39:26], line_rdata[12:0]} < cand_key);
+      above_update <= state[S_WALK_DECODE] && walk_close && !decode_closing && ({1'b0, decode_ymax} < above_min);
+    end
+  end
+
+  // table lines joining the box
+  always_ff @(posedge clk) begin
+    if (table_join) begin
+      if (!table_any) begin
+        table_slot <= tl_slot;
+        table_xmin <= {1'b0, tl_xmin};
+        table_xmax <= {1'b0, tl_xmax};
+        table_ymin <= tl_ymin;
+        table_ymax <= tl_ymax;
+        table_sum_count <= tl_count;
+      end else begin
+        table_xmin <= min2(table_xmin, {1'b0, tl_xmin});
+        table_xmax <= max2(table_xmax, {1'b0, tl_xmax});
+        table_ymin <= min2(table_ymin, tl_ymin);
+        table_ymax <= max2(table_ymax, tl_ymax);
+        table_sum_count <= add_sat63(table_sum_count, tl_count);
+      end
+    end
+  end
+
+  // candidate to close, or the victim on its way to the table
+  always_ff @(posedge clk) begin
+    if (state[S_UNION2]) begin
+      cand_slot <= reg_slot[dest];
+      cand_ymax <= reg_ymax[dest];
+      cand_left <= reg_xmin[dest][12:4];
+      cand_xmax <= reg_xmax[dest];
+    end
+    if (cand_update) begin
+      cand_key <= {tl_ymin, tl_xmin};
+      cand_xmax <= tl_xmax;
+      cand_ymax <= tl_ymax;
+      cand_count <= tl_count;
+      cand_slot <= tl_slot;
+      cand_link <= tl_link;
+      cand_cell <= walk_cell;
+      cand_cell_head <= walk_cell_head;
+      cand_cell_bounds <= walk_cell_bounds;
+      cand_cell_count <= walk_cell_count;
+      cand_pred <= walk_prev;
+      cand_pred_valid <= walk_prev_valid;
+    end
+  end
 
   // block walk
   logic        block_merge;
@@ -760,6 +1036,7 @@ module seg_merger
   logic [13:0] acc_ymax;
   logic [7:0]  acc_count;
   logic        bk_hit;
+  logic        bk_emit;
   logic        bk_keep;
   logic        bk_move;
   logic        bw_issue;
@@ -767,15 +1044,11 @@ module seg_merger
   logic [2:0]  bw_in_flight;
   logic [$clog2(OUT_DEPTH):0] out_fill;
 
-  assign bk_hit = block_merge
-                ? ((closed_xmin <= bk_record[25:13]) && (bk_record[12:0] <= closed_xmax)
-                   && ($signed({2'b00, bk_ymax}) >= bw_low))
-                : ($signed({2'b00, bk_ymax}) <= block_threshold);
   assign bk_keep = bk_valid && !bk_hit;
   assign block_closing_now = (block_count != 9'd0) && ($signed({2'b00, block_ymax_min}) <= block_threshold);
   assign bk_move = bk_keep && (bw_write[7:0] != bk_index);
   assign bw_in_flight = {2'b00, bw_pipe[0]} + {2'b00, bw_pipe[1]} + {2'b00, bw_pipe[2]} + {2'b00, bk_valid};
-  assign bw_issue = (state == S_BLOCK_WALK) && (bw_read < block_count) && !bk_move
+  assign bw_issue = state[S_BLOCK_WALK] && (bw_read < block_count) && !bk_move
                   && (block_merge || ({1'b0, out_fill} + {1'b0, bw_in_flight}) < 4'(OUT_DEPTH));
   assign bw_done = (bw_read == block_count) && (bw_pipe == 3'd0) && !bk_valid;
 
@@ -817,8 +1090,6 @@ module seg_merger
 
   logic [13:0] close_high;
   logic        box_needs_search;
-  logic [3:0]  box_col_first;
-  logic [12:0] box_left_clamped;
 
   assign close_high = (line_threshold < $signed({2'b00, table_ymax_max})) ? line_threshold[13:0] : table_ymax_max;
   assign box_needs_search = (column_hit != '0) && (table_ymax_max >= box_ymin);
@@ -827,7 +1098,8 @@ module seg_merger
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       column_used[c] = (column_lines[c] != 10'd0);
-      column_hit[c] = column_used[c] && (4'(c) >= box_col_first) && ({2'b00, column_left[c]} <= box_right[14:4])
+      column_hit[c] = column_used[c] && (c == 15 || box_reach_left < 7'((c + 1) * 5))
+                    && (column_left[c] <= box_reach_right)
                     && (column_bottom[c] >= box_ymin[13:4]);
     end
   end
@@ -836,12 +1108,16 @@ module seg_merger
   logic       column_change;
   logic       column_up;
   logic [3:0] column_index;
+
+  // every count change follows a cycle that already names its column
+  always_ff @(posedge clk) begin
+    column_index <= state[S_TABLE_UNLINK] ? cand_cell[3:0] : walk_cell[3:0];
+  end
   logic [9:0] column_next;
 
   always_comb begin
-    column_up = (state == S_EVICT_DATA);
-    column_change = column_up || (state == S_TABLE_FREE) || (state == S_WALK_EVAL && !walk_close && tl_match);
-    column_index = (state == S_TABLE_FREE) ? cand_cell[3:0] : walk_cell[3:0];
+    column_up = state[S_EVICT_DATA];
+    column_change = column_up || state[S_TABLE_FREE] || table_join;
     column_next = column_lines[column_index] + (column_up ? 10'd1 : 10'h3ff);
   end
 
@@ -857,7 +1133,7 @@ module seg_merger
 
   // bounds of an empty column are stale and are replaced by its next line
   always_ff @(posedge clk) begin
-    if (state == S_EVICT_DATA) begin
+    if (state[S_EVICT_DATA]) begin
       if (!column_used[walk_cell[3:0]] || cand_left < column_left[walk_cell[3:0]]) begin
         column_left[walk_cell[3:0]] <= cand_left;
       end
@@ -866,8 +1142,6 @@ module seg_merger
       end
     end
   end
-  assign box_left_clamped = box_left[14] ? 13'd0 : box_left[12:0];
-  assign box_col_first = column_of(box_left_clamped);
 
   // bounds of a cell restart with its first line
   logic [8:0] evict_left;
@@ -907,18 +1181,18 @@ module seg_merger
     prep_done = 1'b0;
     walk_free_now = 1'b0;
 
-    case (state)
-      S_CLEAR: begin
+    unique case (1'b1)
+      state[S_CLEAR]: begin
         grid_en = !bist_req.enable;
         grid_we = 1'b1;
         grid_addr = clear_addr[8:0];
       end
 
-      S_DISPATCH: begin
+      state[S_DISPATCH]: begin
         side_pop = !bist_req.enable && !prep_valid && side_due;
       end
 
-      S_EMIT: begin
+      state[S_EMIT]: begin
         out_push = out_space;
         out_data.kind = ITEM_DESC;
         out_data.cls = item_cls;
@@ -930,12 +1204,12 @@ module seg_merger
         out_data.ymax = item_ymax;
       end
 
-      S_UNION1: begin
+      state[S_UNION1]: begin
         grid_en = evict_now;
         grid_addr = evict_cell;
       end
 
-      S_EVICT_DATA: begin
+      state[S_EVICT_DATA]: begin
         grid_en = 1'b1;
         grid_we = 1'b1;
         grid_addr = walk_cell;
@@ -947,40 +1221,40 @@ module seg_merger
         line_wmask = {9'h1ff, 55'b0};
       end
 
-      S_ALLOC: begin
-        line_en = (fresh == 10'd512) && (free_count != 10'd0);
+      state[S_ALLOC]: begin
+        line_en = fresh[9] && (free_count != 10'd0);
         line_addr = free_head;
       end
 
-      S_WRITE: begin
+      state[S_WRITE]: begin
         line_en = !drop_box;
         line_we = 1'b1;
         line_addr = dest_slot;
         line_wdata = {9'b0, union_count, 9'(union_ymax - union_ymin), union_ymin, union_xmax[12:0], union_xmin[12:0]};
         line_wmask = {9'b0, 55'h7f_ffff_ffff_ffff};
-        prep_done = ((match_hold & ~(N'(1) << dest)) == '0) && !table_free_pending;
+        prep_done = !others_pending && !table_free_pending;
       end
 
-      S_FREE: begin
+      state[S_FREE]: begin
         line_en = (free_pending != '0) || table_free_pending;
         line_we = 1'b1;
-        line_addr = (free_pending != '0) ? select_slot : table_slot;
+        line_addr = (free_pending != '0) ? free_slot : table_slot;
         line_wdata = {free_head, 55'b0};
         line_wmask = {9'h1ff, 55'b0};
         prep_done = (free_pending == '0) && !table_free_pending;
       end
 
-      S_CHOOSE: begin
-        if (!(cand_found && (!reg_found || cand_key < reg_key))) begin
+      state[S_CHOOSE]: begin
+        if (choose_register) begin
           line_en = 1'b1;
           line_we = 1'b1;
-          line_addr = select_slot;
+          line_addr = close_slot;
           line_wdata = {free_head, 55'b0};
           line_wmask = {9'h1ff, 55'b0};
         end
       end
 
-      S_TABLE_UNLINK: begin
+      state[S_TABLE_UNLINK]: begin
         grid_en = 1'b1;
         grid_we = 1'b1;
         grid_addr = cand_cell;
@@ -993,7 +1267,7 @@ module seg_merger
         line_wmask = {9'h1ff, 55'b0};
       end
 
-      S_TABLE_FREE: begin
+      state[S_TABLE_FREE]: begin
         line_en = 1'b1;
         line_we = 1'b1;
         line_addr = cand_slot;
@@ -1001,12 +1275,12 @@ module seg_merger
         line_wmask = {9'h1ff, 55'b0};
       end
 
-      S_BLOCK_WALK: begin
+      state[S_BLOCK_WALK]: begin
         block_en = bk_move || bw_issue;
         block_we = bk_move;
         block_addr = bk_move ? bw_write[7:0] : bw_read[7:0];
         block_wdata = bk_record;
-        if (bk_valid && bk_hit && !block_merge) begin
+        if (bk_emit) begin
           out_push = 1'b1;
           out_data.kind = ITEM_DESC;
           out_data.cls = CLS_TEXT;
@@ -1019,14 +1293,14 @@ module seg_merger
         end
       end
 
-      S_BLOCK_END: begin
+      state[S_BLOCK_END]: begin
         block_en = block_merge && (bw_write < 9'd256);
         block_we = 1'b1;
         block_addr = bw_write[7:0];
         block_wdata = {2'b00, acc_count, acc_ymax - acc_ymin, acc_ymin, acc_xmax, acc_xmin};
       end
 
-      S_TRAILER: begin
+      state[S_TRAILER]: begin
         out_push = out_space;
         out_data.kind = ITEM_PAGE;
         out_data.dtype = DESC_PAGE;
@@ -1035,33 +1309,33 @@ module seg_merger
         out_data.count = {11'b0, desc_count};
       end
 
-      S_WALK_SCAN: begin
+      state[S_WALK_SCAN]: begin
         grid_en = !scan_end && !scan_found;
         grid_addr = walk_cell;
       end
 
-      S_WALK_READ: begin
+      state[S_WALK_READ]: begin
         line_en = 1'b1;
         line_addr = walk_cur;
       end
 
-      S_WALK_DECODE: begin
+      state[S_WALK_DECODE]: begin
         line_en = (walk_left != 6'd1);
         line_addr = line_rdata[63:55];
       end
 
-      S_WALK_EVAL: begin
-        if (!walk_close && tl_match && walk_prev_valid) begin
+      state[S_WALK_EVAL]: begin
+        if (table_join && walk_prev_valid) begin
           line_en = 1'b1;
           line_we = 1'b1;
           line_addr = walk_prev;
           line_wdata = {tl_link, 55'b0};
           line_wmask = {9'h1ff, 55'b0};
         end
-        walk_free_now = !walk_close && tl_match && table_any;
+        walk_free_now = table_join && table_any;
       end
 
-      S_WALK_FREE: begin
+      state[S_WALK_FREE]: begin
         line_en = 1'b1;
         line_we = 1'b1;
         line_addr = tl_slot;
@@ -1069,7 +1343,7 @@ module seg_merger
         line_wmask = {9'h1ff, 55'b0};
       end
 
-      S_WALK_NEXT: begin
+      state[S_WALK_NEXT]: begin
         grid_en = walk_dirty;
         grid_we = 1'b1;
         grid_addr = walk_cell;
@@ -1087,21 +1361,21 @@ module seg_merger
 
   always_comb begin
     free_push = 1'b0;
-    free_push_slot = select_slot;
-    case (state)
-      S_FREE: begin
+    free_push_slot = close_slot;
+    unique case (1'b1)
+      state[S_FREE]: begin
         free_push = (free_pending != '0) || table_free_pending;
-        free_push_slot = (free_pending != '0) ? select_slot : table_slot;
+        free_push_slot = (free_pending != '0) ? free_slot : table_slot;
       end
-      S_CHOOSE: begin
-        free_push = !(cand_found && (!reg_found || cand_key < reg_key));
-        free_push_slot = select_slot;
+      state[S_CHOOSE]: begin
+        free_push = choose_register;
+        free_push_slot = close_slot;
       end
-      S_TABLE_FREE: begin
+      state[S_TABLE_FREE]: begin
         free_push = 1'b1;
         free_push_slot = cand_slot;
       end
-      S_WALK_FREE: begin
+      state[S_WALK_FREE]: begin
         free_push = 1'b1;
         free_push_slot = tl_slot;
       end
@@ -1110,12 +1384,241 @@ module seg_merger
     endcase
   end
 
-  assign threshold_copy = !page_open && (prep_load || side_pop);
+  // next state, one term per target bit
+  always_comb begin
+    state_next = '0;
+    unique case (1'b1)
+      state[S_CLEAR]: begin
+        if (!bist_req.enable && clear_addr == 10'd511) begin
+          state_next[S_DISPATCH] = 1'b1;
+        end else begin
+          state_next[S_CLEAR] = 1'b1;
+        end
+      end
+
+      state[S_DISPATCH]: begin
+        if (bist_req.enable) begin
+          state_next[S_CLEAR] = 1'b1;
+        end else if (prep_valid || prep_load) begin
+          state_next[S_COMPARE] = 1'b1;
+        end else if (side_due && (side_kind == ITEM_LINE || side_kind == ITEM_PAGE)) begin
+          state_next[S_LINE_MARK] = 1'b1;
+        end else if (side_due && (side_kind == ITEM_TAG
+                                  || (side_kind == ITEM_BOX && (side_cls == CLS_RULE || side_cls == CLS_HALFTONE)))) begin
+          state_next[S_EMIT] = 1'b1;
+        end else begin
+          state_next[S_DISPATCH] = 1'b1;
+        end
+      end
+
+      state[S_EMIT], state[S_TRAILER]: begin
+        if (out_space) begin
+          state_next[S_DISPATCH] = 1'b1;
+        end else begin
+          state_next = state;
+        end
+      end
+
+      state[S_COMPARE]: begin
+        if (box_needs_search) begin
+          state_next[S_WALK_SCAN] = 1'b1;
+        end else begin
+          state_next[S_UNION1] = 1'b1;
+        end
+      end
+
+      state[S_UNION1]: begin
+        state_next[S_UNION2] = 1'b1;
+      end
+
+      state[S_UNION2]: begin
+        if (need_evict) begin
+          state_next[S_EVICT_WAIT] = 1'b1;
+        end else if (need_alloc && fresh[9]) begin
+          state_next[S_ALLOC] = 1'b1;
+        end else begin
+          state_next[S_WRITE] = 1'b1;
+        end
+      end
+
+      state[S_EVICT_WAIT]: begin
+        state_next[S_EVICT_DATA] = 1'b1;
+      end
+
+      state[S_EVICT_DATA]: begin
+        if (need_alloc) begin
+          state_next[S_ALLOC] = 1'b1;
+        end else begin
+          state_next[S_WRITE] = 1'b1;
+        end
+      end
+
+      state[S_ALLOC]: begin
+        if (fresh[9] && free_count != 10'd0) begin
+          state_next[S_ALLOC_WAIT1] = 1'b1;
+        end else begin
+          state_next[S_WRITE] = 1'b1;
+        end
+      end
+
+      state[S_ALLOC_WAIT1]: begin
+        state_next[S_ALLOC_WAIT2] = 1'b1;
+      end
+
+      state[S_ALLOC_WAIT2]: begin
+        state_next[S_ALLOC_DATA] = 1'b1;
+      end
+
+      state[S_ALLOC_DATA]: begin
+        state_next[S_WRITE] = 1'b1;
+      end
+
+      state[S_WRITE], state[S_FREE]: begin
+        if (!prep_done) begin
+          state_next[S_FREE] = 1'b1;
+        end else if (prep_load) begin
+          state_next[S_COMPARE] = 1'b1;
+        end else begin
+          state_next[S_DISPATCH] = 1'b1;
+        end
+      end
+
+      state[S_LINE_MARK]: begin
+        if (line_is_page || closing_now != '0 || table_closing_now || block_closing_now) begin
+          state_next[S_LINE_NEXT] = 1'b1;
+        end else if (prep_valid || prep_load) begin
+          state_next[S_COMPARE] = 1'b1;
+        end else begin
+          state_next[S_DISPATCH] = 1'b1;
+        end
+      end
+
+      state[S_LINE_NEXT]: begin
+        if (reg_closing != '0 && !reg_known) begin
+          state_next[S_SCAN] = 1'b1;
+        end else if (table_may_close && table_count != 10'd0 && !cand_known) begin
+          state_next[S_WALK_SCAN] = 1'b1;
+        end else if (reg_found || cand_found) begin
+          state_next[S_CHOOSE] = 1'b1;
+        end else begin
+          state_next[S_BLOCK_CHECK] = 1'b1;
+        end
+      end
+
+      state[S_SCAN]: begin
+        if (scan_which == IW'(N - 1)) begin
+          state_next[S_LINE_NEXT] = 1'b1;
+        end else begin
+          state_next[S_SCAN] = 1'b1;
+        end
+      end
+
+      state[S_CHOOSE]: begin
+        if (choose_table) begin
+          state_next[S_TABLE_UNLINK] = 1'b1;
+        end else begin
+          state_next[S_BLOCK_START] = 1'b1;
+        end
+      end
+
+      state[S_TABLE_UNLINK]: begin
+        state_next[S_TABLE_FREE] = 1'b1;
+      end
+
+      state[S_TABLE_FREE]: begin
+        state_next[S_BLOCK_START] = 1'b1;
+      end
+
+      state[S_BLOCK_START]: begin
+        state_next[S_BLOCK_WALK] = 1'b1;
+      end
+
+      state[S_BLOCK_WALK]: begin
+        if (bw_done) begin
+          state_next[S_BLOCK_END] = 1'b1;
+        end else begin
+          state_next[S_BLOCK_WALK] = 1'b1;
+        end
+      end
+
+      state[S_BLOCK_END], state[S_BLOCK_CHECK]: begin
+        if (state[S_BLOCK_END] && block_merge) begin
+          state_next[S_LINE_NEXT] = 1'b1;
+        end else if (state[S_BLOCK_CHECK] && block_closing_now) begin
+          state_next[S_BLOCK_WALK] = 1'b1;
+        end else if (line_is_page) begin
+          state_next[S_TRAILER] = 1'b1;
+        end else if (prep_valid || prep_load) begin
+          state_next[S_COMPARE] = 1'b1;
+        end else begin
+          state_next[S_DISPATCH] = 1'b1;
+        end
+      end
+
+      state[S_WALK_SCAN]: begin
+        if (scan_found) begin
+          state_next[S_WALK_READ] = 1'b1;
+        end else if (scan_pipe[2] && scan_last[2]) begin
+          state_next[S_WALK_NEXT] = 1'b1;
+        end else begin
+          state_next[S_WALK_SCAN] = 1'b1;
+        end
+      end
+
+      state[S_WALK_READ]: begin
+        state_next[S_WALK_READ_WAIT1] = 1'b1;
+      end
+
+      state[S_WALK_READ_WAIT1]: begin
+        state_next[S_WALK_READ_WAIT2] = 1'b1;
+      end
+
+      state[S_WALK_READ_WAIT2]: begin
+        state_next[S_WALK_DECODE] = 1'b1;
+      end
+
+      state[S_WALK_DECODE]: begin
+        state_next[S_WALK_EVAL] = 1'b1;
+      end
+
+      state[S_WALK_EVAL]: begin
+        if (walk_free_now) begin
+          state_next[S_WALK_FREE] = 1'b1;
+        end else if (walk_left != 6'd1) begin
+          state_next[S_WALK_READ_WAIT2] = 1'b1;
+        end else begin
+          state_next[S_WALK_NEXT] = 1'b1;
+        end
+      end
+
+      state[S_WALK_FREE]: begin
+        if (walk_left != 6'd0) begin
+          state_next[S_WALK_DECODE] = 1'b1;
+        end else begin
+          state_next[S_WALK_NEXT] = 1'b1;
+        end
+      end
+
+      state[S_WALK_NEXT]: begin
+        if (!walk_last_cell) begin
+          state_next[S_WALK_SCAN] = 1'b1;
+        end else if (walk_close) begin
+          state_next[S_LINE_NEXT] = 1'b1;
+        end else begin
+          state_next[S_UNION1] = 1'b1;
+        end
+      end
+
+      default: begin
+        state_next[S_DISPATCH] = 1'b1;
+      end
+    endcase
+  end
 
   // engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= S_CLEAR;
+      state <= one_hot(S_CLEAR);
       clear_addr <= '0;
       page_open <= 1'b0;
       page_flush <= 1'b0;
@@ -1131,7 +1634,6 @@ module seg_merger
       line_is_page <= '0;
       match_hold <= '0;
       table_any <= '0;
-      table_sum_count <= '0;
       walk_close <= '0;
       walk_row <= '0;
       walk_rows_left <= '0;
@@ -1139,13 +1641,12 @@ module seg_merger
       walk_col_first <= '0;
       walk_cell <= '0;
       need_evict <= '0;
+      others_pending <= '0;
       need_alloc <= '0;
       drop_box <= '0;
       table_free_pending <= '0;
       dest <= '0;
       dest_slot <= '0;
-      cand_slot <= '0;
-      cand_ymax <= '0;
       table_ymax_max <= '0;
       table_low <= '0;
       free_pending <= '0;
@@ -1165,10 +1666,6 @@ module seg_merger
       walk_row_end <= '0;
       reg_key <= '0;
       close_index <= '0;
-      closed_xmin <= '0;
-      closed_xmax <= '0;
-      closed_ymin <= '0;
-      closed_ymax <= '0;
       block_merge <= '0;
       bw_low <= '0;
       acc_xmin <= '0;
@@ -1193,40 +1690,17 @@ module seg_merger
       tl_xmax <= '0;
       tl_ymin <= '0;
       tl_ymax <= '0;
-      tl_sum <= '0;
       tl_count <= '0;
       tl_link <= '0;
       tl_slot <= '0;
       walk_prev <= '0;
-      cand_key <= '0;
-      cand_xmax <= '0;
-      cand_count <= '0;
-      cand_link <= '0;
-      cand_cell <= '0;
-      cand_cell_head <= '0;
-      cand_cell_bounds <= '0;
-      cand_cell_count <= '0;
-      cand_pred <= '0;
-      cand_pred_valid <= '0;
-      table_slot <= '0;
-      table_xmin <= '0;
-      table_xmax <= '0;
-      table_ymin <= '0;
-      table_ymax <= '0;
       for (int i = 0; i < N; i++) begin
-        reg_xmin[i] <= '0;
-        reg_xmax[i] <= '0;
-        reg_ymin[i] <= '0;
-        reg_ymax[i] <= '0;
-        reg_sum[i] <= '0;
-        reg_count[i] <= '0;
-        reg_slot[i] <= '0;
       end
     end else begin
-      if (threshold_copy) begin
+      if (!page_open && (prep_load || side_pop)) begin
         page_open <= 1'b1;
       end
-      if (out_push && out_space && state != S_TRAILER) begin
+      if (out_push && out_space && !state[S_TRAILER]) begin
         desc_count <= desc_count + 16'd1;
       end
       if (free_push) begin
@@ -1235,67 +1709,42 @@ module seg_merger
       end
 
       bw_pipe <= {bw_pipe[1:0], bw_issue};
-      bk_valid <= (state == S_BLOCK_WALK) && bw_pipe[2];
+      bk_valid <= state[S_BLOCK_WALK] && bw_pipe[2];
 
-      case (state)
-        S_CLEAR: begin
+      state <= state_next;
+
+      unique case (1'b1)
+        state[S_CLEAR]: begin
           if (!bist_req.enable) begin
             clear_addr <= clear_addr + 10'd1;
-            if (clear_addr == 10'd511) begin
-              state <= S_DISPATCH;
-            end
           end else begin
             clear_addr <= '0;
           end
         end
 
-        S_DISPATCH: begin
+        state[S_DISPATCH]: begin
           if (bist_req.enable) begin
             clear_addr <= '0;
-            state <= S_CLEAR;
-          end else if (prep_valid || prep_load) begin
-            state <= S_COMPARE;
-          end else if (side_due) begin
+          end else if (!prep_valid && !prep_load && side_due) begin
             line_y <= side_ymax;
             page_flags <= side_flags;
             line_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, close_now}) - 16'sd1;
             block_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, block_close_now}) - 16'sd1;
-            case (side_kind)
-              ITEM_LINE: begin
-                line_is_page <= 1'b0;
-                state <= S_LINE_MARK;
-              end
-              ITEM_PAGE: begin
-                line_is_page <= 1'b1;
-                page_flush <= 1'b1;
-                line_threshold <= Y_ALL;
-                block_threshold <= Y_ALL;
-                state <= S_LINE_MARK;
-              end
-              ITEM_TAG: begin
-                state <= S_EMIT;
-              end
-              ITEM_BOX: begin
-                if (side_cls == CLS_RULE || side_cls == CLS_HALFTONE) begin
-                  state <= S_EMIT;
-                end
-              end
-              default: begin
-              end
-            endcase
+            if (side_kind == ITEM_LINE) begin
+              line_is_page <= 1'b0;
+            end
+            if (side_kind == ITEM_PAGE) begin
+              line_is_page <= 1'b1;
+              page_flush <= 1'b1;
+              line_threshold <= Y_ALL;
+              block_threshold <= Y_ALL;
+            end
           end
         end
 
-        S_EMIT: begin
-          if (out_space) begin
-            state <= S_DISPATCH;
-          end
-        end
-
-        S_COMPARE: begin
+        state[S_COMPARE]: begin
           match_hold <= reg_match;
           table_any <= 1'b0;
-          table_sum_count <= '0;
           walk_close <= 1'b0;
           walk_row <= box_ymin[8:4];
           walk_rows_left <= window_rows(box_ymin[13:4], table_ymax_max[13:4]);
@@ -1303,49 +1752,35 @@ module seg_merger
           walk_col <= first_column(column_hit);
           walk_col_first <= first_column(column_hit);
           walk_cell <= {box_ymin[8:4], first_column(column_hit)};
-          state <= box_needs_search ? S_WALK_SCAN : S_UNION1;
         end
 
-        S_UNION1: begin
+        state[S_UNION1]: begin
           need_evict <= evict_now;
-          walk_cell <= evict_cell;
-          cand_slot <= select_slot;
-          cand_ymax <= select_ymax;
-          cand_left <= select_xmin[12:4];
-          cand_xmax <= select_xmax;
           need_alloc <= !any_register && !table_any;
           drop_box <= 1'b0;
           table_free_pending <= any_register && table_any;
           if (any_register) begin
             dest <= lowest(match_hold);
-            dest_slot <= reg_slot[lowest(match_hold)];
           end else begin
             dest <= (&reg_valid) ? victim : lowest(~reg_valid);
             dest_slot <= table_slot;
           end
-          state <= S_UNION2;
         end
 
-        S_UNION2: begin
-          if (need_alloc && fresh != 10'd512) begin
+        state[S_UNION2]: begin
+          walk_cell <= {reg_ymax[dest][8:4], reg_column[dest]};
+          others_pending <= (match_hold & ~(N'(1) << dest)) != '0;
+          if (any_register) begin
+            dest_slot <= reg_slot[dest];
+          end
+          if (need_alloc && !fresh[9]) begin
             need_alloc <= 1'b0;
             dest_slot <= fresh[8:0];
             fresh <= fresh + 10'd1;
           end
-          if (need_evict) begin
-            state <= S_EVICT_WAIT;
-          end else if (need_alloc && fresh == 10'd512) begin
-            state <= S_ALLOC;
-          end else begin
-            state <= S_WRITE;
-          end
         end
 
-        S_EVICT_WAIT: begin
-          state <= S_EVICT_DATA;
-        end
-
-        S_EVICT_DATA: begin
+        state[S_EVICT_DATA]: begin
           table_count <= table_count + 10'd1;
           if (table_count == 10'd0) begin
             table_ymax_max <= cand_ymax;
@@ -1357,93 +1792,54 @@ module seg_merger
             end
           end
           reg_valid[dest] <= 1'b0;
-          state <= need_alloc ? S_ALLOC : S_WRITE;
         end
 
-        S_ALLOC: begin
-          if (fresh == 10'd512 && free_count != 10'd0) begin
-            state <= S_ALLOC_WAIT1;
-          end else begin
-            if (fresh == 10'd512) begin
-              drop_box <= 1'b1;
-            end else begin
-              dest_slot <= fresh[8:0];
-              fresh <= fresh + 10'd1;
-            end
-            state <= S_WRITE;
+        state[S_ALLOC]: begin
+          if (fresh[9] && free_count == 10'd0) begin
+            drop_box <= 1'b1;
+          end else if (!fresh[9]) begin
+            dest_slot <= fresh[8:0];
+            fresh <= fresh + 10'd1;
           end
         end
 
-        S_ALLOC_WAIT1: begin
-          state <= S_ALLOC_WAIT2;
-        end
-
-        S_ALLOC_WAIT2: begin
-          state <= S_ALLOC_DATA;
-        end
-
-        S_ALLOC_DATA: begin
+        state[S_ALLOC_DATA]: begin
           dest_slot <= free_head;
           free_head <= line_rdata[63:55];
           free_count <= free_count - 10'd1;
-          state <= S_WRITE;
         end
 
-        S_WRITE: begin
+        state[S_WRITE]: begin
           for (int i = 0; i < N; i++) begin
             if (match_hold[i] && IW'(i) != dest) begin
               reg_valid[i] <= 1'b0;
             end
           end
-          if (drop_box) begin
-            reg_valid[dest] <= 1'b0;
-          end else begin
-            reg_valid[dest] <= 1'b1;
-            reg_xmin[dest] <= union_xmin[12:0];
-            reg_xmax[dest] <= union_xmax[12:0];
-            reg_ymin[dest] <= union_ymin;
-            reg_ymax[dest] <= union_ymax;
-            reg_sum[dest] <= {1'b0, union_ymin} + {1'b0, union_ymax};
-            reg_count[dest] <= union_count;
-            reg_slot[dest] <= dest_slot;
-          end
+          reg_valid[dest] <= !drop_box;
           free_pending <= match_hold & ~(N'(1) << dest);
-          if (prep_done) begin
-            state <= prep_load ? S_COMPARE : S_DISPATCH;
-          end else begin
-            state <= S_FREE;
-          end
         end
 
-        S_FREE: begin
+        state[S_FREE]: begin
           if (free_pending != '0) begin
-            free_pending[select] <= 1'b0;
+            free_pending[free_index] <= 1'b0;
           end else if (table_free_pending) begin
             table_free_pending <= 1'b0;
-          end else begin
-            state <= prep_load ? S_COMPARE : S_DISPATCH;
           end
         end
 
-        S_LINE_MARK: begin
+        state[S_LINE_MARK]: begin
           reg_closing <= closing_now;
           table_may_close <= table_closing_now;
           reg_known <= 1'b0;
           reg_found <= 1'b0;
           cand_known <= 1'b0;
           cand_found <= 1'b0;
-          if (line_is_page || closing_now != '0 || table_closing_now || block_closing_now) begin
-            state <= S_LINE_NEXT;
-          end else begin
-            state <= (prep_valid || prep_load) ? S_COMPARE : S_DISPATCH;
-          end
         end
 
-        S_LINE_NEXT: begin
+        state[S_LINE_NEXT]: begin
           if (reg_closing != '0 && !reg_known) begin
-            scan_index <= '0;
+            scan_index <= IW'(1);
             reg_found <= 1'b0;
-            state <= S_SCAN;
           end else if (table_may_close && table_count != 10'd0 && !cand_known) begin
             walk_close <= 1'b1;
             cand_found <= 1'b0;
@@ -1456,60 +1852,40 @@ module seg_merger
             walk_col <= first_column(column_used);
             walk_col_first <= first_column(column_used);
             walk_cell <= {table_low[8:4], first_column(column_used)};
-            state <= S_WALK_SCAN;
-          end else if (reg_found || cand_found) begin
-            state <= S_CHOOSE;
-          end else begin
-            state <= S_BLOCK_CHECK;
           end
         end
 
-        S_SCAN: begin
-          if (reg_closing[scan_index] && (!reg_found || {select_ymin, select_xmin} < reg_key)) begin
+        // the scan runs one register behind its fetch
+        state[S_SCAN]: begin
+          if (scan_closing && (!reg_found || scan_key < reg_key)) begin
             reg_found <= 1'b1;
-            reg_key <= {select_ymin, select_xmin};
-            close_index <= scan_index;
+            reg_key <= scan_key;
+            close_index <= scan_which;
           end
-          if (scan_index == IW'(N - 1)) begin
+          if (scan_which == IW'(N - 1)) begin
             reg_known <= 1'b1;
-            state <= S_LINE_NEXT;
-          end else begin
+            scan_index <= '0;
+          end else if (scan_index != IW'(N - 1)) begin
             scan_index <= scan_index + 1'b1;
           end
         end
 
-        S_CHOOSE: begin
-          if (cand_found && (!reg_found || cand_key < reg_key)) begin
-            closed_xmin <= cand_key[12:0];
-            closed_xmax <= cand_xmax;
-            closed_ymin <= cand_key[26:13];
-            closed_ymax <= cand_ymax;
-            state <= S_TABLE_UNLINK;
-          end else begin
-            closed_xmin <= select_xmin;
-            closed_xmax <= select_xmax;
-            closed_ymin <= select_ymin;
-            closed_ymax <= select_ymax;
+        state[S_CHOOSE]: begin
+          if (choose_register) begin
             reg_valid[close_index] <= 1'b0;
             reg_closing[close_index] <= 1'b0;
             reg_known <= 1'b0;
             reg_found <= 1'b0;
-            state <= S_BLOCK_START;
           end
         end
 
-        S_TABLE_UNLINK: begin
-          state <= S_TABLE_FREE;
-        end
-
-        S_TABLE_FREE: begin
+        state[S_TABLE_FREE]: begin
           table_count <= table_count - 10'd1;
           cand_known <= 1'b0;
           cand_found <= 1'b0;
-          state <= S_BLOCK_START;
         end
 
-        S_BLOCK_START: begin
+        state[S_BLOCK_START]: begin
           block_merge <= 1'b1;
           bw_low <= $signed({2'b00, closed_ymin}) - $signed({2'b00, block_gap}) - 16'sd1;
           acc_xmin <= closed_xmin;
@@ -1520,10 +1896,9 @@ module seg_merger
           bw_read <= '0;
           bw_write <= '0;
           bw_min <= Y_TOP;
-          state <= S_BLOCK_WALK;
         end
 
-        S_BLOCK_WALK: begin
+        state[S_BLOCK_WALK]: begin
           if (bw_issue) begin
             bw_read <= bw_read + 9'd1;
           end
@@ -1538,57 +1913,42 @@ module seg_merger
             acc_ymax <= max2(bk_ymax, acc_ymax);
             acc_count <= add_sat255(acc_count, bk_record[61:54]);
           end
-          if (bw_done) begin
-            state <= S_BLOCK_END;
-          end
         end
 
-        S_BLOCK_END: begin
-          if (block_merge) begin
-            if (bw_write < 9'd256) begin
-              block_count <= bw_write + 9'd1;
-              block_ymax_min <= min2(bw_min, acc_ymax);
-            end else begin
-              block_count <= bw_write;
-              block_ymax_min <= bw_min;
-            end
-            state <= S_LINE_NEXT;
+        state[S_BLOCK_END]: begin
+          if (block_merge && bw_write < 9'd256) begin
+            block_count <= bw_write + 9'd1;
+            block_ymax_min <= min2(bw_min, acc_ymax);
           end else begin
             block_count <= bw_write;
             block_ymax_min <= bw_min;
-            state <= line_is_page ? S_TRAILER : ((prep_valid || prep_load) ? S_COMPARE : S_DISPATCH);
           end
         end
 
-        S_BLOCK_CHECK: begin
+        state[S_BLOCK_CHECK]: begin
           if (block_closing_now) begin
             block_merge <= 1'b0;
             bw_read <= '0;
             bw_write <= '0;
             bw_min <= Y_TOP;
-            state <= S_BLOCK_WALK;
-          end else begin
-            state <= line_is_page ? S_TRAILER : ((prep_valid || prep_load) ? S_COMPARE : S_DISPATCH);
           end
         end
 
-        S_TRAILER: begin
+        state[S_TRAILER]: begin
           if (out_space) begin
             desc_count <= '0;
             page_open <= 1'b0;
             page_flush <= 1'b0;
             free_count <= '0;
             fresh <= '0;
-            state <= S_DISPATCH;
           end
         end
 
-        S_WALK_SCAN: begin
-          if (scan_found) begin
-            walk_row <= scan_cell[2][8:4];
-            walk_col <= scan_cell[2][3:0];
-            walk_cell <= scan_cell[2];
-            walk_rows_left <= scan_rows_left[2];
+        state[S_WALK_SCAN]: begin
+          // a probe that finds nothing leaves these to be overwritten, as no state reads them before a find
+          walk_prev_valid <= 1'b0;
+          walk_dirty <= 1'b0;
+          if (scan_pipe[2]) begin
             walk_cell_head <= grid_rdata[8:0];
             walk_cell_bounds <= grid_rdata[31:16];
             walk_cell_count <= grid_rdata[15:10];
@@ -1596,13 +1956,13 @@ module seg_merger
             walk_new_count <= grid_rdata[15:10];
             walk_cur <= grid_rdata[8:0];
             walk_left <= grid_rdata[15:10];
-            walk_prev_valid <= 1'b0;
-            walk_dirty <= 1'b0;
-            state <= S_WALK_READ;
-          end else if (scan_pipe[2] && scan_last[2]) begin
-            walk_dirty <= 1'b0;
-            state <= S_WALK_NEXT;
-          end else if (!scan_end && !walk_last_cell) begin
+          end
+          if (scan_found) begin
+            walk_row <= scan_cell[2][8:4];
+            walk_col <= scan_cell[2][3:0];
+            walk_cell <= scan_cell[2];
+            walk_rows_left <= scan_rows_left[2];
+          end else if (!(scan_pipe[2] && scan_last[2]) && !scan_end && !walk_last_cell) begin
             walk_row <= walk_next_row;
             walk_col <= walk_next_col;
             walk_cell <= {walk_next_row, walk_next_col};
@@ -1612,130 +1972,83 @@ module seg_merger
           end
         end
 
-        S_WALK_READ: begin
-          state <= S_WALK_READ_WAIT1;
-        end
-
-        S_WALK_READ_WAIT1: begin
-          state <= S_WALK_READ_WAIT2;
-        end
-
-        S_WALK_READ_WAIT2: begin
-          state <= S_WALK_DECODE;
-        end
-
-        S_WALK_DECODE: begin
+        state[S_WALK_DECODE]: begin
           tl_xmin <= line_rdata[12:0];
           tl_xmax <= line_rdata[25:13];
           tl_ymin <= line_rdata[39:26];
-          tl_ymax <= line_rdata[39:26] + {5'b0, line_rdata[48:40]};
-          tl_sum <= {line_rdata[39:26], 1'b0} + {6'b0, line_rdata[48:40]};
+          tl_ymax <= decode_ymax;
           tl_count <= line_rdata[54:49];
           tl_link <= line_rdata[63:55];
           tl_slot <= walk_cur;
-          state <= S_WALK_EVAL;
         end
 
-        S_WALK_EVAL: begin
+        state[S_WALK_EVAL]: begin
           walk_left <= walk_left - 6'd1;
           walk_cur <= tl_link;
-          if (walk_close) begin
-            walk_prev <= tl_slot;
-            walk_prev_valid <= 1'b1;
-            if (tl_closing) begin
-              if (!cand_found || {tl_ymin, tl_xmin} < cand_key) begin
-                cand_found <= 1'b1;
-                cand_key <= {tl_ymin, tl_xmin};
-                cand_xmax <= tl_xmax;
-                cand_ymax <= tl_ymax;
-                cand_count <= tl_count;
-                cand_slot <= tl_slot;
-                cand_link <= tl_link;
-                cand_cell <= walk_cell;
-                cand_cell_head <= walk_cell_head;
-                cand_cell_bounds <= walk_cell_bounds;
-                cand_cell_count <= walk_cell_count;
-                cand_pred <= walk_prev;
-                cand_pred_valid <= walk_prev_valid;
-              end
-            end else if ({1'b0, tl_ymax} < above_min) begin
-              above_min <= {1'b0, tl_ymax};
-            end
-          end else if (tl_match) begin
+          if (cand_update) begin
+            cand_found <= 1'b1;
+          end
+          if (above_update) begin
+            above_min <= {1'b0, tl_ymax};
+          end
+          if (table_join) begin
             walk_dirty <= 1'b1;
             walk_new_count <= walk_new_count - 6'd1;
             table_count <= table_count - 10'd1;
+            table_any <= 1'b1;
             if (!walk_prev_valid) begin
               walk_new_head <= tl_link;
-            end
-            if (!table_any) begin
-              table_any <= 1'b1;
-              table_slot <= tl_slot;
-              table_xmin <= {1'b0, tl_xmin};
-              table_xmax <= {1'b0, tl_xmax};
-              table_ymin <= tl_ymin;
-              table_ymax <= tl_ymax;
-              table_sum_count <= tl_count;
-            end else begin
-              table_xmin <= min2(table_xmin, {1'b0, tl_xmin});
-              table_xmax <= max2(table_xmax, {1'b0, tl_xmax});
-              table_ymin <= min2(table_ymin, tl_ymin);
-              table_ymax <= max2(table_ymax, tl_ymax);
-              table_sum_count <= add_sat63(table_sum_count, tl_count);
             end
           end else begin
             walk_prev <= tl_slot;
             walk_prev_valid <= 1'b1;
           end
-          if (walk_free_now) begin
-            state <= S_WALK_FREE;
-          end else if (walk_left != 6'd1) begin
-            state <= S_WALK_READ_WAIT2;
-          end else begin
-            state <= S_WALK_NEXT;
-          end
         end
 
-        S_WALK_FREE: begin
-          state <= (walk_left != 6'd0) ? S_WALK_DECODE : S_WALK_NEXT;
-        end
-
-        S_WALK_NEXT: begin
+        state[S_WALK_NEXT]: begin
           walk_dirty <= 1'b0;
-          if (walk_last_cell) begin
-            if (walk_close) begin
-              cand_known <= 1'b1;
-              if (!cand_found) begin
-                table_may_close <= 1'b0;
-                if (walk_all_rows || above_min < walk_row_end) begin
-                  table_low <= above_min;
-                end else begin
-                  table_low <= walk_row_end;
-                end
+          if (walk_last_cell && walk_close) begin
+            cand_known <= 1'b1;
+            if (!cand_found) begin
+              table_may_close <= 1'b0;
+              if (walk_all_rows || above_min < walk_row_end) begin
+                table_low <= above_min;
+              end else begin
+                table_low <= walk_row_end;
               end
-              state <= S_LINE_NEXT;
-            end else begin
-              state <= S_UNION1;
             end
-          end else begin
+          end else if (!walk_last_cell) begin
             walk_row <= walk_next_row;
             walk_col <= walk_next_col;
             walk_cell <= {walk_next_row, walk_next_col};
             if (walk_row_done) begin
               walk_rows_left <= walk_rows_left - 6'd1;
             end
-            state <= S_WALK_SCAN;
           end
         end
 
         default: begin
-          state <= S_DISPATCH;
         end
       endcase
     end
   end
 
+
   // block walk read pipeline
+  logic [13:0] block_read_ymax;
+  logic        block_read_closing;
+
+  assign block_read_ymax = block_rdata[39:26] + block_rdata[53:40];
+  assign block_read_closing = $signed({2'b00, block_read_ymax}) <= block_threshold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bk_emit <= 1'b0;
+    end else begin
+      bk_emit <= state[S_BLOCK_WALK] && bw_pipe[2] && !block_merge && block_read_closing;
+    end
+  end
+
   always_ff @(posedge clk) begin
     bw_pipe_index[0] <= bw_read[7:0];
     bw_pipe_index[1] <= bw_pipe_index[0];
@@ -1743,13 +2056,19 @@ module seg_merger
     if (bw_pipe[2]) begin
       bk_index <= bw_pipe_index[2];
       bk_record <= block_rdata;
-      bk_ymax <= block_rdata[39:26] + block_rdata[53:40];
+      bk_ymax <= block_read_ymax;
+      if (block_merge) begin
+        bk_hit <= (closed_xmin <= block_rdata[25:13]) && (block_rdata[12:0] <= closed_xmax)
+                  && ($signed({2'b00, block_read_ymax}) >= bw_low);
+      end else begin
+        bk_hit <= block_read_closing;
+      end
     end
   end
 
   // status
   assign perf_busy = (box_entered != box_finished);
-  assign idle = (state == S_DISPATCH) && !prep_valid && !side_valid && (box_entered == box_taken)
+  assign idle = state[S_DISPATCH] && !prep_valid && !side_valid && !side_queued && (box_entered == box_taken)
               && !out_valid && !page_open && (reg_valid == '0) && (table_count == 10'd0)
               && (block_count == 9'd0);
 
@@ -1757,6 +2076,6 @@ module seg_merger
   assign unused_inputs = ^{in_item.dtype, in_item.count, thresholds.noise_max, thresholds.text_max,
                            thresholds.rule_thick, thresholds.rule_len, thresholds.halftone_density,
                            grid_rdata[9], store_rdata[63:BOX_BITS], side_fill,
-                           cand_count, block_rdata[63:62], head_sum_up[0], union_xmin[13], union_xmax[13], close_high[3:0]};
+                           cand_count, block_rdata[63:62], union_xmin[13], union_xmax[13], close_high[3:0]};
 
 endmodule

@@ -75,19 +75,26 @@ module seg_run_buffer
   );
 
   // the read bank travels with the read to the read registers three cycles later, so the
-  // output select comes from a flop and not from the labeler's bank state
-  logic [2:0] return_bank;
+  // output select comes from a flop and not from the labeler's bank state. The label has a
+  // select of its own, kept inverted so synthesis does not merge it with the other.
+  logic [1:0] return_bank;
+  logic start_bank;
+  logic label_bank_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_bank <= '0;
+      start_bank <= 1'b0;
+      label_bank_zero <= 1'b1;
     end else begin
-      return_bank <= {return_bank[1:0], read_bank};
+      return_bank <= {return_bank[0], read_bank};
+      start_bank <= return_bank[1];
+      label_bank_zero <= ~return_bank[1];
     end
   end
 
-  assign read_xs = return_bank[2] ? start_rdata[1][12:0] : start_rdata[0][12:0];
-  assign read_xe = return_bank[2] ? start_rdata[1][25:13] : start_rdata[0][25:13];
-  assign read_label = return_bank[2] ? label_rdata[1][8:0] : label_rdata[0][8:0];
+  assign read_xs = start_bank ? start_rdata[1][12:0] : start_rdata[0][12:0];
+  assign read_xe = start_bank ? start_rdata[1][25:13] : start_rdata[0][25:13];
+  assign read_label = label_bank_zero ? label_rdata[0][8:0] : label_rdata[1][8:0];
 
 endmodule
