@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: route final handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
@@ -67,6 +67,51 @@ placed-check:
 
 floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py -- --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+# layout flow to the finished GDS and the hand-off views
+route:
+	$(FLOW) route
+
+final:
+	$(FLOW) finish
+
+HANDOFF := $(BUILD)/handoff
+FINAL_ENV := FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	for part in views slow typ fast; do \
+		$(FINAL_ENV) HANDOFF_PART=$$part openroad -exit -no_init -threads $(THREADS) scripts/handoff.tcl \
+			> $(HANDOFF)/$$part.log 2>&1 || exit 1; done
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/orontes_seg.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/orontes_seg.spef
+	cp constraints/*.sdc $(HANDOFF)/
+	cp views/orontes_seg.bsd $(HANDOFF)/
+
+# the project's own checks on the final layout and netlist
+layout-final-check:
+	openroad -python -exit scripts/check_layout.py -- --odb $(FLOW_RESULTS)/6_final.odb \
+		--gds $(FLOW_RESULTS)/orontes_seg.gds --config flow/config.mk
+
+NETSIM_DB ?= $(FLOW_RESULTS)/6_final.odb
+NETSIM_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+
+netlist-sims:
+	$(MAKE) -k -j 2 netsim-scan netsim-reset
+
+netsim-scan:
+	scripts/netlist_sims.sh scan NETLIST=$(NETSIM_DB) CHAINS=$(NETSIM_CHAINS) OUT=$(BUILD)/netsim/scan
+
+netsim-reset:
+	scripts/netlist_sims.sh reset NETLIST=$(NETSIM_DB) CHAINS=$(NETSIM_CHAINS) OUT=$(BUILD)/netsim/reset
+
+# the whole chip from an empty build folder, the sign-off command and the project's own checks
+signoff:
+	rm -rf $(BUILD)/flow $(BUILD)/handoff
+	$(MAKE) handoff
+	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j $(THREADS); verdict=$$?; \
+		$(MAKE) -k layout-final-check netlist-sims && exit $$verdict
 
 clean:
 	rm -rf $(BUILD)/*

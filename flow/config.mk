@@ -84,6 +84,20 @@ export PLACE_DENSITY = 0.65
 # assertion, signal 6) in its second timing pass, so timing is left to the repair after placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
-export SPARE_FRACTION = 0.02
+# scan chains are stitched, then spares added; repair and the tree add about a fifth more
+# instances after the spares are counted, so they are sized for 2.5%
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export SPARE_FRACTION = 0.025
 export SPARE_REACH = 150
+
+# clock tree: the kit's fanout limit of 8 holds for the tree too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL = 1

@@ -24,10 +24,11 @@ set ring_spacing 5.0
 set ring_offset 4.5
 set strap_pitch 75.6
 
-# regular straps leave a 35.6 um slot for the inner edge pair beside the held corner
+# regular straps keep clear of the inner edge pair beside the held corner; pdngen offsets are to a
+# strap's centre, and the 10.6 um step leaves 5.5 um to the wide line, over the 5 um of rule TM2.bR
 set inner_far [expr {$ring_offset + 2 * $ring_width + $ring_spacing}]
-set strap_offset_x [expr {fmod($corner_x0 - $core_x0 - $inner_far - 9.2, $strap_pitch)}]
-set strap_offset_y [expr {fmod($corner_y0 - $core_y0 - $inner_far - 9.2, $strap_pitch)}]
+set strap_offset_x [expr {fmod($corner_x0 - $core_x0 - $inner_far - 10.6, $strap_pitch)}]
+set strap_offset_y [expr {fmod($corner_y0 - $core_y0 - $inner_far - 10.6, $strap_pitch)}]
 
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \

@@ -23,6 +23,18 @@ if {$scan_enable == "NULL"} {
   utl::error FLW 910 "no net from the scan_en pad"
 }
 
+# registers on the test clock stay off the chains, the tester does not pulse tck during scan
+set test_clock "NULL"
+foreach iterm [[[$block findBTerm jtag_tck] getNet] getITerms] {
+  set pad [$iterm getInst]
+  if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+    set test_clock [[$pad findITerm p2c] getNet]
+  }
+}
+if {$test_clock == "NULL"} {
+  utl::error FLW 912 "no net from the jtag_tck pad"
+}
+
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {
@@ -31,7 +43,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[regexp $excluded $name]} {
+  if {[regexp $excluded $name] || [[$inst findITerm CLK] getNet] == $test_clock} {
     incr kept
     continue
   }

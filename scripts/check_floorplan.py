@@ -6,106 +6,18 @@ Prints one line per miss and exits non-zero on any miss or on input it cannot re
 """
 
 import argparse
-import os
 import re
 import sys
 
 import odb
 
+from layout_common import (Check, area, box_of, fail_input, intersection, overlap,
+                           read_block, read_config, special_shapes)
+
 SIDES = ("WEST", "SOUTH", "NORTH", "EAST")
 MIN_CHANNEL_UM = 40.0
 MIN_FREE_TRACKS = 0.5
 UTIL_RANGE = (0.40, 0.60)
-
-
-def fail_input(message):
-    print(f"FAIL input: {message}")
-    sys.exit(2)
-
-
-def read_config(path):
-    try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        fail_input(f"cannot read config {path}: {error}")
-    text = text.replace("\\\n", " ")
-    values = {}
-    for line in text.splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
-    needed = ["CORE_AREA", "HELD_CORNER_AREA", "MACRO_PLAN", "MIN_ROUTING_LAYER",
-              "MAX_ROUTING_LAYER"] + [f"PADS_{side}" for side in SIDES]
-    missing = [name for name in needed if name not in values]
-    if missing:
-        fail_input(f"config {path} lacks {' '.join(missing)}")
-    return values
-
-
-def read_block(path):
-    if not os.path.isfile(path):
-        fail_input(f"cannot read database {path}")
-    db = odb.dbDatabase.create()
-    try:
-        db = odb.read_db(db, path)
-    except Exception as error:
-        fail_input(f"cannot read database {path}: {error}")
-    if db is None or db.getChip() is None or db.getChip().getBlock() is None:
-        fail_input(f"database {path} holds no block")
-    return db.getChip().getBlock()
-
-
-def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
-def box_of(rect):
-    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-
-
-def area(box):
-    return max(0, box[2] - box[0]) * max(0, box[3] - box[1])
-
-
-def intersection(a, b):
-    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
-
-
-class Check:
-    def __init__(self):
-        self.misses = []
-
-    def miss(self, text):
-        self.misses.append(text)
-        print(f"FAIL {text}")
-
-    def note(self, text):
-        print(f"ok   {text}")
-
-
-def special_shapes(block, layer_name=None):
-    """Every special-net shape as (net, layer, box), via cuts and pads expanded."""
-    shapes = []
-    for net in block.getNets():
-        if not net.isSpecial():
-            continue
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if not sbox.isVia():
-                    layer = sbox.getTechLayer().getName()
-                    if layer_name is None or layer == layer_name:
-                        shapes.append((net.getName(), layer, box_of(sbox)))
-                    continue
-                via = sbox.getTechVia() or sbox.getBlockVia()
-                x, y = sbox.getViaXY()
-                for via_box in via.getBoxes():
-                    layer = via_box.getTechLayer().getName()
-                    if layer_name is None or layer == layer_name:
-                        shapes.append((net.getName(), layer,
-                                       (via_box.xMin() + x, via_box.yMin() + y,
-                                        via_box.xMax() + x, via_box.yMax() + y)))
-    return shapes
 
 
 def pin_side(inst):
@@ -135,7 +47,9 @@ def main():
     parser.add_argument("--config", required=True)
     args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
-    config = read_config(args.config)
+    needed = ["CORE_AREA", "HELD_CORNER_AREA", "MACRO_PLAN", "MIN_ROUTING_LAYER",
+              "MAX_ROUTING_LAYER"] + [f"PADS_{side}" for side in SIDES]
+    config = read_config(args.config, needed)
     block = read_block(args.odb)
     dbu = block.getDbUnitsPerMicron()
     check = Check()
@@ -337,10 +251,11 @@ def main():
     print("check_floorplan: clean")
 
 
-try:
-    main()
-except SystemExit:
-    raise
-except Exception as error:
-    print(f"FAIL check could not run: {type(error).__name__}: {error}")
-    sys.exit(3)
+if __name__ == "__main__":
+    try:
+        main()
+    except SystemExit:
+        raise
+    except Exception as error:
+        print(f"FAIL check could not run: {type(error).__name__}: {error}")
+        sys.exit(3)

@@ -72,3 +72,25 @@ reason = "in test mode the reset synchronizers are bypassed so the tester contro
 scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi", "out_stop"]
 reason = "outside pins with no clock relation, each into a two-stage synchronizer on clk"
+
+# scan chains, lockup latches and the scan-out multiplexers are added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "the flow swaps scan flops at the floorplan and stitches four chains after global placement; functional mode holds test_mode and scan_en low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the next, open while the launching clock is low"
+
+# 16 mA output pads drive the 5 pF board load; their Liberty limit (2.1 pF) is below it while their tables reach 15 pF
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "g_pad_out_data*/pad", "u_pad_out_valid/pad", "u_pad_out_last/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_jtag_tdo/pad"]
+reason = "the board load of 5 pF (2 pF on jtag_tdo) lies within the pad's delay tables, which reach 15 pF, but above its Liberty max_capacitance of 2.1 pF"
+
+# the tdo window leaves no room for the tck tree's insertion delay
+[[timing.offset]]
+name = ["u_tap.tdo*"]
+reason = "tdo and its enable are clocked from the tck pad by their own short branch beside the tdo pad, so they run ahead of the balanced tck tree by its insertion delay"

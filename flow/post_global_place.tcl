@@ -1,0 +1,2 @@
+source $::env(ORONTES_FLOW_DIR)/scan_stitch.tcl
+source $::env(ORONTES_FLOW_DIR)/spares.tcl
