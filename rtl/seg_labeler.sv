@@ -987,28 +987,7 @@ module seg_labeler
 
   // record pipeline: read at issue, combine when the data returns three cycles later
 
-  // carry out of every bit of a + b, from a parallel prefix so the sum never ripples
-  function automatic logic [COUNT_BITS-1:0] carries(logic [COUNT_BITS-1:0] a, logic [COUNT_BITS-1:0] b);
-    logic [COUNT_BITS-1:0] generate_bits;
-    logic [COUNT_BITS-1:0] propagate_bits;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    for (int span = 1; span < COUNT_BITS; span = span * 2) begin
-      generate_bits = generate_bits | (propagate_bits & (generate_bits << span));
-      propagate_bits = propagate_bits & (propagate_bits << span);
-    end
-    return generate_bits;
-  endfunction
-
-  // a page holds at most 16384 lines of 5120 pixels, fewer than 2^27, so no count sum can
-  // reach the saturation value and the sum needs no clamp
-  function automatic logic [COUNT_BITS-1:0] count_sum(logic [COUNT_BITS-1:0] a, logic [COUNT_BITS-1:0] b);
-    logic [COUNT_BITS-1:0] carry;
-    carry = carries(a, b);
-    return a ^ b ^ {carry[COUNT_BITS-2:0], 1'b0};
-  endfunction
-
-  // a < b by the same prefix, the upper bits deciding
+  // a < b by a prefix over the bits, the upper bits deciding
   function automatic logic below(logic [Y_BITS-1:0] a, logic [Y_BITS-1:0] b);
     logic [Y_BITS-1:0] less;
     logic [Y_BITS-1:0] equal;
@@ -1021,29 +1000,14 @@ module seg_labeler
     return less[Y_BITS-1];
   endfunction
 
-  function automatic record_t combine(record_t operand, record_t base);
+  // box of the op joined with a stored record, the count is summed below
+  function automatic record_t bounds(record_t operand, record_t base);
     record_t merged;
     merged.xmin = below(Y_BITS'(operand.xmin), Y_BITS'(base.xmin)) ? operand.xmin : base.xmin;
     merged.xmax = below(Y_BITS'(base.xmax), Y_BITS'(operand.xmax)) ? operand.xmax : base.xmax;
     merged.ymin = below(operand.ymin, base.ymin) ? operand.ymin : base.ymin;
-    merged.count = count_sum(operand.count, base.count);
+    merged.count = '0;
     return merged;
-  endfunction
-
-  // a run has fewer than 2^13 pixels, which leaves an increment above the low 13 bits
-  function automatic record_t fold(record_t run, record_t base);
-    record_t short_run;
-    short_run = run;
-    short_run.count = COUNT_BITS'(run.count[X_BITS-1:0]);
-    return combine(short_run, base);
-  endfunction
-
-  // the upper five count bits change exactly when the low 22 bits carry out. This keeps the
-  // full sum off the write enable.
-  function automatic logic fold_carries(logic [COUNT_BITS-1:0] count, logic [X_BITS-1:0] length);
-    logic [COUNT_BITS-1:0] carry;
-    carry = carries({5'd0, count[21:0]}, COUNT_BITS'(length));
-    return carry[21];
   endfunction
 
   record_t history1;
@@ -1101,9 +1065,107 @@ module seg_labeler
     end
   end
 
-  assign result_memory = combine(operand, memory_record);
-  assign result_latest = fold(operand, history1);
-  assign result_older = combine(operand, older);
+  // count sums, one for each source of the stored record
+  // ABC turns any adder here into one ripple chain, since it meets the period without wires.
+  // The sums of three-bit blocks and every level of the block carry tree are therefore kept
+  // as nets, which holds a sum to about nine cells.
+  localparam int SOURCES = 3;
+  localparam int FROM_MEMORY = 0;
+  localparam int FROM_LATEST = 1;
+  localparam int FROM_OLDER = 2;
+  localparam int BLOCK_BITS = 3;
+  localparam int BLOCKS = COUNT_BITS / BLOCK_BITS;
+  localparam int CARRY_LEVELS = 3;
+  localparam int UPPER_COUNT = 22;
+
+  logic [COUNT_BITS-1:0] count_base [SOURCES];
+  logic [COUNT_BITS-1:0] count_addend [SOURCES];
+  logic [COUNT_BITS-1:0] count_total [SOURCES];
+  logic [SOURCES-1:0] upper_changed;
+  (* keep *) logic [BLOCK_BITS-1:0] block_sum [SOURCES][BLOCKS];
+  (* keep *) logic [BLOCK_BITS-1:0] block_sum_carried [SOURCES][BLOCKS];
+  (* keep *) logic [BLOCKS-2:0] carry_out [SOURCES][CARRY_LEVELS+1];
+  (* keep *) logic [BLOCKS-2:0] carry_out_carried [SOURCES][CARRY_LEVELS];
+
+  // a page holds at most 16384 lines of 5120 pixels, fewer than 2^27, so no count sum can
+  // reach the saturation value and the sum needs no clamp. A run has fewer than 2^13 pixels,
+  // so the last result only ever takes a 13-bit addend.
+  always_comb begin
+    count_base[FROM_MEMORY] = memory_record.count;
+    count_base[FROM_LATEST] = history1.count;
+    count_base[FROM_OLDER] = older.count;
+    count_addend[FROM_MEMORY] = operand.count;
+    count_addend[FROM_LATEST] = COUNT_BITS'(operand.count[X_BITS-1:0]);
+    count_addend[FROM_OLDER] = operand.count;
+  end
+
+  // block sums for both carries in, then the block carry tree
+  // a carried term is formed only where a later level reads it, because kept nets are never
+  // trimmed
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        logic [BLOCK_BITS:0] plain;
+        logic [BLOCK_BITS:0] plus_one;
+        plain = {1'b0, count_base[s][BLOCK_BITS*k +: BLOCK_BITS]}
+              + {1'b0, count_addend[s][BLOCK_BITS*k +: BLOCK_BITS]};
+        plus_one = plain + 1'b1;
+        block_sum[s][k] = plain[BLOCK_BITS-1:0];
+        if (k == 0) begin
+          block_sum_carried[s][k] = '0;
+        end else begin
+          block_sum_carried[s][k] = plus_one[BLOCK_BITS-1:0];
+        end
+        if (k < BLOCKS - 1) begin
+          carry_out[s][0][k] = plain[BLOCK_BITS];
+          carry_out_carried[s][0][k] = (k == 0) ? 1'b0 : plus_one[BLOCK_BITS];
+        end
+      end
+
+      for (int l = 0; l < CARRY_LEVELS; l++) begin
+        for (int k = 0; k < BLOCKS - 1; k++) begin
+          if (k >= (1 << l)) begin
+            carry_out[s][l + 1][k] = carry_out[s][l][k]
+                                   | (carry_out_carried[s][l][k] & carry_out[s][l][k - (1 << l)]);
+          end else begin
+            carry_out[s][l + 1][k] = carry_out[s][l][k];
+          end
+          if (l + 1 < CARRY_LEVELS) begin
+            if (k >= (2 << l)) begin
+              carry_out_carried[s][l + 1][k] = carry_out[s][l][k]
+                                              | (carry_out_carried[s][l][k] & carry_out_carried[s][l][k - (1 << l)]);
+            end else begin
+              carry_out_carried[s][l + 1][k] = carry_out_carried[s][l][k];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // the upper five count bits change exactly when bit 22 of a fold flips, because a fold
+  // adds less than 2^13
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int k = 0; k < BLOCKS; k++) begin
+        if (k > 0 && carry_out[s][CARRY_LEVELS][k - 1]) begin
+          count_total[s][BLOCK_BITS*k +: BLOCK_BITS] = block_sum_carried[s][k];
+        end else begin
+          count_total[s][BLOCK_BITS*k +: BLOCK_BITS] = block_sum[s][k];
+        end
+      end
+      upper_changed[s] = count_total[s][UPPER_COUNT] ^ count_base[s][UPPER_COUNT];
+    end
+  end
+
+  always_comb begin
+    result_memory = bounds(operand, memory_record);
+    result_memory.count = count_total[FROM_MEMORY];
+    result_latest = bounds(operand, history1);
+    result_latest.count = count_total[FROM_LATEST];
+    result_older = bounds(operand, older);
+    result_older.count = count_total[FROM_OLDER];
+  end
 
   always_comb begin
     if (result_new) begin
@@ -1119,11 +1181,11 @@ module seg_labeler
 
   always_comb begin
     if (pick_memory) begin
-      count_changed = fold_carries(memory_record.count, stage3.length);
+      count_changed = upper_changed[FROM_MEMORY];
     end else if (pick_latest) begin
-      count_changed = fold_carries(history1.count, stage3.length);
+      count_changed = upper_changed[FROM_LATEST];
     end else begin
-      count_changed = fold_carries(older.count, stage3.length);
+      count_changed = upper_changed[FROM_OLDER];
     end
   end
 

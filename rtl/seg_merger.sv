@@ -265,18 +265,17 @@ module seg_merger
   logic       side_valid;
   logic       side_pop;
   logic [SIDE_BITS-1:0] side_data;
-  logic [$clog2(SIDE_DEPTH):0] side_fill;
-  logic       side_ready;
   logic       side_queued;
   logic       side_take;
   logic       side_direct;
   logic [2:0] side_held;
   logic       side_load;
+  logic       side_push;
   logic [SIDE_BITS-1:0] side_queue_data;
 
   assign store_empty = (store_written == box_read);
   assign store_full = (store_written[8:0] == box_read[8:0]) && (store_written[9] != box_read[9]);
-  assign in_ready = !store_full && side_ready && (side_held != 3'(SIDE_DEPTH));
+  assign in_ready = !store_full && (side_held != 3'(SIDE_DEPTH));
   assign in_take = in_valid && in_ready;
   assign in_text = (in_item.kind == ITEM_BOX) && (in_item.cls == CLS_TEXT);
   assign box_enter = in_take && in_text;
@@ -286,16 +285,41 @@ module seg_merger
 
   assign side_entry = {box_entered, in_item.kind, in_item.cls, in_item.flags, in_item.xmin, in_item.xmax, in_item.ymin, in_item.ymax};
 
-  seg_fifo #(.WIDTH(SIDE_BITS), .DEPTH(SIDE_DEPTH)) u_side_fifo (
-    .clk(clk), .rst_n(rst_n),
-    .in_valid(in_take && !in_text && !side_direct), .in_ready(side_ready),
-    .in_data(side_entry),
-    .out_valid(side_queued), .out_ready(side_take), .out_data(side_queue_data), .fill(side_fill)
-  );
+  // side queue
+  logic [SIDE_BITS-1:0] side_slot [SIDE_DEPTH];
+  logic [1:0] side_write_slot;
+  logic [1:0] side_read_slot;
+  logic [2:0] side_count;
+
+  assign side_queued = (side_count != 3'd0);
+  assign side_queue_data = side_slot[side_read_slot];
+
+  // the write slot takes the input word every cycle and only a push moves it on, so no handshake gates the data;
+  // a full queue always hands its oldest item to the head in that cycle, as side_held keeps the head empty then
+  always_ff @(posedge clk) begin
+    side_slot[side_write_slot] <= side_entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_write_slot <= '0;
+      side_read_slot <= '0;
+      side_count <= '0;
+    end else begin
+      if (side_push) begin
+        side_write_slot <= side_write_slot + 2'd1;
+      end
+      if (side_take) begin
+        side_read_slot <= side_read_slot + 2'd1;
+      end
+      side_count <= side_count + {2'b00, side_push} - {2'b00, side_take};
+    end
+  end
 
   // head of the side queue in flops, so the tag compare starts at a register; an item meeting an empty queue goes straight to the head
   assign side_take = side_queued && (!side_valid || side_pop);
   assign side_direct = in_take && !in_text && !side_queued && (!side_valid || side_pop);
+  assign side_push = in_take && !in_text && !side_direct;
   assign side_load = side_take || side_direct;
 
   // the head register counts against the queue depth, so the input sees the same room as before it was added
@@ -429,22 +453,15 @@ module seg_merger
   logic [13:0] line_close;
   logic [13:0] block_gap;
   logic [13:0] block_close;
-  logic [12:0] gap_now;
 
-  logic [13:0] close_now;
-  logic [13:0] block_close_now;
-
-  assign gap_now = page_open ? line_gap : thresholds.line_gap_x;
-  assign close_now = page_open ? line_close : thresholds.line_close;
-  assign block_close_now = page_open ? block_close : thresholds.block_close;
-
-  // copied every cycle until the page opens, so the copy never waits on the item handshake
+  // the copies hold from the cycle an item of a new page reaches the head, so no select waits on page_open or on the item handshake;
+  // they also load during the trailer, as items of the next page may already wait
   always_ff @(posedge clk) begin
-    line_gap <= gap_now;
-    line_close <= close_now;
-    block_close <= block_close_now;
-    if (!page_open) begin
+    if ((!page_open && !side_valid && prefetch_fill == 3'd0) || state[S_TRAILER]) begin
+      line_gap <= thresholds.line_gap_x;
+      line_close <= thresholds.line_close;
       block_gap <= thresholds.block_gap_y;
+      block_close <= thresholds.block_close;
     end
   end
 
@@ -472,8 +489,8 @@ module seg_merger
 
   assign prep_load = (!prep_valid || prep_done) && (prefetch_fill != 3'd0) && !side_due && !page_flush;
   assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[0];
-  assign head_right = sum15({2'b00, head_xmax}, {2'b00, gap_now}, 1'b1);
-  assign head_left = $signed(sum15({2'b00, head_xmin}, ~{2'b00, gap_now}, 1'b0));
+  assign head_right = sum15({2'b00, head_xmax}, {2'b00, line_gap}, 1'b1);
+  assign head_left = $signed(sum15({2'b00, head_xmin}, ~{2'b00, line_gap}, 1'b0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -493,10 +510,21 @@ module seg_merger
     end
   end
 
-  // the box constants follow the queue head while no box is held, so their load waits on no handshake
+  // the box constants follow the queue head while no box is held, so their load waits on no handshake;
+  // box_free is settled a cycle ahead, as it selects every box constant and the column search
   logic box_free;
+  logic box_held;
 
-  assign box_free = !prep_valid || state[S_WRITE] || state[S_FREE];
+  // box_held is the inverse of box_free, kept apart so the column search has a flop of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      box_free <= 1'b1;
+      box_held <= 1'b0;
+    end else begin
+      box_free <= !(prep_load || (prep_valid && !prep_done)) || state_next[S_WRITE] || state_next[S_FREE];
+      box_held <= (prep_load || (prep_valid && !prep_done)) && !state_next[S_WRITE] && !state_next[S_FREE];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (box_free) begin
@@ -647,11 +675,14 @@ module seg_merger
 
   // bounds of the table lines filed in each grid column, in 16-pixel and 16-line units
   logic [9:0]  column_lines [16];
-  logic [8:0]  column_left [16];
   logic [9:0]  column_bottom [16];
   logic [15:0] column_used;
   logic [15:0] column_hit;
   logic [8:0]  cand_left;
+
+  // the left bound is kept as the least box xmax that reaches it (16 * left - gap - 1), so no adder sits on the box side
+  logic signed [14:0] column_edge [16];
+  logic signed [14:0] cand_edge;
 
   // search result over table lines
   logic        table_any;
@@ -880,6 +911,13 @@ module seg_merger
   // closing candidates
   logic signed [15:0] line_threshold;
   logic signed [15:0] block_threshold;
+  logic [14:0] line_limit;
+  logic [14:0] block_limit;
+
+  // side_ymax - close - 1 fits 15 bits in two's complement
+  assign line_limit = sum15({1'b0, side_ymax}, ~{1'b0, line_close}, 1'b0);
+  assign block_limit = sum15({1'b0, side_ymax}, ~{1'b0, block_close}, 1'b0);
+
   logic [13:0] line_y;
   logic        line_is_page;
   logic [7:0]  page_flags;
@@ -1091,18 +1129,42 @@ module seg_merger
   logic [13:0] close_high;
   logic        box_needs_search;
 
-  assign close_high = (line_threshold < $signed({2'b00, table_ymax_max})) ? line_threshold[13:0] : table_ymax_max;
-  assign box_needs_search = (column_hit != '0) && (table_ymax_max >= box_ymin);
+  // neither operand changes in a state that leads to S_LINE_NEXT, where close_high is read
+  always_ff @(posedge clk) begin
+    close_high <= (line_threshold < $signed({2'b00, table_ymax_max})) ? line_threshold[13:0] : table_ymax_max;
+  end
+
+  // column search of the box held in the next cycle; no state that leads to S_COMPARE changes a column or the table bound
+  logic [12:0] next_xmax;
+  logic [13:0] next_ymin;
+  logic [15:0] search_columns;
+  logic        search_rows;
+
+  assign next_xmax = box_held ? box_xmax : head_xmax;
+  assign next_ymin = box_held ? box_ymin : head_ymin;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      column_used[c] = (column_lines[c] != 10'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      search_columns[c] <= column_used[c] && (column_edge[c] <= $signed({2'b00, next_xmax}))
+                         && (column_bottom[c] >= next_ymin[13:4]);
+    end
+    search_rows <= (table_ymax_max >= next_ymin);
+  end
 
   // a column is searched only if its bounds admit a match
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      column_used[c] = (column_lines[c] != 10'd0);
-      column_hit[c] = column_used[c] && (c == 15 || box_reach_left < 7'((c + 1) * 5))
-                    && (column_left[c] <= box_reach_right)
-                    && (column_bottom[c] >= box_ymin[13:4]);
+      column_hit[c] = search_columns[c] && (c == 15 || box_reach_left < 7'((c + 1) * 5));
     end
   end
+
+  assign box_needs_search = (column_hit != '0) && search_rows;
 
   // one column count changes at a time, so a single adder serves every state
   logic       column_change;
@@ -1132,12 +1194,24 @@ module seg_merger
   end
 
   // bounds of an empty column are stale and are replaced by its next line
+  logic               evict_column_used;
+  logic signed [14:0] evict_column_edge;
+  logic [9:0]         evict_column_bottom;
+
+  // the victim column and cand_edge are read in S_EVICT_WAIT, a cycle after walk_cell and cand_left are set
+  always_ff @(posedge clk) begin
+    cand_edge <= $signed({2'b00, cand_left, 4'd0}) - $signed({2'b00, line_gap}) - 15'sd1;
+    evict_column_used <= column_used[walk_cell[3:0]];
+    evict_column_edge <= column_edge[walk_cell[3:0]];
+    evict_column_bottom <= column_bottom[walk_cell[3:0]];
+  end
+
   always_ff @(posedge clk) begin
     if (state[S_EVICT_DATA]) begin
-      if (!column_used[walk_cell[3:0]] || cand_left < column_left[walk_cell[3:0]]) begin
-        column_left[walk_cell[3:0]] <= cand_left;
+      if (!evict_column_used || cand_edge < evict_column_edge) begin
+        column_edge[walk_cell[3:0]] <= cand_edge;
       end
-      if (!column_used[walk_cell[3:0]] || cand_ymax[13:4] > column_bottom[walk_cell[3:0]]) begin
+      if (!evict_column_used || cand_ymax[13:4] > evict_column_bottom) begin
         column_bottom[walk_cell[3:0]] <= cand_ymax[13:4];
       end
     end
@@ -1728,8 +1802,8 @@ module seg_merger
           end else if (!prep_valid && !prep_load && side_due) begin
             line_y <= side_ymax;
             page_flags <= side_flags;
-            line_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, close_now}) - 16'sd1;
-            block_threshold <= $signed({2'b00, side_ymax}) - $signed({2'b00, block_close_now}) - 16'sd1;
+            line_threshold <= {line_limit[14], line_limit};
+            block_threshold <= {block_limit[14], block_limit};
             if (side_kind == ITEM_LINE) begin
               line_is_page <= 1'b0;
             end
@@ -2075,7 +2149,7 @@ module seg_merger
   logic unused_inputs;
   assign unused_inputs = ^{in_item.dtype, in_item.count, thresholds.noise_max, thresholds.text_max,
                            thresholds.rule_thick, thresholds.rule_len, thresholds.halftone_density,
-                           grid_rdata[9], store_rdata[63:BOX_BITS], side_fill,
+                           grid_rdata[9], store_rdata[63:BOX_BITS],
                            cand_count, block_rdata[63:62], union_xmin[13], union_xmax[13], close_high[3:0]};
 
 endmodule
