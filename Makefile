@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: route final handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
@@ -75,11 +75,34 @@ route:
 final:
 	$(FLOW) finish
 
+$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb:
+	$(FLOW) finish
+
+# finished layout: the kit's seal ring and base-layer fill over the flow's GDS
+GDS_DIR := $(BUILD)/gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+
+gds: $(GDS_DIR)/orontes_seg.gds
+
+$(GDS_DIR)/sealring.gds: flow/config.mk
+	mkdir -p $(GDS_DIR)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$(word 1,$(DIE_SIZE)) -rd height=$(word 2,$(DIE_SIZE)) -rd output=$(CURDIR)/$@
+
+$(GDS_DIR)/orontes_seg.gds: $(FLOW_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds scripts/finish_gds.py
+	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@
+
+# the kit's density deck alone, for fill work; sign-off runs the whole deck
+gds-density: $(GDS_DIR)/orontes_seg.gds
+	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=orontes_seg --density_only \
+		--mp=1 --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density
+
 HANDOFF := $(BUILD)/handoff
 FINAL_ENV := FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
 	ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc
 
-handoff: final
+handoff: gds
 	mkdir -p $(HANDOFF)
 	for part in views slow typ fast; do \
 		$(FINAL_ENV) HANDOFF_PART=$$part openroad -exit -no_init -threads $(THREADS) scripts/handoff.tcl \
@@ -88,11 +111,12 @@ handoff: final
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/orontes_seg.spef
 	cp constraints/*.sdc $(HANDOFF)/
 	cp views/orontes_seg.bsd $(HANDOFF)/
+	cp $(GDS_DIR)/orontes_seg.gds $(HANDOFF)/
 
 # the project's own checks on the final layout and netlist
 layout-final-check:
 	openroad -python -exit scripts/check_layout.py -- --odb $(FLOW_RESULTS)/6_final.odb \
-		--gds $(FLOW_RESULTS)/orontes_seg.gds --config flow/config.mk
+		--gds $(GDS_DIR)/orontes_seg.gds --config flow/config.mk
 
 NETSIM_DB ?= $(FLOW_RESULTS)/6_final.odb
 NETSIM_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
@@ -108,7 +132,7 @@ netsim-reset:
 
 # the whole chip from an empty build folder, the sign-off command and the project's own checks
 signoff:
-	rm -rf $(BUILD)/flow $(BUILD)/handoff
+	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/handoff
 	$(MAKE) handoff
 	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j $(THREADS); verdict=$$?; \
 		$(MAKE) -k layout-final-check netlist-sims && exit $$verdict

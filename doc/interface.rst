@@ -504,12 +504,13 @@ blocks, every block closes and is sent, and then the page trailer is sent.
 Thresholds
 ----------
 
-The threshold registers are listed in Register map. The classifier and the
-merger each take a copy of them when they accept the first item of a page,
-which is after the first line of the page has ended. A write made while
+The threshold registers are listed in Register map. The classifier takes a
+copy of them when it accepts the first item of a page, and the merger when
+the first item of a page reaches the head of its input, which is after the
+first line of the page has ended in both cases. A write made while
 ``STATUS.BUSY`` is 0 applies to the next page. A write made during a page
-applies from the next page, except that a write completed before the end of
-the first line of a page may already apply to that page, in either unit.
+applies from the next page, except that a write completed before the first
+item of a page reaches a unit may already apply to that page, in either unit.
 
 Descriptor output
 =================
