@@ -79,11 +79,13 @@ export MACRO_PLAN = u_run_start1 0 1735.02 R0 u_run_label1 496.8 1735.02 R0 \
                     u_box_grid 488.64 0 MX u_line_table 1145.28 0 MX
 
 # placement
-export PLACE_DENSITY = 0.65
+# the L holds cells and macros at about half its area; at 0.65 the cells gathered in a cloud whose
+# vertical demand overflowed Metal2 and Metal4 at global route (trial run), so they spread further
+export PLACE_DENSITY = 0.50
 # timing-driven global placement aborts here in the resizer's rebuffering (an OpenSTA vector
 # assertion, signal 6) in its second timing pass, so timing is left to the repair after placement
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 # scan chains are stitched, then spares added; repair and the tree add about a fifth more
 # instances after the spares are counted, so they are sized for 2.5%
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
@@ -97,7 +99,12 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
-# routing
+# routing: a route that still overflows goes on to the detailed router, whose markers then count
+# in sign-off; timing repair on global-route parasitics is left out while the clock misses by
+# several ns, since each round reroutes the design
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 30
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL = 1

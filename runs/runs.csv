@@ -6,3 +6,6 @@ place_gp,-543.047,-4063027.0,-0.685,,,1459046,85918,uncommitted,place_03: before
 place_dp,-21.444,-28859.51,-0.685,,,1546707,97479,uncommitted,place_03: clk group -13.02 ns (labeler intake); L 80.6%; VDD and VSS fully connected
 place_gp,,,,,,1420990,79373,20578cf,place_04: die 3060 um; L 50.5%; ties shared
 place_dp,-10.581,-8076.81,-0.686,,,1553920,94293,20578cf,place_04: merger control state to grid address; labeler read-delay fanout
+cts,,,,,,,,uncommitted,route_01: trial; tdo -3.28 ns behind the tck tree; scan 4 chains of 3350 flops
+grt,,,,overflow (stopped),,,,uncommitted,route_01: vertical overflow over the logic cloud at density 0.65; stopped at extra iteration 6
+place_dp,-5.150,-2303.68,-0.689,,,1639238,99704,c6c0d40,place_05: labeler scanner and pixel FIFO read mux lead; merger state decode gone
