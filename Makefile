@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: bench-long route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
@@ -35,6 +35,11 @@ bench:
 		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
 	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
 		echo "$$t: $$($(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1)"; done
+
+# the limits run with the large-count page, which is too long for the bench's time budget
+bench-long: bench
+	$(BUILD)/bench/obj/Vorontes_seg_tb +test=limits +long +period_ns=8.333 | tee $(BUILD)/bench/limits_long.log
+	grep -q "BENCH PASS" $(BUILD)/bench/limits_long.log
 
 signoff-function:
 	signoff run signoff/orontes_seg.toml --only lock,design,bench --out $(BUILD)/signoff/function -j $(THREADS)
@@ -135,7 +140,7 @@ signoff:
 	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/handoff
 	$(MAKE) handoff
 	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j $(THREADS); verdict=$$?; \
-		$(MAKE) -k layout-final-check netlist-sims && exit $$verdict
+		$(MAKE) -k layout-final-check netlist-sims bench-long && exit $$verdict
 
 clean:
 	rm -rf $(BUILD)/*

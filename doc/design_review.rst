@@ -129,9 +129,10 @@ run (``+test=NAME``) or the check that covers the row.
        not classed halftone.
      - medium
      - Black count of 27 bits, the top 5 bits in ``u_equiv``.
-     - not covered yet: the ``dense_count`` page (288,000 beats) is loaded by
-       ``limits`` but not sent, since it would take the bench past its
-       run-time budget
+     - ``limits`` with ``+long`` (``make bench-long``, run by ``make
+       signoff``), which sends the ``dense_count`` page of 288,000 beats and
+       compares its descriptors with the model; the bench's own ``limits``
+       run leaves it out to stay within its time budget
    * - S5
      - A match in a comparator register stopped the search of neighbouring
        cells, so the result depended on register replacement and on

@@ -922,7 +922,7 @@
     // a dense component past 2^22 black pixels
     if (file_exists("tests/cases/dense_count/beats.hex")) begin
       load_case("dense_count", ok);
-      if (ok && stream_time(beat_count) > 2000000.0) begin
+      if (ok && stream_time(beat_count) > 2000000.0 && !$test$plusargs("long")) begin
         note($sformatf("dense_count not run: its %0d beats take longer than the run time budget allows", beat_count));
       end else if (ok) begin
         allow_time(stream_time(beat_count) + 1000000.0);
