@@ -171,6 +171,11 @@ cycles for the runs. The backlog of 128 runs fills the run FIFO (32 runs) and
 leaves 96 runs, or 24 beats of four runs each, in the pixel FIFO. One entry is
 kept free for a mark and the crossing holds a few more, so 64 entries leave
 room for the closures of the line before, where 16 entries would overflow.
+The FIFO's read side keeps a one-hot copy of its read address, so an entry is
+picked by an and-or of the 64 entries with no decode in front of it. The
+extractor registers its five status events (overrun, run overflow, y
+overflow, long line and partial page), so their ``INT_STATUS`` bits are set
+one ``clk`` cycle after the event, which SPI cannot observe.
 
 Memories
 ========

@@ -165,6 +165,7 @@ module seg_pixel_in (
   logic [PW-1:0] write_gray_clk;
   logic empty;
   logic load;
+  logic [DEPTH-1:0] read_select;
   logic [EW-1:0] head;
 
   seg_sync #(
@@ -178,17 +179,26 @@ module seg_pixel_in (
 
   assign empty = (read_gray == write_gray_clk);
   assign load = !empty & (!beat_valid | beat_ready);
-  assign head = storage[read_bin[PW-2:0]];
+
+  // a registered one-hot copy of the read address drives an and-or pick, so no address decode sits in front of the multiplexer
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (storage[i] & {EW{read_select[i]}});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
+      read_select <= DEPTH'(1);
       beat_valid <= 1'b0;
     end else begin
       if (load) begin
         read_bin <= read_bin + 1'b1;
         read_gray <= (read_bin + 1'b1) ^ ((read_bin + 1'b1) >> 1);
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (load) begin
         beat_valid <= 1'b1;

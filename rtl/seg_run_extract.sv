@@ -111,7 +111,8 @@ module seg_run_extract
   logic [15:0] start_bits;
   logic [3:0] carry_index;
   logic carry;
-  logic flush_enable;
+  logic flushing;
+  logic few;
   logic [8:0] cur_beat;
   logic [4:0] ends_left;
   logic mark_tag_pending;
@@ -123,13 +124,9 @@ module seg_run_extract
   logic take;
   logic drop_entry;
   logic load;
-  logic few;
-  logic flushing;
   logic fast_done;
 
   assign discarding = (discard | hold) & !page_open;
-  assign flushing = open & flush_enable;
-  assign few = (ends_left <= 5'd1) | ((ends_left == 5'd2) & !flushing);
   assign fast_done = cur_valid & word_pending & few & !cur_line_end & space;
   assign beat_ready = !cur_valid | fast_done;
   assign take = beat_valid & beat_ready;
@@ -146,8 +143,10 @@ module seg_run_extract
   logic [3:0] word_carry_index;
   logic [4:0] word_end_count;
   logic [14:0] mark_last;
+  logic open_at_load;
+  logic word_flushing;
+  logic word_few;
 
-  assign long_beat = (line_beats == BEATS_MAX);
   assign line_stop = beat_eol | beat_eop;
   assign word = long_beat ? 16'h0000 : beat_data;
   assign mark_last = {1'b0, y} + {1'b0, beat_lines} - 15'd1;
@@ -171,6 +170,13 @@ module seg_run_extract
     end
   end
 
+  // a load with cur_valid set is always a fast_done cycle, in which open takes carry
+  assign open_at_load = cur_valid ? carry : open;
+  assign word_flushing = open_at_load & (beat_mark | !word[0]);
+  assign word_few = beat_mark
+                    | (word_end_count <= 5'd1)
+                    | ((word_end_count == 5'd2) & !word_flushing);
+
   // first two run ends and starts; bit 0 stands for the run left open by an earlier word
   logic [16:0] end_vector;
   logic [16:0] start_vector;
@@ -189,15 +195,15 @@ module seg_run_extract
   logic open_closed;
 
   assign end_vector = {end_bits, flushing};
-  assign start_vector = {start_bits[15:1], start_bits[0] & !open, open};
+  assign start_vector = {start_bits, open};
   assign end_low = lowest(end_vector[16:1]);
   assign start_low = lowest(start_vector[16:1]);
   assign end_first = end_vector[0] ? 17'd1 : {end_low, 1'b0};
   assign start_first = start_vector[0] ? 17'd1 : {start_low, 1'b0};
   assign end_second = end_vector[0] ? end_low : lowest(end_vector[16:1] & ~end_low);
   assign start_second = start_vector[0] ? start_low : lowest(start_vector[16:1] & ~start_low);
-  assign valid_a = (end_vector != '0);
-  assign valid_b = (end_second != '0);
+  assign valid_a = flushing | (ends_left != '0);
+  assign valid_b = (ends_left >= 5'd2) | (flushing & (ends_left != '0));
   assign xs_a = start_first[0] ? open_xs : {cur_beat, encode(start_first[16:1])};
   assign xe_a = end_first[0] ? {open_beat, 4'hf} : {cur_beat, encode(end_first[16:1])};
   assign xs_b = {cur_beat, encode(start_second)};
@@ -281,11 +287,30 @@ module seg_run_extract
   end
 
   // events
-  assign ev_partial_page = drop_entry;
-  assign ev_overrun = take & beat_mark;
-  assign ev_line_long = load & !beat_mark & long_beat;
-  assign ev_run_overflow = overflow_a | overflow_b;
-  assign ev_y_overflow = step_line & !y_over & !(last_line & cur_eop) & (y == Y_LAST);
+  logic run_overflow;
+  logic y_overflow;
+  logic line_long;
+
+  assign run_overflow = overflow_a | overflow_b;
+  assign y_overflow = step_line & !y_over & !(last_line & cur_eop) & (y == Y_LAST);
+  assign line_long = load & !beat_mark & long_beat;
+
+  // the status pulses leave one cycle late, which INT_STATUS cannot show
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_partial_page <= 1'b0;
+      ev_overrun <= 1'b0;
+      ev_line_long <= 1'b0;
+      ev_run_overflow <= 1'b0;
+      ev_y_overflow <= 1'b0;
+    end else begin
+      ev_partial_page <= drop_entry;
+      ev_overrun <= take & beat_mark;
+      ev_line_long <= line_long;
+      ev_run_overflow <= run_overflow;
+      ev_y_overflow <= y_overflow;
+    end
+  end
 
   // intake control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -308,10 +333,14 @@ module seg_run_extract
       mark_tag_pending <= 1'b0;
       lines_left <= '0;
       ends_left <= '0;
+      flushing <= 1'b0;
+      few <= 1'b0;
     end else if (load) begin
       cur_valid <= 1'b1;
       word_pending <= 1'b1;
       mark_tag_pending <= beat_mark;
+      flushing <= word_flushing;
+      few <= word_few;
       if (beat_mark) begin
         lines_left <= beat_lines;
         ends_left <= '0;
@@ -331,7 +360,9 @@ module seg_run_extract
           word_pending <= 1'b0;
         end else begin
           ends_left <= ends_left - (flushing ? 5'd1 : 5'd2);
+          few <= flushing ? (ends_left <= 5'd3) : (ends_left <= 5'd4);
         end
+        flushing <= 1'b0;
       end
       if (step_mark_tag) begin
         mark_tag_pending <= 1'b0;
@@ -354,20 +385,17 @@ module seg_run_extract
         start_bits <= '0;
         carry <= 1'b0;
         carry_index <= '0;
-        flush_enable <= 1'b1;
       end else begin
         end_bits <= word_ends;
-        start_bits <= word_starts;
+        start_bits <= {word_starts[15:1], word_starts[0] & !open_at_load};
         carry <= word[15] & !line_stop;
         carry_index <= word_carry_index;
-        flush_enable <= !word[0];
       end
     end else if (run_step) begin
       end_bits <= end_bits & ~end_first[16:1] & ~end_second;
       start_bits <= start_bits
                     & ~(valid_a ? start_first[16:1] : 16'h0000)
-                    & ~(valid_b ? start_second : 16'h0000)
-                    & ~{15'd0, open};
+                    & ~(valid_b ? start_second : 16'h0000);
     end
   end
 
@@ -397,15 +425,18 @@ module seg_run_extract
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_beats <= '0;
+      long_beat <= 1'b0;
       run_count <= '0;
       run_over <= 1'b0;
       over_sent <= 1'b0;
     end else begin
       if (load && !beat_mark && !long_beat) begin
         line_beats <= line_beats + 1'b1;
+        long_beat <= (line_beats == BEATS_MAX - 9'd1);
       end
       if (step_line) begin
         line_beats <= '0;
+        long_beat <= 1'b0;
         run_count <= '0;
         run_over <= 1'b0;
         over_sent <= 1'b0;
@@ -456,13 +487,13 @@ module seg_run_extract
         if (load && beat_mark) begin
           page_flags[PAGE_OVERRUN] <= 1'b1;
         end
-        if (ev_run_overflow) begin
+        if (run_overflow) begin
           page_flags[PAGE_RUN_OVERFLOW] <= 1'b1;
         end
-        if (ev_y_overflow) begin
+        if (y_overflow) begin
           page_flags[PAGE_Y_OVERFLOW] <= 1'b1;
         end
-        if (ev_line_long) begin
+        if (line_long) begin
           page_flags[PAGE_LINE_LONG] <= 1'b1;
         end
       end
