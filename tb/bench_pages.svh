@@ -170,7 +170,8 @@
 
   // a short page: two text blocks and a rule, 24 lines of 24 beats
   task automatic draw_short_page();
-    add_rect(new_group(), 10, 29, 2, 11);
+    // the first block ends at x = 32, where bit 5 alone is set in its xmax
+    add_rect(new_group(), 13, 32, 2, 11);
     add_rect(new_group(), 200, 215, 3, 9);
     add_rect(new_group(), 40, 339, 18, 18);
   endtask

@@ -1115,6 +1115,38 @@
                16'h0001 << INT_LABEL_EXHAUSTED);
   endtask
 
+  // a run that took a label, left of the run that makes that label a child on the same line, needs a parent
+  // hop on the next line. Dots open labels 0 to 250 on line 0 and 253 to 452 on line 1, so the losers are 252
+  // and 455. The second hop comes right after a read of label 453 (the column), which it must not reuse.
+  task automatic child_hop(input int x, input int y);
+    int shape;
+    shape = new_group();
+    add_rect(shape, x + 60, x + 60, y - 2, y);
+    add_rect(shape, x, x + 10, y - 1, y - 1);
+    add_rect(shape, x, x, y, y + 3);
+    add_rect(shape, x + 10, x + 10, y, y);
+    add_rect(shape, x + 10, x + 60, y + 1, y + 1);
+    add_rect(shape, x - 10, x, y + 3, y + 3);
+  endtask
+
+  task automatic label_groups_page();
+    new_stream();
+    new_page();
+    for (int k = 0; k <= 250; k++) add_rect(-1, 10 * k, 10 * k, 0, 0);
+    for (int k = 0; k < 200; k++) add_rect(-1, 2620 + 10 * k, 2620 + 10 * k, 1, 1);
+    add_rect(new_group(), 4620, 4620, 1, 6);
+    child_hop(2540, 2);
+    child_hop(4640, 3);
+
+    set_thresholds(1, 0, 0, 8191, 128);
+    build_lines(0, 7, 294, 1'b1);
+
+    // line 1 walks 252 runs above and opens 203 labels, more than the labeler takes at the full beat rate
+    for (int i = 294; i < 2 * 294; i++) beat_mem[i][23:20] = 4'd1;
+    expect_groups(7, 8'h00);
+    send_and_compare(0, beat_count, "children in label groups 7 and 14");
+  endtask
+
   task automatic run_labels();
     int boxes [8][4];
 
@@ -1149,6 +1181,7 @@
     glyph_page(4, boxes, "run under three runs");
 
     exhaustion_page();
+    label_groups_page();
 
     // the model's labeler cases
     run_case("glyph_o");
