@@ -89,8 +89,10 @@ run (``+test=NAME``) or the check that covers the row.
        A balanced TCK tree inserts 1.0 to 1.3 ns and misses it.
      - medium
      - TDO register clocked from its own unbalanced branch off the TCK pad,
-       tri-state TDO pad beside it.
-     - ``jtag``, sign-off timing of ``jtag_tdo``
+       tri-state TDO pad beside it. Run route_02 still reads -1.81 ns after
+       the clock tree, because the two pads alone take 4.4 ns of the 4.75 ns
+       window at the slow corner, so the finding stays open.
+     - ``jtag``, sign-off timing of ``jtag_tdo`` (not run yet), route_02
    * - R10
      - The 16 mA pad's Liberty capacitance limit of 2.1 pF is below the
        5 pF board load, so 21 outputs fail the electrical check.

@@ -105,6 +105,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # passes, since later passes cannot clear an overflowed route and each takes most of an hour here
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 4
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

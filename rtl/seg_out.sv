@@ -96,13 +96,16 @@ module seg_out
   logic pop_done;
 
   assign pop = (pop_request != pop_done);
-  assign idle = (count == '0) & !pop;
 
+  // idle is registered, so the toggle from the divided clock reaches only local flops; it is
+  // read by the BIST grant, which waits for 15 quiet cycles, and by the status register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_done <= 1'b0;
+      idle <= 1'b1;
     end else begin
       pop_done <= pop_request;
+      idle <= (count == '0) & !pop;
     end
   end
 

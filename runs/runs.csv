@@ -9,3 +9,6 @@ place_dp,-10.581,-8076.81,-0.686,,,1553920,94293,20578cf,place_04: merger contro
 cts,,,,,,,,uncommitted,route_01: trial; tdo -3.28 ns behind the tck tree; scan 4 chains of 3350 flops
 grt,,,,overflow (stopped),,,,uncommitted,route_01: vertical overflow over the logic cloud at density 0.65; stopped at extra iteration 6
 place_dp,-5.150,-2303.68,-0.689,,,1639238,99704,c6c0d40,place_05: labeler scanner and pixel FIFO read mux lead; merger state decode gone
+place_dp,-7.539,-6459.74,-0.568,,,1653891,100779,3078cb2,route_02: density 0.50 spreads the cells over the L; extractor open and labeler skip lead before repair
+cts,-0.719,-5.48,-0.488,,,,,3078cb2,route_02: after the tree and repair (func mode, placement parasitics, hold read at the slow corner only); tdo -1.81 ns
+grt,,,,overflow (stopped),,,,3078cb2,route_02: no convergence in ten extra iterations; 102564 overflow in the first 20000 markers
