@@ -12,3 +12,4 @@ place_dp,-5.150,-2303.68,-0.689,,,1639238,99704,c6c0d40,place_05: labeler scanne
 place_dp,-7.539,-6459.74,-0.568,,,1653891,100779,3078cb2,route_02: density 0.50 spreads the cells over the L; extractor open and labeler skip lead before repair
 cts,-0.719,-5.48,-0.488,,,,,3078cb2,route_02: after the tree and repair (func mode, placement parasitics, hold read at the slow corner only); tdo -1.81 ns
 grt,,,,overflow (stopped),,,,3078cb2,route_02: no convergence in ten extra iterations; 102564 overflow in the first 20000 markers
+cts,-0.865,-4.57,-0.089,,,1847638,106102,f56a3c7,cts_01: after the tree and repair (func mode, placement parasitics, hold at the slow corner only); labeler line-end flags lead; tdo -1.79 ns
