@@ -56,6 +56,10 @@ The worst ``clk`` path moved by placement rather than by the RTL change: the
 labeler's group flags were at -0.06 ns in route_02. The bar of -0.42 ns is
 still missed by 0.45 ns on one path group.
 
+The scan-shift and reset netlist simulations (``make netlist-sims`` on this
+run's ``4_1_cts.odb``) passed: all four chains shifted bit for bit over 3,733
+clocks, and no control output was unknown after reset.
+
 Not checked
 ===========
 
