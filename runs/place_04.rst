@@ -14,8 +14,8 @@ checkout::
    make -k placed-check early floorplan-check THREADS=4
 
 Timing was then read at the slow corner with placement parasitics and ideal
-clocks, with the project SDC in the flow's mode (``build/lead/sta/sta3.tcl``,
-kept outside the repository).
+clocks, with the project SDC in the flow's mode, by a short OpenSTA script
+kept in the build folder, outside the repository.
 
 Diagnosis
 =========
