@@ -101,12 +101,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # routing: a route that still overflows goes on to the detailed router, whose markers then count
 # in sign-off; timing repair on global-route parasitics is left out while the clock misses, since
-# each round reroutes the design; while global routing overflows, detailed routing stops after four
-# passes, since later passes cannot clear an overflowed route and each takes most of an hour here
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# each round reroutes the design; detailed routing stops after 20 passes, which bounds a run
+# that cannot converge to about two hours here
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export USE_FILL = 1

@@ -3,7 +3,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 4
-set band [expr {100 * $dbu}]
+# bands of 50 um: a step between neighbours in a band then costs about 17 um of upright wire on average
+set band [expr {50 * $dbu}]
 
 proc pad_core_net {block port pin} {
   set bterm [$block findBTerm $port]
@@ -30,12 +31,23 @@ foreach name $clock_order {
   dict set groups $name {}
 }
 
+# a flop behind a clock gate belongs to the clock that feeds the gate
+proc root_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
 set skipped 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [[[$inst findITerm CLK] getNet] getName]
+  set clock [[root_clock_net $inst] getName]
   if {![dict exists $groups $clock]} {
     incr skipped
     continue
@@ -60,7 +72,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set total 0
 foreach name $clock_order {
   set flops {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 [dict get $groups $name]]] {
+  # lsort is stable, so the last sort decides: by band, then along the band (x, or -x on odd bands)
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $groups $name]]] {
     lappend flops [lindex $entry 2]
   }
   set count [llength $flops]
@@ -93,10 +106,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous "NULL"
 
   foreach flop [lindex $chains $chain] {
-    set clock_net [[$flop findITerm CLK] getNet]
+    set clock_net [root_clock_net $flop]
 
     # a lockup latch, open while the launching clock is low, where the chain changes clock
-    if {$previous != "NULL" && [[[$previous findITerm CLK] getNet] getName] ne [$clock_net getName]} {
+    if {$previous != "NULL" && [[root_clock_net $previous] getName] ne [$clock_net getName]} {
       if {$high_net == "NULL"} {
         set high_cell [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
         set high_net [odb::dbNet_create $block scan_lockup_high]
@@ -107,13 +120,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] "scan_lockup_$latches"]
       set latch_net [odb::dbNet_create $block "scan_lockup_${latches}_q"]
       [$latch findITerm D] connect $shift_net
-      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [root_clock_net $previous]
       [$latch findITerm RESET_B] connect $high_net
       [$latch findITerm Q] connect $latch_net
       $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
       set shift_net $latch_net
-      puts $chains_file "$chain lockup [$latch getName] [[[$previous findITerm CLK] getNet] getName]"
+      puts $chains_file "$chain lockup [$latch getName] [[root_clock_net $previous] getName]"
       incr latches
     }
 

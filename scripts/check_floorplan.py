@@ -18,6 +18,9 @@ SIDES = ("WEST", "SOUTH", "NORTH", "EAST")
 MIN_CHANNEL_UM = 40.0
 MIN_FREE_TRACKS = 0.5
 UTIL_RANGE = (0.40, 0.60)
+CHAIN_COUNT = 4
+CHAIN_BALANCE = 1.02
+MEAN_LINK_UM = 60.0
 
 
 def pin_side(inst):
@@ -39,6 +42,60 @@ def pin_side(inst):
              "R90": {"S": "E", "E": "N", "N": "W", "W": "S"},
              "R270": {"S": "W", "W": "N", "N": "E", "E": "S"}}
     return turns.get(inst.getOrient(), {}).get(side, side)
+
+
+def pin_xy(iterm):
+    found, x, y = iterm.getAvgXY()
+    if not found:
+        box = iterm.getInst().getBBox()
+        x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    return x, y
+
+
+def trace_chain(block, index):
+    """Flops and link lengths of one chain, from its scan-in pad to its scan-out multiplexer."""
+    pad_net = block.findBTerm(f"pix_data[{index}]").getNet()
+    net = None
+    for iterm in pad_net.getITerms():
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith("sg13g2_IOPad"):
+            net = inst.findITerm("p2c").getNet()
+            source = pin_xy(inst.findITerm("p2c"))
+    if net is None:
+        return None
+    flops = 0
+    links = []
+    seen = set()
+    while True:
+        step = None
+        nets = [net]
+        while nets and step is None:
+            for iterm in nets.pop(0).getITerms():
+                inst = iterm.getInst()
+                pin = iterm.getMTerm().getName()
+                master = inst.getMaster().getName()
+                if pin == "SCD" and master.startswith("sg13g2_sdf"):
+                    step = (iterm, "Q", True)
+                elif pin == "D" and inst.getName().startswith("scan_lockup_"):
+                    step = (iterm, "Q", False)
+                elif pin == "A1" and inst.getName() == f"scan_out_mux_{index}":
+                    return flops, links
+                elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master) and iterm.isInputSignal():
+                    if inst.findITerm("X").getNet() is not None:
+                        nets.append(inst.findITerm("X").getNet())
+        if step is None or step[0].getInst().getName() in seen:
+            return None
+        iterm, output, is_flop = step
+        inst = iterm.getInst()
+        seen.add(inst.getName())
+        x, y = pin_xy(iterm)
+        if flops or not is_flop:
+            links.append(abs(x - source[0]) + abs(y - source[1]))
+        flops += 1 if is_flop else 0
+        source = pin_xy(inst.findITerm(output))
+        net = inst.findITerm(output).getNet()
+        if net is None:
+            return None
 
 
 def main():
@@ -232,6 +289,28 @@ def main():
         check.miss(f"scan flops {flops['scan']} of {total_flops} (plain {flops['plain']})")
     else:
         check.note(f"scan flops {flops['scan']}, plain {flops['plain']}")
+
+    # chains: balanced, and stitched so that a link is short on average
+    lengths = []
+    for index in range(CHAIN_COUNT):
+        traced = trace_chain(block, index)
+        if traced is None:
+            check.miss(f"scan chain {index} does not run from pix_data[{index}] to scan_out_mux_{index}")
+            continue
+        count, links = traced
+        lengths.append(count)
+        mean = sum(links) / len(links) / dbu if links else 0.0
+        longest = max(links) / dbu if links else 0.0
+        text = f"scan chain {index}: {count} flops, mean link {mean:.1f} um, longest {longest:.0f} um"
+        if not links or mean > MEAN_LINK_UM:
+            check.miss(text + f" (mean over {MEAN_LINK_UM:.0f} um)")
+        else:
+            check.note(text)
+    if len(lengths) == CHAIN_COUNT:
+        if sum(lengths) < 0.99 * flops["scan"]:
+            check.miss(f"chains hold {sum(lengths)} of {flops['scan']} scan flops")
+        if max(lengths) > CHAIN_BALANCE * min(lengths):
+            check.miss(f"chains unbalanced: {min(lengths)} to {max(lengths)} flops")
 
     # signal routing layers
     low, high = config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"]
