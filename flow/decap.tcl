@@ -1,5 +1,7 @@
 # decap before detailed routing, sized to 8.5% of the standard-cell area; each cell's capacitance is
 # given as its area, so the target is an area
+source $::env(ORONTES_FLOW_DIR)/corner_rails.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0

@@ -87,3 +87,4 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 931 "macro grid links: $bridges TopMetal1 bridges, $links vias onto macro straps,\
  $dropped via and fill shapes of the other net taken from under the bridges"
+source $::env(ORONTES_FLOW_DIR)/corner_rails.tcl
