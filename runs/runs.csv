@@ -13,3 +13,8 @@ place_dp,-7.539,-6459.74,-0.568,,,1653891,100779,3078cb2,route_02: density 0.50 
 cts,-0.719,-5.48,-0.488,,,,,3078cb2,route_02: after the tree and repair (func mode, placement parasitics, hold read at the slow corner only); tdo -1.81 ns
 grt,,,,overflow (stopped),,,,3078cb2,route_02: no convergence in ten extra iterations; 102564 overflow in the first 20000 markers
 cts,-0.865,-4.57,-0.089,,,1847638,106102,f56a3c7,cts_01: after the tree and repair (func mode, placement parasitics, hold at the slow corner only); labeler line-end flags lead; tdo -1.79 ns
+place_dp,-5.508,-4553.47,-0.676,,,1648705,100195,408da11,route_03: scan chains by band (mean link 35 um); before repair; the labeler scanner leads
+cts,-0.413,-2.19,-0.212,,,1831568,105273,408da11,route_03: after the tree and repair (func mode, placement parasitics, slow corner); labeler line-end flags lead; tdo -1.78 ns; hold on the output unit's divided-clock registers
+grt,,,,0,,,,082c73b,route_03: converged after 21 extra iterations; 10.1 m of wire; rail under the held corner restored before decap
+place_dp,-5.675,-2339.90,-0.688,,,1516104,85210,622c4d2,cts_02: 140 clock gates; before repair
+cts,-1.772,-165.6,-0.443,,,1740077,91631,622c4d2,cts_02: gated branches clocked 0.9 ns early; output head register behind hold delay cells; gates reverted in 3de35f0
