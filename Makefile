@@ -8,14 +8,14 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: bench-long route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: coverage eco bench-long route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
 
-# mutants and the layout checks run side by side, four threads each
+# mutants, coverage (from RTL freeze on) and the layout checks run side by side, four threads each
 ci: check
-	$(MAKE) -j 2 mutants layout-checks
+	$(MAKE) -j 3 mutants coverage layout-checks
 
 layout-checks: place-gp
 	$(MAKE) -k placed-check early floorplan-check
@@ -46,6 +46,9 @@ signoff-function:
 
 mutants:
 	signoff run signoff/orontes_seg.toml --only mutants --out $(BUILD)/signoff/mutants -j $(THREADS)
+
+coverage:
+	signoff run signoff/orontes_seg.toml --only coverage --out $(BUILD)/signoff/coverage -j $(THREADS)
 
 bsdl:
 	$(PYTHON) scripts/make_bsdl.py --check
@@ -82,6 +85,19 @@ final:
 
 $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb:
 	$(FLOW) finish
+
+# timing eco on the routed database, into the flow variant eco (trial: not yet part of make signoff)
+ECO_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/orontes_seg/eco
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	ECO_THREADS=$(THREADS) ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
+		ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc \
+		PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
+		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 \
+		MAX_ROUTING_LAYER=Metal5 ORONTES_FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init flow/eco.tcl
 
 # finished layout: the kit's seal ring and base-layer fill over the flow's GDS
 GDS_DIR := $(BUILD)/gds
@@ -120,7 +136,7 @@ handoff: gds
 
 # the project's own checks on the final layout and netlist
 layout-final-check:
-	openroad -python -exit scripts/check_layout.py -- --odb $(FLOW_RESULTS)/6_final.odb \
+	openroad -python -exit scripts/check_layout.py -- --odb $(FLOW_RESULTS)/6_final.odb --def $(FLOW_RESULTS)/6_final.def \
 		--gds $(GDS_DIR)/orontes_seg.gds --config flow/config.mk
 
 NETSIM_DB ?= $(FLOW_RESULTS)/6_final.odb

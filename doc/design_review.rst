@@ -89,10 +89,10 @@ run (``+test=NAME``) or the check that covers the row.
        A balanced TCK tree inserts 1.0 to 1.3 ns and misses it.
      - medium
      - TDO register clocked from its own unbalanced branch off the TCK pad,
-       tri-state TDO pad beside it. Run route_02 still reads -1.81 ns after
-       the clock tree, because the two pads alone take 4.4 ns of the 4.75 ns
-       window at the slow corner, so the finding stays open.
-     - ``jtag``, sign-off timing of ``jtag_tdo`` (not run yet), route_02
+       tri-state TDO pad beside it. The sign-off run on route_03 reads
+       -1.30 ns on ``jtag_tdo`` at the slow corner, because the two pads
+       alone take 4.4 ns of the 4.75 ns window, so the finding stays open.
+     - ``jtag``, sign-off timing of ``jtag_tdo`` (route_03 sign-off run)
    * - R10
      - The 16 mA pad's Liberty capacitance limit of 2.1 pF is below the
        5 pF board load, so 21 outputs fail the electrical check.
@@ -106,7 +106,8 @@ run (``+test=NAME``) or the check that covers the row.
      - medium
      - Macro grid of horizontal TopMetal2 straps across the pins with small
        via stacks.
-     - CI floorplan check of free Metal5 tracks, global route
+     - CI floorplan check of free Metal5 tracks (94 to 97% free), global
+       route of route_03 (no overflow)
    * - S1
      - A second table access per run for the closure check held the labeler
        to half rate, so halftone lines of 450 runs lost pixels.

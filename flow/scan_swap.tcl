@@ -8,8 +8,9 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# test access, clock generation and synchronizer stages stay off the chains
-set excluded {^u_tap\.|^u_boundary\.|^u_clock_reset\.|\.stage\[[0-9]+\]}
+# test access, clock generation and both stages of every synchronizer stay off the chains; the
+# database escapes the brackets of a bit index, and synthesis names the last stage after the output q
+set excluded {^u_tap\.|^u_boundary\.|^u_clock_reset\.|_sync\.(stage|q)(\\?\[[0-9]+\\?\])?\$}
 
 # the scan enable is the core side of the pad on port scan_en
 set scan_enable "NULL"

@@ -21,6 +21,7 @@ UTIL_RANGE = (0.40, 0.60)
 CHAIN_COUNT = 4
 CHAIN_BALANCE = 1.02
 MEAN_LINK_UM = 60.0
+SYNC_STAGE = re.compile(r"_sync\.(stage|q)(\\?\[[0-9]+\\?\])?\$")
 
 
 def pin_side(inst):
@@ -66,6 +67,7 @@ def trace_chain(block, index):
     flops = 0
     links = []
     seen = set()
+    synchronizers = []
     while True:
         step = None
         nets = [net]
@@ -79,7 +81,7 @@ def trace_chain(block, index):
                 elif pin == "D" and inst.getName().startswith("scan_lockup_"):
                     step = (iterm, "Q", False)
                 elif pin == "A1" and inst.getName() == f"scan_out_mux_{index}":
-                    return flops, links
+                    return flops, links, synchronizers
                 elif pin == "A" and re.match(r"sg13g2_(buf|dlygate)", master) and iterm.isInputSignal():
                     if inst.findITerm("X").getNet() is not None:
                         nets.append(inst.findITerm("X").getNet())
@@ -88,6 +90,8 @@ def trace_chain(block, index):
         iterm, output, is_flop = step
         inst = iterm.getInst()
         seen.add(inst.getName())
+        if SYNC_STAGE.search(inst.getName()):
+            synchronizers.append(inst.getName())
         x, y = pin_xy(iterm)
         if flops or not is_flop:
             links.append(abs(x - source[0]) + abs(y - source[1]))
@@ -297,7 +301,10 @@ def main():
         if traced is None:
             check.miss(f"scan chain {index} does not run from pix_data[{index}] to scan_out_mux_{index}")
             continue
-        count, links = traced
+        count, links, synchronizers = traced
+        if synchronizers:
+            check.miss(f"scan chain {index} holds {len(synchronizers)} synchronizer stages, "
+                       f"first {synchronizers[0]}")
         lengths.append(count)
         mean = sum(links) / len(links) / dbu if links else 0.0
         longest = max(links) / dbu if links else 0.0

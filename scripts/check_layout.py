@@ -82,7 +82,9 @@ def check_database(check, block, config):
     planned_core = to_dbu(config["CORE_AREA"])
     corner = to_dbu(config["HELD_CORNER_AREA"])
     l_area = None
-    if planned_core != core:
+    # the flow trims the core to whole rows, so an edge may sit up to one row short of the plan
+    row_height = min((row.getSite().getHeight() for row in block.getRows()), default=0)
+    if len(planned_core) != 4 or any(abs(a - b) >= row_height for a, b in zip(planned_core, core)):
         check.cannot(f"utilization of the L: CORE_AREA {config['CORE_AREA']} is not the "
                      f"database core {' '.join(f'{v / dbu:g}' for v in core)}")
     elif len(corner) != 4 or not overlap(core, corner):
@@ -260,15 +262,45 @@ def check_topmetal2(check, path, design_name):
               f"({box.center().x * layout.dbu:.2f}, {box.center().y * layout.dbu:.2f}) um")
 
 
+def check_signal_layers(check, def_path, top_layer):
+    """Routed signal wires in the DEF's NETS section stay at or below the top signal layer."""
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    allowed = set(order[:order.index(top_layer) + 1])
+    above = {}
+    segments = 0
+    in_nets = False
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", line):
+                segments += 1
+                if layer not in allowed:
+                    above[layer] = above.get(layer, 0) + 1
+    if segments == 0:
+        check.cannot(f"signal layers: no routed segment in {def_path}")
+    elif above:
+        check.miss(f"signal layers: segments above {top_layer}: {above}")
+    else:
+        check.note(f"signal layers: {segments} routed segments, none above {top_layer}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb")
     parser.add_argument("--gds")
+    parser.add_argument("--def", dest="def_path")
     parser.add_argument("--config", required=True)
     parser.add_argument("--part", choices=("all", "odb", "gds"), default="all")
     args = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
-    config = read_config(args.config, ["CORE_AREA", "HELD_CORNER_AREA", "DESIGN_NAME"])
+    config = read_config(args.config, ["CORE_AREA", "HELD_CORNER_AREA", "DESIGN_NAME",
+                                       "MAX_ROUTING_LAYER"])
     check = Check()
 
     if args.part in ("all", "odb"):
@@ -277,6 +309,12 @@ def main():
             check.cannot(f"utilization, decap and spares: {reason}")
         else:
             check_database(check, block, config)
+
+    if args.part in ("all", "odb"):
+        if args.def_path:
+            check_signal_layers(check, args.def_path, config["MAX_ROUTING_LAYER"])
+        else:
+            check.cannot("signal layers: no DEF given")
 
     if args.part in ("all", "gds"):
         if args.gds:

@@ -14,8 +14,12 @@ if {$part eq "views"} {
   foreach macro $macros {
     lappend masters $kit/sg13g2_sram/cdl/RM_IHPSG13_${macro}_c2_bm_bist.cdl
   }
-  cdl read_masters $masters
-  cdl out $out/orontes_seg.cdl
+  # the bond pad is metal only and the kit gives it no netlist, so it gets an empty subcircuit
+  set stub [open $out/bondpad.cdl w]
+  puts $stub ".SUBCKT bondpad_70x70 pad\n.ENDS"
+  close $stub
+  lappend masters $out/bondpad.cdl
+  write_cdl -masters $masters $out/orontes_seg.cdl
   exit
 }
 

@@ -56,6 +56,24 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
+# the boundary register samples every signal pad on tck in SAMPLE/PRELOAD and EXTEST, with no
+# relation to the functional clocks; the values are only shifted out
+[[crossing]]
+scheme = "other"
+from = ["clk", "pix_clk", "pix_data", "pix_eol", "pix_eop", "pix_valid", "rst_n", "spi_sclk", "spi_cs_n",
+        "spi_mosi", "out_stop", "u_clock_reset.out_clk_forward", "u_core.u_out.out_data",
+        "u_core.u_out.out_last", "u_core.u_out.out_valid", "u_core.u_spi_regs.irq", "u_core.u_spi_regs.spi_miso"]
+to = ["u_boundary.chain"]
+reason = "boundary-scan capture of the pads on tck, which the test procedure reads only after the functional clocks are stopped or the pins held"
+
+# in EXTEST the pads are driven from the boundary update stage; the instruction that selects it is
+# loaded in Update-IR, while the functional outputs are not in use
+[[crossing]]
+scheme = "other"
+from = ["u_boundary.update_out", "u_tap.instruction"]
+to = ["out_data", "out_last", "out_valid"]
+reason = "EXTEST drives the output pads from the tck-clocked update stage; the pads are not read in functional timing during EXTEST"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -72,6 +90,37 @@ reason = "in test mode the reset synchronizers are bypassed so the tester contro
 scheme = "synchroniser"
 from = ["spi_sclk", "spi_cs_n", "spi_mosi", "out_stop"]
 reason = "outside pins with no clock relation, each into a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "the TAP reset is asynchronous by IEEE 1149.1 and clears the tck registers, the boundary update stages and the acknowledge synchronizer directly, with no synchronizer of its own"
+
+# the pixel FIFO's Gray pointers and the BIST handshake between tck and clk; synthesis merges the top
+# bit of the write pointer's Gray and binary counts, which are equal
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_pixel_in.write_gray", "u_core.u_pixel_in.write_bin[6]", "u_core.u_pixel_in.read_gray",
+        "u_core.u_mbist.acknowledge", "u_tap.mbist_request"]
+reason = "Gray-coded FIFO pointers and the four-phase BIST request and acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_pixel_in.storage"]
+to = ["u_core.u_pixel_in.beat_entry"]
+reason = "pixel FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.mbist_inject_macro", "u_tap.mbist_inject_enable"]
+to = ["u_core.u_mbist.inject_macro_run", "u_core.u_mbist.inject_enable_run"]
+reason = "fail-injection settings, held in the TAP while the request is up and taken by the BIST when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.done", "u_core.u_mbist.fail", "u_core.u_mbist.pass"]
+to = ["u_tap.result_held"]
+reason = "BIST result, held stable while the acknowledge is high and taken by the TAP when the synchronized acknowledge arrives"
 
 # scan chains, lockup latches and the scan-out multiplexers are added by the layout flow
 [[inserted]]
