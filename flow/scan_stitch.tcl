@@ -34,10 +34,9 @@ foreach name $clock_order {
 # a flop behind a clock gate belongs to the clock that feeds the gate
 proc root_clock_net {inst} {
   set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm CLK] getNet]
-    }
+  set driver [$net getFirstOutput]
+  if {$driver != "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]} {
+    return [[[$driver getInst] findITerm CLK] getNet]
   }
   return $net
 }

@@ -116,3 +116,70 @@ connected. The same script now runs after the grid is built.
 
 Decap then placed 13,141 cells for the 8.5% target (155,889 um² on
 1,833,985 um² of cells).
+
+Detailed routing and finishing
+==============================
+
+Detailed routing ended clean in its fifth pass (36,937, 11,460, 9,778, 90
+and 0 markers), after 61 minutes at eight threads. Three rounds of antenna
+repair followed (27, 2 and 1 violations; 55 diodes), each with another
+detailed route, and the last check found no violation. The stage took two
+hours in all. Signal wire is 7.82 m (Metal2 2.14 m, Metal3 2.58 m, Metal4
+1.55 m, Metal5 1.55 m) with 808,705 vias. The flow's fill and
+``make gds`` (seal ring, Activ and GatPoly fill) followed.
+
+Routed timing
+=============
+
+Timing was read on ``6_final.odb`` with the flow's extraction
+(``6_final.spef``), functional mode, one corner at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree (placement parasitics)
+     - Global route (its parasitics, ``5_1_grt.odb``)
+     - Routed (extracted)
+   * - Worst setup slack, ``clk``, slow corner
+     - -0.413 ns
+     - -6.80 ns
+     - -13.02 ns
+   * - Total negative setup slack, slow corner
+     - -2.19 ns
+     - -339.8 ns
+     - -804.3 ns
+   * - Worst hold slack, slow / fast corner
+     - -0.212 / -0.138 ns
+     - not read
+     - -0.381 / -0.473 ns
+
+The worst paths run through nets of 0.37 to 0.53 pF, each driven by a small
+gate::
+
+   -13.015 u_core.u_merger.cand_left[*] -> u_core.u_merger.u_box_grid.wdata_q[*]
+           _306488_/Y  0.465 pF  2.824 ns
+           _306501_/Y  0.457 pF  5.464 ns
+           _306578_/Y  0.534 pF  5.315 ns
+    -8.006 u_core.u_pixel_in.read_select[*] -> u_core.u_pixel_in.beat_entry[*]
+           _270481_/Y  0.374 pF  6.542 ns
+
+Each of these nets joins a cell in the channel between the two south macro
+rows (y = 535 to 611 um) to one above the upper row (y = 864 to 1,019 um).
+Their half-perimeter is 300 to 500 um, but no upright wire can cross a macro,
+so the router took them round the end of the upper row: 1.9 to 2.5 mm each.
+112 nets were routed over three times their half-perimeter plus 500 um. The
+placer judges wire by half-perimeter and does not see the detour, and the
+repair after the tree uses the same estimate, so the cost first shows at
+global route, where this flow does no timing repair.
+
+The cause is the floorplan's stacked pairs: the lower macro of each pair
+faces the shared channel, so its logic and everything that reaches it must
+leave the channel at the row's ends. The next floorplan needs every macro's
+pin edge to face the open logic of its arm (no macro row closing a channel
+against another), and the flow needs timing repair at global route.
+
+Hold misses at both corners: the pixel FIFO's scan links (-0.473 ns fast,
+-0.381 ns slow, storage entry to storage entry through ``SCD``) and the
+output unit's descriptor storage into the output registers on the divided
+clock (-0.137 ns fast, -0.234 ns slow).

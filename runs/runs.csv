@@ -18,3 +18,7 @@ cts,-0.413,-2.19,-0.212,,,1831568,105273,408da11,route_03: after the tree and re
 grt,,,,0,,,,082c73b,route_03: converged after 21 extra iterations; 10.1 m of wire; rail under the held corner restored before decap
 place_dp,-5.675,-2339.90,-0.688,,,1516104,85210,622c4d2,cts_02: 140 clock gates; before repair
 cts,-1.772,-165.6,-0.443,,,1740077,91631,622c4d2,cts_02: gated branches clocked 0.9 ns early; output head register behind hold delay cells; gates reverted in 3de35f0
+route,,,,0,0,,,082c73b,route_03: detailed routing clean in five passes; three antenna rounds (55 diodes); 7.82 m of signal wire
+final,-13.015,-804.31,-0.473,0,0,,,082c73b,route_03: extracted; nets routed round the stacked macro pairs (slow setup; hold at the fast corner)
+eco,-6.403,,,,,,,a355210,eco trial on route_03 (flow/eco.tcl): repair_design and setup repair; not signed off
+signoff,-15.186,,-0.903,0,,,,082c73b,signoff_01: whole run in three modes and corners; SIGNOFF FAIL; misses in signoff/pending
