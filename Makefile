@@ -86,11 +86,15 @@ final:
 $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb:
 	$(FLOW) finish
 
-# timing eco on the routed database, into the flow variant eco (trial: not yet part of make signoff)
+# timing eco on the routed database (flow/eco.tcl), into the flow variant eco, whose final report and
+# GDS are the chip's
 ECO_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/orontes_seg/eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_ECO := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
 
-eco:
+eco: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	ECO_THREADS=$(THREADS) ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
@@ -98,6 +102,11 @@ eco:
 		PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
 		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 \
 		MAX_ROUTING_LAYER=Metal5 ORONTES_FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init flow/eco.tcl
+
+# the final report (netlist, DEF, extraction) and the GDS of the eco variant
+$(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_ECO) do-6_report do-gds
 
 # finished layout: the kit's seal ring and base-layer fill over the flow's GDS
 GDS_DIR := $(BUILD)/gds
@@ -111,7 +120,7 @@ $(GDS_DIR)/sealring.gds: flow/config.mk
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(word 1,$(DIE_SIZE)) -rd height=$(word 2,$(DIE_SIZE)) -rd output=$(CURDIR)/$@
 
-$(GDS_DIR)/orontes_seg.gds: $(FLOW_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds scripts/finish_gds.py
+$(GDS_DIR)/orontes_seg.gds: $(ECO_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds scripts/finish_gds.py
 	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@
 
 # the kit's density deck alone, for fill work; sign-off runs the whole deck
@@ -120,7 +129,7 @@ gds-density: $(GDS_DIR)/orontes_seg.gds
 		--mp=1 --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density
 
 HANDOFF := $(BUILD)/handoff
-FINAL_ENV := FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+FINAL_ENV := FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
 	ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc
 
 handoff: gds
@@ -128,18 +137,18 @@ handoff: gds
 	for part in views slow typ fast; do \
 		$(FINAL_ENV) HANDOFF_PART=$$part openroad -exit -no_init -threads $(THREADS) scripts/handoff.tcl \
 			> $(HANDOFF)/$$part.log 2>&1 || exit 1; done
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/orontes_seg.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/orontes_seg.spef
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/orontes_seg.v
+	cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/orontes_seg.spef
 	cp constraints/*.sdc $(HANDOFF)/
 	cp views/orontes_seg.bsd $(HANDOFF)/
 	cp $(GDS_DIR)/orontes_seg.gds $(HANDOFF)/
 
 # the project's own checks on the final layout and netlist
 layout-final-check:
-	openroad -python -exit scripts/check_layout.py -- --odb $(FLOW_RESULTS)/6_final.odb --def $(FLOW_RESULTS)/6_final.def \
+	openroad -python -exit scripts/check_layout.py -- --odb $(ECO_RESULTS)/6_final.odb --def $(ECO_RESULTS)/6_final.def \
 		--gds $(GDS_DIR)/orontes_seg.gds --config flow/config.mk
 
-NETSIM_DB ?= $(FLOW_RESULTS)/6_final.odb
+NETSIM_DB ?= $(ECO_RESULTS)/6_final.odb
 NETSIM_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
 
 netlist-sims:

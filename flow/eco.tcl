@@ -1,22 +1,45 @@
-# timing eco on the filled, routed database, one session per corner
-# rounds, slow and fast unless ECO_CORNERS is set
-# the script runs itself once per corner, because with several corners in one session the divided clock takes
-# the slow corner's latency at the fast one, and hold repair then works on paths that sign-off does not see
+# timing eco on the filled, routed database, one session per round
+# a round is CORNER:MODE. Setup and design rules are repaired in the slow func rounds, hold in every
+# round: slow func (after removing the flow's hold buffers behind the divided clock's registers), slow
+# scan_shift (the pixel pointers into their synchronizers, timed only in the scan modes), and slow func
+# again (setup that rerouting and extraction took back: -0.360 ns after the first round on route_06).
+# Hold at the fast corner was met in signoff_02 in every mode, so no fast round is run by default
+# ('fast:func' in ECO_ROUNDS adds one). ECO_ROUNDS replaces the list; ECO_START (default 1) starts from a later round, with
+# ECO_IN the output of the round before it and its extraction beside it (ECO_IN.spef).
+# The script runs itself once per round, because with several corners in one session the divided clock
+# takes the slow corner's latency at the fast one, and hold repair then works on paths that sign-off does
+# not see; the mode is read from the constraints, which name it when they are read.
+# The script must not be edited while it runs: its sessions read it again, and one stopped on a
+# half-read line after an edit.
 if {![info exists ::env(ECO_CORNER)]} {
-  set corners {slow fast}
-  if {[info exists ::env(ECO_CORNERS)]} {
-    set corners $::env(ECO_CORNERS)
+  set rounds {slow:func slow:scan_shift slow:func}
+  if {[info exists ::env(ECO_ROUNDS)]} {
+    set rounds $::env(ECO_ROUNDS)
+  }
+  set start 1
+  if {[info exists ::env(ECO_START)]} {
+    set start $::env(ECO_START)
   }
   set input $::env(ECO_IN)
   set spef ""
-  foreach corner $corners {
-    set output [file rootname $::env(ECO_OUT)]_$corner.odb
-    if {$corner eq [lindex $corners end]} {
+  if {$start > 1} {
+    set spef $input.spef
+  }
+  set index 0
+  foreach round $rounds {
+    lassign [split $round :] corner mode
+    incr index
+    if {$index < $start} {
+      continue
+    }
+    set output [file rootname $::env(ECO_OUT)]_${index}_${corner}_$mode.odb
+    if {$index == [llength $rounds]} {
       set output $::env(ECO_OUT)
     }
-    utl::info FLW 982 "eco round at the $corner corner: $input to $output"
-    exec env ECO_CORNER=$corner ECO_IN=$input ECO_OUT=$output ECO_ROUND_SPEF=$spef \
-      openroad -no_splash -exit -no_init [file normalize [info script]] >@ stdout 2>@ stderr
+    utl::info FLW 982 "eco round $index at the $corner corner in $mode: $input to $output"
+    exec env ECO_CORNER=$corner ECO_MODE=$mode ECO_INDEX=$index ECO_FIRST=[expr {$index == 1}] ECO_IN=$input \
+      ECO_OUT=$output ECO_ROUND_SPEF=$spef openroad -no_splash -exit -no_init [file normalize [info script]] \
+      >@ stdout 2>@ stderr
     set input $output
     set spef $output.spef
   }
@@ -43,7 +66,9 @@ foreach macro {1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16} {
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
-set ::env(SIGNOFF_MODE) func
+set mode $::env(ECO_MODE)
+set index [expr {[info exists ::env(ECO_INDEX)] ? $::env(ECO_INDEX) : 0}]
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
 source $platform/setRC.tcl
@@ -57,6 +82,36 @@ proc extract_and_report {spef} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+# buffers every output pin that breaks CHECK (max_slew or max_capacitance) on the parasitics read:
+# a CELL at the pin takes all of the pin's loads; pads' pins are left out, since sign-off holds them to
+# the board's limits
+proc buffer_violators {check cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -$check -violators -digits 4
+  set report [sta::redirect_string_end]
+  set buffered 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output" || [regexp {^(u|g)_pad} $name]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    # names are given, since without them the command crashed on a net with one load
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
+    incr buffered
+  }
+  utl::info FLW 991 "$buffered outputs over $check buffered with $cell"
+}
+
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # fill and filler cells come out, so that new cells can be placed and wired
@@ -83,7 +138,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 set drivers {}
-if {$corner eq "slow"} {
+set merged_nets {}
+if {$::env(ECO_FIRST)} {
   # hold buffers that the flow's two-corner repair put behind registers on the divided clock's
   # tree; a one-corner reading needs none of them, and hold is repaired again below, corner by corner
   set delay_cells {}
@@ -136,22 +192,145 @@ if {$corner eq "slow"} {
   }
 }
 
+# register clock pins left on a trunk net far from its buffer (4 of the pixel FIFO's read_select
+# registers hung 450 to 700 um from a level-9 buffer on route_06, 206 ps of slew at the typical corner
+# against 150) move to the nearest leaf net of the same tree with room under the fanout limit of 8;
+# repair below then sees their new latency. 0.16 ns at the slow corner is about 145 ps at the typical.
+set moved_clock_nets {}
+if {$::env(ECO_FIRST)} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[string match clknet_leaf_* [$net getName]]} {
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL"} {
+        lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+      }
+    }
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 0.16} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    if {[string match clknet_leaf_* [$old_net getName]]} {
+      utl::warn FLW 988 "[get_full_name $pin] is over 0.16 ns on a leaf net, left as it is"
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      # same tree: the leaf's name ends as the trunk's does
+      regsub {^clknet_[0-9_]+} [$old_net getName] {} trunk_suffix
+      regsub {^clknet_leaf_[0-9]+_} [$net getName] {} leaf_suffix
+      if {$trunk_suffix ne $leaf_suffix || [llength [$net getITerms]] > 8} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 989 "no leaf net of the tree of [$old_net getName] has room for [get_full_name $pin]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 990 "[get_full_name $pin] moved from [$old_net getName] to [$best getName],\
+ [format %.0f [expr {$best_distance / double($dbu)}]] um from its buffer"
+    foreach net [list $old_net $best] {
+      if {$net ni $moved_clock_nets} {
+        lappend moved_clock_nets $net
+      }
+    }
+  }
+  foreach net $moved_clock_nets {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+# the moved clock nets keep their extracted parasitics until this round's own extraction: the trunk's
+# is pessimistic, and each leaf's lacks only the new pin's wire. The moves come before the incremental
+# session, since inside it the resizer then stopped (EST-0104, route_06).
+
 # repair; only the nets whose pins change or move are rerouted
 global_route -start_incremental
+# the resizer estimates the nets that it changes from their global routes; without a source it takes
+# wire-load models, which have no wire, and on route_06 it strung 1x buffers over millimetre nets
+# (-1.155 ns after rerouting). The extraction is read again over the estimates, so that unchanged
+# nets keep their extracted parasitics; the merged nets have lost their wires and are estimated.
+# Later rounds estimate from placement: the global routes stored in the database are stale after a
+# round's detailed routing, and the second slow func round on route_06 stopped on them (RSZ-0074).
+if {$::env(ECO_FIRST)} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+read_spef $spef
+# their global routes reach only the first stretch, so the resizer cannot rebuild them (RSZ-0074 on
+# route_06): they are left to the router, and the resizer keeps off them
+set merged_nets {}
+foreach iterm $drivers {
+  lappend merged_nets [get_nets [[$iterm getNet] getName]]
+}
+foreach net $merged_nets {
+  est::estimate_parasitic_net $net
+}
+if {[llength $merged_nets] > 0} {
+  set_dont_touch $merged_nets
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT).before.rpt
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
-# design rules and setup at the slow corner, hold at every corner
-if {$corner eq "slow"} {
-  repair_design -max_utilization 70
-  repair_timing -setup -setup_margin 0.0 -max_buffer_percent 2 -max_utilization 70
+# design rules and setup in the slow func rounds; hold in every round.
+# The rounds read OpenROAD's extraction of the flow (the first) or of the previous round, which read
+# 0.14 ns more setup slack than sign-off's at the slow corner on route_06 (-1.341 against -1.482):
+# setup is repaired to that margin, and design rules to 10%.
+if {$corner eq "slow" && $mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
+  # the resizer judges slew on its own estimates, and left 1x gates driving a millimetre of wire to the
+  # box tables' registers over the limit on the extraction (3.2 ns against 2.51 on route_06): each
+  # driver still within 10% of the limit gets an 8x buffer beside it that takes all of its loads
+  set_max_transition 2.25 [current_design]
+  buffer_violators max_slew sg13g2_buf_8 eco_long_$index
+  repair_timing -setup -setup_margin 0.15 -max_buffer_percent 2 -max_utilization 70
 }
-# 50 ps of hold margin as in the flow, since rounds after the first read this script's own extraction,
-# which unlike sign-off's is not scaled by corner
+# at the slow corner, outputs over their capacitance limit on the extraction (13 SRAM read outputs at
+# 84 fF against 64 in signoff_02, which the resizer's estimates do not show) get a 4x buffer at the pin
+if {$corner eq "slow" && $mode eq "func"} {
+  buffer_violators max_capacitance sg13g2_buf_4 eco_cap_$index
+}
+# 50 ps of hold margin as in the flow, since the extraction is not scaled by corner as sign-off's is
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
+if {[llength $merged_nets] > 0} {
+  unset_dont_touch $merged_nets
+}
 detailed_placement
 check_placement -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(ECO_OUT).after.rpt
+# register clock pins with the slowest edges, for the clock slew limit at the typical corner
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  lappend clock_pins [list $slew [get_full_name $pin]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $clock_pins] 0 9] {
+  utl::info FLW 986 "clock pin slew [lindex $entry 0] ns at [lindex $entry 1]"
+}
+if {[info exists ::env(ECO_DRY)]} {
+  utl::info FLW 987 "trial: no routing, nothing written"
+  exit
+}
 
 set touched 0
 foreach iterm $drivers {
@@ -175,7 +354,13 @@ foreach inst [$block getInsts] {
     incr touched
   }
 }
-utl::info FLW 981 "wires taken off $touched nets of moved or new cells"
+foreach net $moved_clock_nets {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+utl::info FLW 981 "wires taken off $touched nets of moved or new cells and moved clock pins"
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 20 -verbose 0
 
