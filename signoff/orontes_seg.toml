@@ -143,3 +143,8 @@ reason = "the board load of 5 pF (2 pF on jtag_tdo) lies within the pad's delay 
 [[timing.offset]]
 name = ["u_tap.tdo*"]
 reason = "tdo and its enable are clocked from the tck pad by their own short branch beside the tdo pad, so they run ahead of the balanced tck tree by its insertion delay"
+
+# the kit's extra DRC rules are left out, as sign-off's release bars leave them out over 10,000 cells:
+# on this die one of their six groups ran over two hours (route_06); the other five found nothing there
+[decks]
+extra_rules = false
