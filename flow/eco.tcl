@@ -114,14 +114,29 @@ proc buffer_violators {check cell prefix} {
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# fill and filler cells come out, so that new cells can be placed and wired
+# fill and filler cells come out, so that new cells can be placed and wired. Only the FILL_CELLS
+# masters go: remove_fillers takes the decap cells too, and the ECO of signoff_03 lost all 14,726 of
+# route_06's decaps (8.7% of the standard-cell area) that way. The decaps stay where the flow put
+# them before detailed routing; they have no signal pins, so they need no new wire.
 set fills 0
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
   incr fills
 }
-remove_fillers
-utl::info FLW 980 "$fills fill shapes and the filler cells removed"
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+set decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    incr decaps
+  }
+}
+utl::info FLW 980 "$fills fill shapes and $fillers filler cells removed, $decaps decaps kept"
 
 # parasitics: the previous round's extraction, else the input's for this corner (ECO_PARASITICS, sign-off's
 # folder), else the flow's; extraction drops the router's patches, so the input's own extraction is read
@@ -313,7 +328,21 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
 if {[llength $merged_nets] > 0} {
   unset_dont_touch $merged_nets
 }
+# only new and resized cells move: the others, decaps included, are locked while the cells are
+# legalized, so that no unchanged cell's wires or decap's shapes move under the routing
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -363,6 +392,17 @@ foreach net $moved_clock_nets {
 utl::info FLW 981 "wires taken off $touched nets of moved or new cells and moved clock pins"
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 20 -verbose 0
+# antenna repair as the flow's detailed routing does it: the new long nets of signoff_03's ECO broke
+# the rule on Metal3 (15 nets, ratio up to 443 against 200), since the script had none
+set antenna_rounds 0
+if {[repair_antennas]} {
+  detailed_route -droute_end_iter 20 -verbose 0
+}
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -droute_end_iter 20 -verbose 0
+  incr antenna_rounds
+}
 
 # fill again
 filler_placement $::env(FILL_CELLS)
