@@ -7,9 +7,11 @@ Run
 
 ``flow/eco.tcl`` on route_06's filled, routed database
 (``6_1_fill.odb``), into the flow variant ``eco``, eight threads, one
-OpenROAD session per round. The script was that of commit 902b0a9 for rounds
-2 and 3; round 1 ran with its state before two fixes that came from this run
-(see "Stops" below)::
+OpenROAD session per round. Round 3 ran with the script of commit 902b0a9;
+rounds 1 and 2 ran with earlier states of it, before the fixes that this run
+called for (see "What changed" and "Stops" below; round 2, a hold-only
+round, estimated from global routes where the committed script estimates
+from placement)::
 
    make eco THREADS=8                                  # round 1, then stopped
    ECO_START=2 ECO_IN=.../eco/6_1_fill_1_slow_func.odb ... openroad flow/eco.tcl
@@ -113,5 +115,9 @@ the ``FILL_CELLS`` masters and keeps the decaps, locks unchanged cells while
 new and resized cells are legalized, and repairs antennas after detailed
 routing as the flow does. A trial of round 1 of that version, stopped before
 routing (``ECO_DRY``), kept the 14,726 decaps, moved 188 cells (at most
-18.2 um) and reached the same slacks (+0.034 ns setup, +0.051 ns hold). Its
-routing and antenna repair had not run when this was written.
+18.2 um) and reached the same slacks (+0.034 ns setup, +0.051 ns hold). A
+whole run of it at four threads routed its first round,
+found 15 antenna nets, put in 23 diodes and then read none on OpenROAD's
+antenna check; setup -0.268 ns and hold +0.042 ns at the slow corner on its
+own extraction after routing. Its later rounds were running when this was
+written, and it is not signed off.

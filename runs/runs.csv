@@ -30,3 +30,6 @@ grt,-0.765,-1.72,,0,,,,uncommitted,route_05: hold delay cells of the two-corner 
 cts,-1.494,,-0.406,,,1836948,106760,4fd4031,route_06: after the tree and repair; output unit behind hold buffers; other clk paths -0.007 ns; fast hold read alone (output unit)
 grt,-1.634,-13.11,,0,,1839936,107164,4fd4031,route_06: converged with no extra iteration; 9.12 m; -0.058 ns with the 66 hold buffers removed in a test session
 route,,,,0,0,,,4fd4031,route_06: detailed routing clean in 7 passes; two antenna rounds (21 and 2 nets); 6.96 m of signal wire; 14726 decaps
+eco,-0.360,,0.025,,,,,uncommitted,eco_01 round 1 (slow func) on route_06: 66 hold buffers removed; 4 clock pins moved; 10 long nets and 99 hold buffers; OpenROAD extraction after rerouting
+eco,,,-0.017,,,,,uncommitted,eco_01 round 2 (slow scan_shift): 47 hold buffers (hold -1.298 before); scan_shift hold after rerouting
+eco,0.034,,0.062,,,,107379,902b0a9,eco_01 round 3 (slow func): 5 buffers on SRAM read outputs; the eco variant signed off in signoff_03 (setup -0.437 ns there)
