@@ -2,9 +2,9 @@
 # a round is CORNER:MODE. Setup and design rules are repaired in the slow func rounds, hold in every
 # round: slow func (after removing the flow's hold buffers behind the divided clock's registers), slow
 # scan_shift (the pixel pointers into their synchronizers, timed only in the scan modes), and slow func
-# again (setup that rerouting and extraction took back: -0.360 ns after the first round on route_06).
-# Hold at the fast corner was met in signoff_02 in every mode, so no fast round is run by default
-# ('fast:func' in ECO_ROUNDS adds one). ECO_ROUNDS replaces the list; ECO_START (default 1) starts from a later round, with
+# again (setup that rerouting and extraction took back: -0.360 ns after the first round on route_06),
+# then fast scan_shift and fast func for hold (signoff_03 read -0.120 ns of scan-mode hold and -0.002 ns
+# of func hold at the fast corner after the slow rounds). ECO_ROUNDS replaces the list; ECO_START (default 1) starts from a later round, with
 # ECO_IN the output of the round before it and its extraction beside it (ECO_IN.spef).
 # The script runs itself once per round, because with several corners in one session the divided clock
 # takes the slow corner's latency at the fast one, and hold repair then works on paths that sign-off does
@@ -12,7 +12,7 @@
 # The script must not be edited while it runs: its sessions read it again, and one stopped on a
 # half-read line after an edit.
 if {![info exists ::env(ECO_CORNER)]} {
-  set rounds {slow:func slow:scan_shift slow:func}
+  set rounds {slow:func slow:scan_shift slow:func fast:scan_shift fast:func}
   if {[info exists ::env(ECO_ROUNDS)]} {
     set rounds $::env(ECO_ROUNDS)
   }
@@ -51,13 +51,43 @@ set_thread_count $::env(ECO_THREADS)
 set platform $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# views by corner: standard cells, pads, macros, and the corner's name in sign-off
+# views by corner: standard cells, pads, macros, the corner's name in sign-off, and the factor on the
+# extraction's capacitance at that corner. Sign-off's parasitics carry the kit's extraction with its
+# capacitance 12% up at the slow corner and 12% down at the fast (their C_UNIT is 1.12 and 0.88 pF);
+# the rounds up to signoff_03 read it unscaled, which put their slow slack 0.14 to 0.4 ns above
+# sign-off's and left SRAM outputs of 70 to 80 fF under a 64 fF limit unseen.
 set views {
-  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C slow_1p08V_125C 1.12}
+  typ {sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C typ_1p20V_25C typ_1p20V_25C 1}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C fast_1p32V_m40C 0.88}
 }
-lassign [dict get $views $corner] cells pads macros signoff_corner
+lassign [dict get $views $corner] cells pads macros signoff_corner cap_factor
+
+# reads an extraction (written with a C_UNIT of 1 pF) with this corner's capacitance factor, from a
+# copy beside it whose C_UNIT line alone differs; an extraction in other units stops the round
+proc read_corner_spef {spef} {
+  global cap_factor
+  set unit [exec grep -m1 {^\*C_UNIT} $spef]
+  if {$unit ne {*C_UNIT 1 PF}} {
+    if {[info exists ::env(ECO_PARASITICS)] && [string match $::env(ECO_PARASITICS)/* $spef]} {
+      utl::info FLW 979 "$spef read as sign-off scaled it ($unit)"
+      read_spef $spef
+      return
+    }
+    utl::error FLW 978 "$spef has '$unit', not the extraction's 1 pF"
+  }
+  if {$cap_factor == 1} {
+    read_spef $spef
+    return
+  }
+  set copy [file rootname $spef].$::env(ECO_CORNER).spef
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $cap_factor PF/" $spef > $copy
+  if {[exec grep -m1 {^\*C_UNIT} $copy] ne "*C_UNIT $cap_factor PF"} {
+    utl::error FLW 977 "capacitance factor not written into $copy"
+  }
+  read_spef $copy
+  file delete $copy
+}
 read_liberty $platform/lib/$cells.lib
 read_liberty $platform/lib/$pads.lib
 foreach macro {1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16} {
@@ -78,7 +108,7 @@ define_process_corner -ext_model_index 0 X
 proc extract_and_report {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_corner_spef $spef
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
@@ -147,8 +177,8 @@ if {[info exists ::env(ECO_PARASITICS)]} {
 if {[info exists ::env(ECO_ROUND_SPEF)] && $::env(ECO_ROUND_SPEF) ne ""} {
   set spef $::env(ECO_ROUND_SPEF)
 }
-utl::info FLW 983 "$corner corner, parasitics from $spef"
-read_spef $spef
+utl::info FLW 983 "$corner corner, parasitics from $spef, capacitance times $cap_factor"
+read_corner_spef $spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -284,7 +314,7 @@ if {$::env(ECO_FIRST)} {
 } else {
   estimate_parasitics -placement
 }
-read_spef $spef
+read_corner_spef $spef
 # their global routes reach only the first stretch, so the resizer cannot rebuild them (RSZ-0074 on
 # route_06): they are left to the router, and the resizer keeps off them
 set merged_nets {}
@@ -306,9 +336,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 # design rules and setup in the slow func rounds; hold in every round.
-# The rounds read OpenROAD's extraction of the flow (the first) or of the previous round, which read
-# 0.14 ns more setup slack than sign-off's at the slow corner on route_06 (-1.341 against -1.482):
-# setup is repaired to that margin, and design rules to 10%.
+# The rounds read the extraction of the flow (the first) or of the previous round, scaled by corner as
+# above; setup is repaired to 0.1 ns of margin for the wires that rerouting changes, design rules to 10%.
 if {$corner eq "slow" && $mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
   # the resizer judges slew on its own estimates, and left 1x gates driving a millimetre of wire to the
@@ -316,14 +345,14 @@ if {$corner eq "slow" && $mode eq "func"} {
   # driver still within 10% of the limit gets an 8x buffer beside it that takes all of its loads
   set_max_transition 2.25 [current_design]
   buffer_violators max_slew sg13g2_buf_8 eco_long_$index
-  repair_timing -setup -setup_margin 0.15 -max_buffer_percent 2 -max_utilization 70
+  repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2 -max_utilization 70
 }
 # at the slow corner, outputs over their capacitance limit on the extraction (13 SRAM read outputs at
 # 84 fF against 64 in signoff_02, which the resizer's estimates do not show) get a 4x buffer at the pin
 if {$corner eq "slow" && $mode eq "func"} {
   buffer_violators max_capacitance sg13g2_buf_4 eco_cap_$index
 }
-# 50 ps of hold margin as in the flow, since the extraction is not scaled by corner as sign-off's is
+# 50 ps of hold margin as in the flow, for the wires that rerouting changes
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
 if {[llength $merged_nets] > 0} {
   unset_dont_touch $merged_nets

@@ -20,7 +20,6 @@ DEVICE_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (9, 0), (14, 0), (26, 0), (28,
 # 1.5 um is the largest spacing of activ or gatpoly filler to a device layer
 # (activ filler to pwell:block)
 DEVICE_MARGIN = 1500
-METAL_MARGIN = 1000
 
 # fill tiles in nm on a 5 um pitch. The gatpoly square covers the activ square
 # with a 0.3 um end cap, so both layers gain density from the same area, and
@@ -28,10 +27,18 @@ METAL_MARGIN = 1000
 PITCH = 5000
 BASE_TILE = [((1, 22), (900, 900, 4100, 4100)),
              ((5, 22), (600, 600, 4400, 4400))]
-METAL_SQUARE = (500, 500, 4500, 4500)
-# metal3 to metal5 stay with the flow's fill alone, which already takes them to
-# about 47% against a 60% limit
-METALS = {"metal1": 8, "metal2": 10}
+# metal fill on Metal1 to Metal5 around the flow's own: the flow's shapes (5 x 2 um,
+# 1 um from wires) left global Metal2 at 26.5% against 35% and 48 windows of 800 um
+# under 25% in the core (signoff_03). Squares of 3 um where they fit, then of 1 um
+# in what is left, on two offset grids, 0.6 um apart and 0.5 um from any other
+# shape of the layer; the kit's rules ask 0.42 um from metal and at most 5 um of
+# width. Cells are kept out by their extent on the layer, so standard cells keep
+# out Metal1 only, and the SRAMs and pads every layer they draw on.
+METAL_MARGIN = 500
+METAL_GAP = 600
+METAL_SQUARES = [3000, 1000, 1000]
+METALS = {"metal1": 8, "metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
+NO_METAL_FILL = (160, 0)
 FILLER = 22
 NOFILL = 23
 
@@ -100,6 +107,22 @@ def instance_boxes(layout, top, layers):
     return boxes
 
 
+def layer_boxes(layout, top, groups):
+    """for each key, the merged extents on its layers of the top cell's instances that draw on them"""
+    indexes = {key: [index for index in (layer_index(layout, layer) for layer in layers) if index is not None]
+               for key, layers in groups.items()}
+    boxes = {key: pya.Region() for key in groups}
+    for instance in top.each_inst():
+        for key, layer_indexes in indexes.items():
+            for index in layer_indexes:
+                box = instance.bbox(index)
+                if not box.empty():
+                    boxes[key].insert(box)
+    for region in boxes.values():
+        region.merge()
+    return boxes
+
+
 def layer_datatypes(layout, number):
     return [layout.get_info(index).datatype for index in layout.layer_indexes()
             if layout.get_info(index).layer == number]
@@ -118,6 +141,31 @@ def fill(layout, top, name, shapes, area, keep_out):
         fail(f"no {name} fill could be placed")
     top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
     report(f"{name} fill, {count} tiles")
+
+
+def metal_fill(layout, top, name, layer, free):
+    """squares of each size of METAL_SQUARES in turn on the free area that the ones before left,
+    METAL_GAP apart; a size named twice is placed again on a grid offset by half its pitch"""
+    holder = layout.create_cell(f"{DESIGN}_{name}_fill")
+    counts = []
+    for number, size in enumerate(METAL_SQUARES):
+        tile = layout.cell(f"{DESIGN}_{name}_fill_{size}")
+        if tile is None:
+            tile = layout.create_cell(f"{DESIGN}_{name}_fill_{size}")
+            tile.shapes(layout.layer(layer[0], layer[1])).insert(pya.Box(0, 0, size, size))
+        pitch = size + METAL_GAP
+        offset = pitch // 2 if size in METAL_SQUARES[:number] else 0
+        before = sum(instance.size() for instance in holder.each_inst())
+        rest = pya.Region()
+        holder.fill_region(free, tile.cell_index(), pya.Box(0, 0, size, size),
+                           pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(offset, offset),
+                           rest, pya.Vector(METAL_GAP, METAL_GAP), None)
+        free = rest
+        counts.append(sum(instance.size() for instance in holder.each_inst()) - before)
+    if sum(counts) == 0:
+        fail(f"no {name} fill could be placed")
+    top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
+    report(f"{name} fill, " + ", ".join(f"{count} of {size / 1000:g} um" for count, size in zip(counts, METAL_SQUARES)))
 
 
 started = time.time()
@@ -156,10 +204,10 @@ fill_area = ring.holes().sized(-SEAL_MARGIN)
 
 # keep-out of every fill, taken before the seal ring instance covers the die.
 # A cell holding only filler (the flow's metal fill) is kept out by its shapes,
-# not its box, so an empty corner of the core inside that box still gets fill.
-solid_layers = [(info.layer, info.datatype) for info in layout.layer_infos() if info.datatype != FILLER]
-cell_boxes = instance_boxes(layout, top, solid_layers)
+# not its extent, so an empty corner of the core inside that extent still gets fill.
 device_boxes = instance_boxes(layout, top, DEVICE_LAYERS)
+metal_boxes = layer_boxes(layout, top, {number: [(number, datatype) for datatype in layer_datatypes(layout, number)
+                                                 if datatype != FILLER] for number in METALS.values()})
 report("cell boxes collected")
 
 top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans()))
@@ -175,14 +223,16 @@ keep_out.merge()
 fill(layout, top, "base", BASE_TILE, fill_area, keep_out)
 
 # metal fill
+no_metal_fill = all_shapes(layout, top, NO_METAL_FILL)
 for name, number in METALS.items():
-    keep_out = cell_boxes.sized(METAL_MARGIN)
+    keep_out = metal_boxes[number].sized(METAL_MARGIN)
     for datatype in layer_datatypes(layout, number):
         keep_out += top_shapes(layout, top, (number, datatype)).sized(METAL_MARGIN)
     keep_out += all_shapes(layout, top, (number, FILLER)).sized(METAL_MARGIN)
     keep_out += all_shapes(layout, top, (number, NOFILL))
+    keep_out += no_metal_fill
     keep_out.merge()
-    fill(layout, top, name, [((number, FILLER), METAL_SQUARE)], fill_area, keep_out)
+    metal_fill(layout, top, name, (number, FILLER), fill_area - keep_out)
 
 # output, renamed into place only when complete
 options = pya.SaveLayoutOptions()
