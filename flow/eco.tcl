@@ -126,8 +126,16 @@ proc buffer_violators {check cell prefix} {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "output" || [regexp {^(u|g)_pad} $name]} {
+    # the name is looked up as it stands: escaped brackets found no bus pin, so that up to commit
+    # 49b8d82 the SRAM read outputs (B_DOUT[30] and the like) were skipped without a word
+    if {[regexp {^(u|g)_pad} $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 976 "$check violator $name not found in the timing network"
+    }
+    if {[get_property $pin direction] ne "output"} {
       continue
     }
     set net [get_nets -of_objects $pin]
