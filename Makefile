@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P_512x16,$(SRAM_MODELS)/RM_IHPSG13_$(m)_c2_bm_bist.v) \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: coverage eco bench-long route final gds gds-density handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
+.PHONY: coverage eco bench-long route final gds gds-density picture handoff layout-final-check netlist-sims netsim-scan netsim-reset signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
 check: model bsdl lint signoff-function
@@ -127,6 +127,10 @@ $(GDS_DIR)/orontes_seg.gds: $(ECO_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds s
 gds-density: $(GDS_DIR)/orontes_seg.gds
 	$(PYTHON) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=orontes_seg --density_only \
 		--mp=1 --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density
+
+# the picture in the README, drawn from the finished GDS (scripts/layout_picture.py)
+picture: $(GDS_DIR)/orontes_seg.gds
+	klayout -b -r scripts/layout_picture.py -rd gds=$< -rd lyp=$(KIT_KLAYOUT)/tech/sg13g2.lyp -rd png=doc/layout.png
 
 HANDOFF := $(BUILD)/handoff
 FINAL_ENV := FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_SPEF=$(ECO_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \

@@ -33,3 +33,8 @@ route,,,,0,0,,,4fd4031,route_06: detailed routing clean in 7 passes; two antenna
 eco,-0.360,,0.025,,,,,uncommitted,eco_01 round 1 (slow func) on route_06: 66 hold buffers removed; 4 clock pins moved; 10 long nets and 99 hold buffers; OpenROAD extraction after rerouting
 eco,,,-0.017,,,,,uncommitted,eco_01 round 2 (slow scan_shift): 47 hold buffers (hold -1.298 before); scan_shift hold after rerouting
 eco,0.034,,0.062,,,,107379,902b0a9,eco_01 round 3 (slow func): 5 buffers on SRAM read outputs; the eco variant signed off in signoff_03 (setup -0.437 ns there)
+eco,-0.268,,0.042,,,,,6e99646,eco_02 round 1 (slow func) on route_06: 14726 decaps kept; 66 hold buffers removed; 4 clock pins moved; 99 hold buffers; 23 diodes; OpenROAD extraction unscaled after rerouting
+eco,,,0.070,,,,,6e99646,eco_02 round 2 (slow scan_shift): 43 hold buffers (hold -1.298 before); unscaled extraction after rerouting
+eco,-0.145,,0.059,,,,,49b8d82,eco_02 round 3 (slow func; capacitance x1.12 as in sign-off's parasitics): -0.937 before; 15 buffers and 33 cells resized; 7 hold buffers; 3 diodes
+eco,,,0.042,,,,,49b8d82,eco_02 round 4 (fast scan_shift; capacitance x0.88): 34 hold buffers (hold -0.213 before); 1 diode
+eco,,,0.052,,,,107503,49b8d82,eco_02 round 5 (fast func; capacitance x0.88): 16 hold buffers; instances from the final-layout check; judged in signoff_04
