@@ -12,8 +12,8 @@ per round, in two starts:
   6e99646, four threads, from route_06's ``6_1_fill.odb``;
 * rounds 3 to 5 (slow func, fast scan_shift, fast func) with the script of
   commit 49b8d82, eight threads, from round 2's output
-  (``ECO_START=3``). Round 3 of the first start had been stopped by the end
-  of a working session before it wrote anything.
+  (``ECO_START=3``). Round 3 of the first start was stopped before it wrote
+  anything.
 
 ::
 
