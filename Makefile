@@ -83,7 +83,30 @@ route:
 final:
 	$(FLOW) finish
 
-$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb:
+# content stamps: each holds the hashes of a stage's inputs and is rewritten only when they change,
+# so that the stages after it are redone on a change of content and never on a change of date alone
+STAMPS := $(BUILD)/stamps
+FLOW_INPUTS := $(RTL) $(filter-out flow/eco.tcl flow/README.rst,$(wildcard flow/*)) $(wildcard constraints/*.sdc)
+
+define write_stamp
+	mkdir -p $(STAMPS)
+	sha256sum $^ > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/flow.sha256: $(FLOW_INPUTS)
+	$(write_stamp)
+
+$(STAMPS)/eco.sha256: flow/eco.tcl flow/fastroute.tcl $(wildcard constraints/*.sdc)
+	$(write_stamp)
+
+$(STAMPS)/seal.sha256: flow/config.mk
+	$(write_stamp)
+
+$(STAMPS)/finish.sha256: scripts/finish_gds.py
+	$(write_stamp)
+
+$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/flow.sha256
 	$(FLOW) finish
 
 # timing eco on the routed database (flow/eco.tcl), into the flow variant eco, whose final report and
@@ -94,7 +117,7 @@ FLOW_ECO := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(FLOW))
 
 eco: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha256
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	ECO_THREADS=$(THREADS) ECO_IN=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb \
@@ -115,12 +138,12 @@ DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config
 
 gds: $(GDS_DIR)/orontes_seg.gds
 
-$(GDS_DIR)/sealring.gds: flow/config.mk
+$(GDS_DIR)/sealring.gds: $(STAMPS)/seal.sha256
 	mkdir -p $(GDS_DIR)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(word 1,$(DIE_SIZE)) -rd height=$(word 2,$(DIE_SIZE)) -rd output=$(CURDIR)/$@
 
-$(GDS_DIR)/orontes_seg.gds: $(ECO_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds scripts/finish_gds.py
+$(GDS_DIR)/orontes_seg.gds: $(ECO_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256
 	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@
 
 # the kit's density deck alone, for fill work; sign-off runs the whole deck
