@@ -4,15 +4,18 @@
 # scan_shift (the pixel pointers into their synchronizers, timed only in the scan modes), and slow func
 # again (setup that rerouting and extraction took back: -0.360 ns after the first round on route_06),
 # then fast scan_shift and fast func for hold (signoff_03 read -0.120 ns of scan-mode hold and -0.002 ns
-# of func hold at the fast corner after the slow rounds). ECO_ROUNDS replaces the list; ECO_START (default 1) starts from a later round, with
-# ECO_IN the output of the round before it and its extraction beside it (ECO_IN.spef).
+# of func hold at the fast corner after the slow rounds), then slow func, fast scan_shift and slow func
+# once more (signoff_04 read -0.256 ns of setup where the fast scan_shift round had put delay cells on
+# the pixel FIFO's read pick, and the labeler's next_mask paths stayed 0.09 ns short).
+# ECO_ROUNDS replaces the list; ECO_START (default 1) starts from a later round, with ECO_IN the output
+# of the round before it and its extraction beside it (ECO_IN.spef).
 # The script runs itself once per round, because with several corners in one session the divided clock
 # takes the slow corner's latency at the fast one, and hold repair then works on paths that sign-off does
 # not see; the mode is read from the constraints, which name it when they are read.
 # The script must not be edited while it runs: its sessions read it again, and one stopped on a
 # half-read line after an edit.
 if {![info exists ::env(ECO_CORNER)]} {
-  set rounds {slow:func slow:scan_shift slow:func fast:scan_shift fast:func}
+  set rounds {slow:func slow:scan_shift slow:func fast:scan_shift fast:func slow:func fast:scan_shift slow:func}
   if {[info exists ::env(ECO_ROUNDS)]} {
     set rounds $::env(ECO_ROUNDS)
   }
@@ -112,20 +115,13 @@ proc extract_and_report {spef} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
-# buffers every output pin that breaks CHECK (max_slew or max_capacitance) on the parasitics read:
-# a CELL at the pin takes all of the pin's loads; pads' pins are left out, since sign-off holds them to
-# the board's limits
-proc buffer_violators {check cell prefix} {
+# a CELL at each named output pin takes all of the pin's loads; pads' pins are left out, since
+# sign-off holds them to the board's limits
+proc buffer_pins {names cell prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -$check -violators -digits 4
-  set report [sta::redirect_string_end]
   set buffered 0
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
+  foreach name $names {
     # the name is looked up as it stands: escaped brackets found no bus pin, so that up to commit
     # 49b8d82 the SRAM read outputs (B_DOUT[30] and the like) were skipped without a word
     if {[regexp {^(u|g)_pad} $name]} {
@@ -133,7 +129,7 @@ proc buffer_violators {check cell prefix} {
     }
     set pin [sta::find_pin $name]
     if {$pin eq "" || $pin eq "NULL"} {
-      utl::error FLW 976 "$check violator $name not found in the timing network"
+      utl::error FLW 976 "$name not found in the timing network"
     }
     if {[get_property $pin direction] ne "output"} {
       continue
@@ -147,7 +143,21 @@ proc buffer_violators {check cell prefix} {
       -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
     incr buffered
   }
-  utl::info FLW 991 "$buffered outputs over $check buffered with $cell"
+  return $buffered
+}
+
+# output pins that break CHECK (max_slew or max_capacitance) on the parasitics read
+proc buffer_violators {check cell prefix} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators -digits 4
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  utl::info FLW 991 "[buffer_pins $names $cell $prefix] outputs over $check buffered with $cell"
 }
 
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -243,6 +253,65 @@ if {$::env(ECO_FIRST)} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+
+# delay cells on failing setup paths come out in the slow func rounds. A hold round sees only its
+# own corner and mode: on eco_02 the fast scan_shift round put two delay cells (2.25 ns at the slow
+# corner) on the pixel FIFO's read pick, which the storage-to-beat_entry hold paths share, and left
+# setup at -0.256 ns. The nets of these paths are then kept from later hold rounds (below).
+set failed_ends {}
+if {$corner eq "slow" && $mode eq "func"} {
+  set delay_cells {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend failed_ends [get_property $path_end endpoint]
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_property $point pin]]
+      if {![regexp {^(hold[0-9]+)/X$} $name -> cell]} {
+        continue
+      }
+      set inst [$block findInst $cell]
+      if {$inst != "NULL" && [regexp {^sg13g2_(dlygate|buf_)} [[$inst getMaster] getName]] && $cell ni $delay_cells} {
+        lappend delay_cells $cell
+      }
+    }
+  }
+  # each chain of delay cells merges into the net of the first driver ahead of it
+  set removed_drivers {}
+  foreach cell $delay_cells {
+    set driver [[[$block findInst $cell] findITerm A] getNet]
+    set driver [$driver getFirstOutput]
+    while {$driver != "NULL" && [[$driver getInst] getName] in $delay_cells} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver == "NULL"} {
+      utl::error FLW 975 "no cell drives the delay cell $cell"
+    }
+    if {$driver ni $removed_drivers} {
+      lappend removed_drivers $driver
+    }
+  }
+  utl::info FLW 974 "[llength $failed_ends] endpoints under 0 ns of setup slack, [llength $delay_cells] delay cells on their\
+ worst paths removed: $delay_cells"
+  if {[llength $delay_cells] > 0} {
+    remove_buffers {*}$delay_cells
+  }
+  foreach iterm $removed_drivers {
+    set net [$iterm getNet]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {$iterm ni $drivers} {
+      lappend drivers $iterm
+    }
+  }
+}
+
+# the nets that a slow func round kept from hold repair (ECO_IN.protect)
+set protected_nets {}
+if {[file exists $::env(ECO_IN).protect]} {
+  set names [split [string trim [exec cat $::env(ECO_IN).protect]] "\n"]
+  set protected_nets [get_nets -quiet $names]
+  utl::info FLW 973 "[llength $protected_nets] of [llength $names] nets kept from hold repair, from $::env(ECO_IN).protect"
 }
 
 # register clock pins left on a trunk net far from its buffer (4 of the pixel FIFO's read_select
@@ -347,6 +416,31 @@ foreach inst [$block getInsts] {
 # The rounds read the extraction of the flow (the first) or of the previous round, scaled by corner as
 # above; setup is repaired to 0.1 ns of margin for the wires that rerouting changes, design rules to 10%.
 if {$corner eq "slow" && $mode eq "func"} {
+  # gates on paths within the margin whose output edge is slower than 0.6 ns drive long wires: each
+  # gets a 4x buffer beside it. The resizer alone left four such 1x gates in a row on the labeler's
+  # next_mask paths (0.9 to 1.3 ns each, -0.088 ns after eco_03's round 6), since it judged its changes
+  # on placement estimates, which read those wires short.
+  set slow_drivers {}
+  set merged_names {}
+  foreach net $merged_nets {
+    lappend merged_names [get_full_name $net]
+  }
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 500 -endpoint_path_count 5 \
+                      -unique_paths_to_endpoint] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]
+          || [get_property $pin slew_max] <= 0.6} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {$name ni $slow_drivers && [get_full_name [get_nets -of_objects $pin]] ni $merged_names} {
+        lappend slow_drivers $name
+      }
+    }
+  }
+  utl::info FLW 971 "[buffer_pins $slow_drivers sg13g2_buf_4 eco_edge_$index] slow edges on paths within 0.1 ns\
+ buffered with sg13g2_buf_4"
   repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
   # the resizer judges slew on its own estimates, and left 1x gates driving a millimetre of wire to the
   # box tables' registers over the limit on the extraction (3.2 ns against 2.51 on route_06): each
@@ -361,7 +455,13 @@ if {$corner eq "slow" && $mode eq "func"} {
   buffer_violators max_capacitance sg13g2_buf_4 eco_cap_$index
 }
 # 50 ps of hold margin as in the flow, for the wires that rerouting changes
+if {[llength $protected_nets] > 0} {
+  set_dont_touch $protected_nets
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
+if {[llength $protected_nets] > 0} {
+  unset_dont_touch $protected_nets
+}
 if {[llength $merged_nets] > 0} {
   unset_dont_touch $merged_nets
 }
@@ -392,6 +492,44 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 foreach entry [lrange [lsort -real -decreasing -index 0 $clock_pins] 0 9] {
   utl::info FLW 986 "clock pin slew [lindex $entry 0] ns at [lindex $entry 1]"
+}
+# nets kept from the hold repair of later rounds: those of the same-clock paths under 2.5 ns of setup
+# slack to the endpoints that failed at this round's start (a delay cell or two at the slow corner),
+# and those of each endpoint's worst path under 1 ns. The crossing paths into those endpoints are left
+# open, so that hold at the other corner and modes is repaired at their launching side.
+if {$corner eq "slow" && $mode eq "func"} {
+  # a path end lives only until the next search, so each search's nets are taken at once
+  proc keep_path_nets {path_ends same_clock} {
+    upvar kept kept
+    set count 0
+    foreach path_end $path_ends {
+      if {$same_clock && [get_property $path_end startpoint_clock] ne [get_property $path_end endpoint_clock]} {
+        continue
+      }
+      incr count
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          dict set kept [get_full_name [get_nets -of_objects $pin]] 1
+        }
+      }
+    }
+    return $count
+  }
+  set kept {}
+  set paths 0
+  foreach end $failed_ends {
+    incr paths [keep_path_nets [find_timing_paths -to $end -path_delay max -slack_max 2.5 -endpoint_path_count 200 \
+                                  -unique_paths_to_endpoint] 1]
+  }
+  incr paths [keep_path_nets [find_timing_paths -path_delay max -slack_max 1 -group_path_count 100000 \
+                                -endpoint_path_count 1] 0]
+  set protect_file [open $::env(ECO_OUT).protect w]
+  puts $protect_file [join [lsort [dict keys $kept]] "\n"]
+  close $protect_file
+  utl::info FLW 972 "[dict size $kept] nets on $paths setup paths kept from later hold rounds"
+} elseif {[file exists $::env(ECO_IN).protect]} {
+  file copy -force $::env(ECO_IN).protect $::env(ECO_OUT).protect
 }
 if {[info exists ::env(ECO_DRY)]} {
   utl::info FLW 987 "trial: no routing, nothing written"
