@@ -27,17 +27,27 @@ DEVICE_MARGIN = 1500
 PITCH = 5000
 BASE_TILE = [((1, 22), (900, 900, 4100, 4100)),
              ((5, 22), (600, 600, 4400, 4400))]
-# metal fill on Metal1 to Metal5 around the flow's own: the flow's shapes (5 x 2 um,
-# 1 um from wires) left global Metal2 at 26.5% against 35% and 48 windows of 800 um
-# under 25% in the core (signoff_03). Squares of 3 um where they fit, then of 1 um
-# in what is left, on two offset grids, 0.6 um apart and 0.5 um from any other
-# shape of the layer; the kit's rules ask 0.42 um from metal and at most 5 um of
-# width. Cells are kept out by their extent on the layer, so standard cells keep
-# out Metal1 only, and the SRAMs and pads every layer they draw on.
-METAL_MARGIN = 500
+# metal fill on Metal1 to Metal5 around the flow's own (5 x 2 um, 1 um from wires).
+# Squares of 3 um where they fit, then strips of 2 and 1 um by up to 5 um, long side
+# first along the layer's routing direction, so that they reach into the channels
+# between routes; each size is placed on shifting grids until nothing more fits.
+# The filler rules (SG13G2 layout rules, 5.18) ask 0.42 um from metal, 1 um from
+# TRANS and widths of 1 to 5 um. Fillers keep 0.6 um among themselves: the kit's
+# rule decks check 0.42 um, but its rule values give MFil.b as 0.6 um.
+METAL_MARGIN = 420
 METAL_GAP = 600
-METAL_SQUARES = [3000, 1000, 1000]
+TRANS = (26, 0)
+TRANS_MARGIN = 1000
+METAL_TILES = [(3000, 3000), (2000, 5000), (1000, 5000), (5000, 1000), (1000, 2000), (2000, 1000),
+               (1000, 1000)]
 METALS = {"metal1": 8, "metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
+VERTICAL_METALS = [10, 50]
+
+# Standard cells and vias keep metal fill out by their shapes. Larger cells (SRAMs,
+# pads, pad ring fillers) keep it out by their whole extent on the layer, as their
+# shapes would cost much time for little fill.
+MACRO_SIZE = 50000
+
 NO_METAL_FILL = (160, 0)
 FILLER = 22
 NOFILL = 23
@@ -107,20 +117,42 @@ def instance_boxes(layout, top, layers):
     return boxes
 
 
-def layer_boxes(layout, top, groups):
-    """for each key, the merged extents on its layers of the top cell's instances that draw on them"""
-    indexes = {key: [index for index in (layer_index(layout, layer) for layer in layers) if index is not None]
-               for key, layers in groups.items()}
-    boxes = {key: pya.Region() for key in groups}
+def macro_extents(layout, top, numbers):
+    """for each layer number, the merged extents on it of the top cell's instances larger than
+    MACRO_SIZE that draw on it, and the cells of those instances"""
+    indexes = {number: [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
+               for number in numbers}
+    extents = {number: (pya.Region(), set()) for number in numbers}
+    large = {}
     for instance in top.each_inst():
-        for key, layer_indexes in indexes.items():
+        cell_index = instance.cell_index
+        if cell_index not in large:
+            box = layout.cell(cell_index).bbox()
+            large[cell_index] = max(box.width(), box.height()) > MACRO_SIZE
+        if not large[cell_index]:
+            continue
+        for number, layer_indexes in indexes.items():
+            solid = [index for index in layer_indexes if layout.get_info(index).datatype != FILLER]
+            if all(instance.bbox(index).empty() for index in solid):
+                continue
+            boxes, cells = extents[number]
             for index in layer_indexes:
                 box = instance.bbox(index)
                 if not box.empty():
-                    boxes[key].insert(box)
-    for region in boxes.values():
-        region.merge()
-    return boxes
+                    boxes.insert(box)
+            cells.add(cell_index)
+    for boxes, _ in extents.values():
+        boxes.merge()
+    return extents
+
+
+def shapes_outside(layout, top, layer, skipped):
+    index = layer_index(layout, layer)
+    if index is None:
+        return pya.Region()
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells(list(skipped))
+    return pya.Region(shapes)
 
 
 def layer_datatypes(layout, number):
@@ -143,29 +175,55 @@ def fill(layout, top, name, shapes, area, keep_out):
     report(f"{name} fill, {count} tiles")
 
 
-def metal_fill(layout, top, name, layer, free):
-    """squares of each size of METAL_SQUARES in turn on the free area that the ones before left,
-    METAL_GAP apart; a size named twice is placed again on a grid offset by half its pitch"""
+def drop_crowded(holder, layer_index):
+    """removes the tiles that come closer than METAL_GAP to another one, returns how many"""
+    tiles = pya.Region(holder.begin_shapes_rec(layer_index))
+    tiles.merged_semantics = False
+    grown = tiles.sized(METAL_GAP // 2 - 1)
+    grown.merged_semantics = False
+    clusters = grown.merged().interacting(grown, 2)
+    crowded = {(polygon.bbox().left, polygon.bbox().bottom) for polygon in tiles.interacting(clusters).each()}
+    if not crowded:
+        return 0
+    arrays = [instance.cell_inst for instance in holder.each_inst()]
+    holder.clear_insts()
+    for array in arrays:
+        places = [trans for trans in array.each_trans()]
+        if not any((trans.disp.x, trans.disp.y) in crowded for trans in places):
+            holder.insert(array)
+            continue
+        for trans in places:
+            if (trans.disp.x, trans.disp.y) not in crowded:
+                holder.insert(pya.CellInstArray(array.cell_index, trans))
+    return len(crowded)
+
+
+def metal_fill(layout, top, name, layer, free, vertical):
+    """each tile of METAL_TILES in turn, turned to run along the routing direction, on the free
+    area that the ones before left, METAL_GAP apart"""
     holder = layout.create_cell(f"{DESIGN}_{name}_fill")
     counts = []
-    for number, size in enumerate(METAL_SQUARES):
-        tile = layout.cell(f"{DESIGN}_{name}_fill_{size}")
-        if tile is None:
-            tile = layout.create_cell(f"{DESIGN}_{name}_fill_{size}")
-            tile.shapes(layout.layer(layer[0], layer[1])).insert(pya.Box(0, 0, size, size))
-        pitch = size + METAL_GAP
-        offset = pitch // 2 if size in METAL_SQUARES[:number] else 0
+    for width, height in METAL_TILES:
+        if not vertical:
+            width, height = height, width
+        tile = layout.create_cell(f"{DESIGN}_{name}_fill_{width}x{height}")
+        tile.shapes(layout.layer(layer[0], layer[1])).insert(pya.Box(0, 0, width, height))
         before = sum(instance.size() for instance in holder.each_inst())
         rest = pya.Region()
-        holder.fill_region(free, tile.cell_index(), pya.Box(0, 0, size, size),
-                           pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(offset, offset),
-                           rest, pya.Vector(METAL_GAP, METAL_GAP), None)
+        holder.fill_region_multi(free, tile.cell_index(), pya.Box(0, 0, width, height),
+                                 pya.Vector(width + METAL_GAP, 0), pya.Vector(0, height + METAL_GAP),
+                                 pya.Vector(METAL_GAP, METAL_GAP), rest)
         free = rest
-        counts.append(sum(instance.size() for instance in holder.each_inst()) - before)
-    if sum(counts) == 0:
+        counts.append((sum(instance.size() for instance in holder.each_inst()) - before, width, height))
+
+    # fill_region_multi keeps the gap only within each part of the free area, which
+    # gets a grid of its own, so tiles of neighbouring parts can come too close
+    crowded = drop_crowded(holder, layout.layer(layer[0], layer[1]))
+    if sum(count for count, _, _ in counts) == crowded:
         fail(f"no {name} fill could be placed")
     top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
-    report(f"{name} fill, " + ", ".join(f"{count} of {size / 1000:g} um" for count, size in zip(counts, METAL_SQUARES)))
+    report(f"{name} fill, " + ", ".join(f"{count} of {width / 1000:g}x{height / 1000:g} um"
+                                         for count, width, height in counts) + f", {crowded} crowded dropped")
 
 
 started = time.time()
@@ -203,11 +261,10 @@ if ring.count() != 1 or ring.holes().is_empty():
 fill_area = ring.holes().sized(-SEAL_MARGIN)
 
 # keep-out of every fill, taken before the seal ring instance covers the die.
-# A cell holding only filler (the flow's metal fill) is kept out by its shapes,
-# not its extent, so an empty corner of the core inside that extent still gets fill.
+# A cell holding only filler (the flow's metal fill) is no macro on its layer, so
+# an empty corner of the core inside its extent still gets fill.
 device_boxes = instance_boxes(layout, top, DEVICE_LAYERS)
-metal_boxes = layer_boxes(layout, top, {number: [(number, datatype) for datatype in layer_datatypes(layout, number)
-                                                 if datatype != FILLER] for number in METALS.values()})
+macros = macro_extents(layout, top, METALS.values())
 report("cell boxes collected")
 
 top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans()))
@@ -224,15 +281,23 @@ fill(layout, top, "base", BASE_TILE, fill_area, keep_out)
 
 # metal fill
 no_metal_fill = all_shapes(layout, top, NO_METAL_FILL)
+trans = all_shapes(layout, top, TRANS).sized(TRANS_MARGIN)
 for name, number in METALS.items():
-    keep_out = metal_boxes[number].sized(METAL_MARGIN)
+    extents, cells = macros[number]
+    skipped = cells | {seal.cell_index()}
+    keep_out = extents.sized(METAL_MARGIN)
     for datatype in layer_datatypes(layout, number):
-        keep_out += top_shapes(layout, top, (number, datatype)).sized(METAL_MARGIN)
-    keep_out += all_shapes(layout, top, (number, FILLER)).sized(METAL_MARGIN)
-    keep_out += all_shapes(layout, top, (number, NOFILL))
+        shapes = shapes_outside(layout, top, (number, datatype), skipped)
+        if datatype == NOFILL:
+            keep_out += shapes
+        elif datatype == FILLER:
+            keep_out += shapes.sized(METAL_GAP)
+        else:
+            keep_out += shapes.sized(METAL_MARGIN)
     keep_out += no_metal_fill
+    keep_out += trans
     keep_out.merge()
-    metal_fill(layout, top, name, (number, FILLER), fill_area - keep_out)
+    metal_fill(layout, top, name, (number, FILLER), fill_area - keep_out, number in VERTICAL_METALS)
 
 # output, renamed into place only when complete
 options = pya.SaveLayoutOptions()
