@@ -1049,6 +1049,47 @@
     send_and_compare(0, beat_count, "lines closed from the table");
   endtask
 
+  // a glyph joins the oldest of four open lines at the line end at which two more boxes need registers. The
+  // first eviction can then take the line the glyph has just raised, so the second line sent to the table has
+  // the smaller ymax. That line must still close on time. Closed late, after the glyph below it and more than
+  // BLOCK_GAP_Y away has opened a block, it would join that block.
+  task automatic eviction_order_page(input int shift);
+    new_page();
+    add_rect(new_group(), 8, 15, 5 + shift, 10 + shift);
+    add_rect(new_group(), 24, 31, 0, 20 + shift);
+    add_rect(new_group(), 100, 107, 7 + shift, 12 + shift);
+    add_rect(new_group(), 200, 207, 9 + shift, 14 + shift);
+    add_rect(new_group(), 300, 307, 11 + shift, 16 + shift);
+    add_rect(new_group(), 400, 407, 15 + shift, 20 + shift);
+    add_rect(new_group(), 500, 507, 15 + shift, 20 + shift);
+    add_rect(new_group(), 100, 107, 22, 31);
+    build_lines(0, 55, 32, 1'b1);
+    expect_desc(DESC_BLOCK, 3'd0, 8, 31, 0, 20 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 100, 107, 7 + shift, 12 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 200, 207, 9 + shift, 14 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 300, 307, 11 + shift, 16 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 400, 407, 15 + shift, 20 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 500, 507, 15 + shift, 20 + shift);
+    expect_desc(DESC_BLOCK, 3'd0, 100, 107, 22, 31);
+    expect_trailer(8'h00, 55, 7);
+  endtask
+
+  // the shifts move the evictions against the victim scan. A queue keeps Verilator from unrolling the loop,
+  // which would inline every beat of the pages.
+  task automatic eviction_order_pages();
+    int shifts[$];
+
+    new_stream();
+    case_info.delete();
+    case_info["line_close"] = "12";
+    case_info["block_gap_y"] = "4";
+    case_thresholds();
+    shifts = '{0, 1, 2, 3};
+    foreach (shifts[i]) eviction_order_page(shifts[i]);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "second eviction with the smaller ymax");
+  endtask
+
   task automatic run_merge_search();
     allow_time(200000.0);
     bench_start(1'b0);
@@ -1058,6 +1099,7 @@
     nested_lines_page();
     many_blocks_page();
     table_close_page();
+    eviction_order_pages();
   endtask
 
   // 12. labels
@@ -1087,6 +1129,25 @@
     build_lines(0, 21, 320, 1'b1);
     expect_groups(21, 8'h00);
     send_and_compare(0, beat_count, what);
+  endtask
+
+  // two runs that end in one word, the second starting at pixel 12, 13 or 14 of it, once behind a first run
+  // that starts at pixel 12 itself. Every run is a component of its own.
+  task automatic word_pairs_page();
+    new_stream();
+    new_page();
+    add_rect(new_group(), 0, 1, 2, 9);
+    add_rect(new_group(), 14, 14, 2, 9);
+    add_rect(new_group(), 32, 32, 3, 8);
+    add_rect(new_group(), 45, 46, 3, 8);
+    add_rect(new_group(), 64, 65, 12, 20);
+    add_rect(new_group(), 76, 77, 12, 20);
+    add_rect(new_group(), 108, 108, 22, 30);
+    add_rect(new_group(), 110, 110, 22, 30);
+    component_thresholds(64);
+    build_lines(0, 33, 8, 1'b1);
+    expect_groups(33, 8'h00);
+    send_and_compare(0, beat_count, "second run of a word");
   endtask
 
   // every label in use on line 0, so that a run on line 1 starts the overflow component, which then wins a merge
@@ -1147,6 +1208,29 @@
     send_and_compare(0, beat_count, "children in label groups 7 and 14");
   endtask
 
+  // the pixel FIFO's sizing strip of 320 runs in 80 beats, with every stroke leaning left. Each run touches
+  // only the run above it to the right, and the run above to the left, kept from the run before, is passed in
+  // the same cycle, so a line still takes one cycle a run and must not overrun.
+  task automatic lean_strip_page();
+    int strip;
+
+    new_stream();
+    new_page();
+    case_info.delete();
+    case_thresholds();
+    strip = new_group();
+    add_rect(strip, 0, 1303, 0, 0);
+    add_rect(strip, 0, 1303, 23, 23);
+    for (int y = 1; y < 23; y++) begin
+      add_shape(SHAPE_DOTS, strip, 24 - y, 1300 - y, y, y, 4);
+      add_shape(SHAPE_DOTS, strip, 25 - y, 1301 - y, y, y, 4);
+    end
+    build_lines(0, 23, 320, 1'b1);
+    expect_desc(DESC_HALFTONE, 3'd0, 0, 1303, 0, 23);
+    expect_trailer(8'h00, 23, 1);
+    send_and_compare(0, beat_count, "strip leaning left");
+  endtask
+
   task automatic run_labels();
     int boxes [8][4];
 
@@ -1180,6 +1264,7 @@
     boxes[3] = '{660, 671, 12, 13};
     glyph_page(4, boxes, "run under three runs");
 
+    word_pairs_page();
     exhaustion_page();
     label_groups_page();
 
@@ -1190,6 +1275,7 @@
     run_case("touch_three");
     run_case("tall_stroke");
     run_case("strip_four_runs");
+    lean_strip_page();
     spi_write(REG_INT_STATUS, 16'hFFFF);
     run_case("run_lines");
     spi_expect(REG_INT_STATUS, 16'h0005, "INT_STATUS after 384, 450, 512 and 600 runs a line");
