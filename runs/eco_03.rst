@@ -15,8 +15,9 @@ signoff_04), eight threads, one OpenROAD session a round, in two starts:
    make -o .../eco/6_1_fill.odb .../eco/6_final.odb THREADS=12   # final report and GDS of the eco variant
    make -o .../eco/6_1_fill.odb gds                              # seal ring, fill, finished GDS
 
-Rounds 6 and 7 ran with the script before the slow-edge buffering was added
-(the same commit's earlier state); round 8 ran with the committed script. The
+Rounds 6 and 7 ran with a state of the script that lacked the slow-edge
+buffering and the eighth default round, and was otherwise that of commit
+4cbe346; round 8 ran with the committed script. The
 output became the eco variant's ``6_1_fill.odb``; eco_02's files were kept
 aside. Each round took about 40 minutes, most of it detailed routing and
 extraction.

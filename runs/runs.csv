@@ -38,3 +38,7 @@ eco,,,0.070,,,,,6e99646,eco_02 round 2 (slow scan_shift): 43 hold buffers (hold 
 eco,-0.145,,0.059,,,,,49b8d82,eco_02 round 3 (slow func; capacitance x1.12 as in sign-off's parasitics): -0.937 before; 15 buffers and 33 cells resized; 7 hold buffers; 3 diodes
 eco,,,0.042,,,,,49b8d82,eco_02 round 4 (fast scan_shift; capacitance x0.88): 34 hold buffers (hold -0.213 before); 1 diode
 eco,,,0.052,,,,107503,49b8d82,eco_02 round 5 (fast func; capacitance x0.88): 16 hold buffers; instances from the final-layout check; judged in signoff_04
+eco,-0.088,,0.119,,,,,4cbe346,eco_03 round 6 (slow func; capacitance x1.12): 6 hold delay cells off the read pick (-0.256 -> -0.145); 6 SRAM read outputs buffered; setup +0.026 before routing; 1 diode; rounds 6-7 with the script before its slow-edge step
+eco,,,0.050,,,,,4cbe346,eco_03 round 7 (fast scan_shift; capacitance x0.88): 100 hold buffers at the pixel FIFO's storage outputs (hold -0.135 before) with 4738 listed nets kept out
+eco,0.026,,0.119,,,,,4cbe346,eco_03 round 8 (slow func): 25 slow edges buffered with sg13g2_buf_4; 2 diodes; check run p05: setup +0.0256 and hold +0.0497 ns over every mode and corner
+signoff,0.026,,0.050,,0,1846820,,c8330b1,signoff_05: whole run on eco_03 with the new metal fill; SIGNOFF OPEN (27 pass; open: routing 'tool:' row and merge rate); DRC and LVS pass
