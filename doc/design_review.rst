@@ -90,10 +90,12 @@ run (``+test=NAME``) or the check that covers the row.
        A balanced TCK tree inserts 1.0 to 1.3 ns and misses it.
      - medium
      - TDO register clocked from its own unbalanced branch off the TCK pad,
-       tri-state TDO pad beside it. The sign-off run on route_03 reads
+       tri-state TDO pad beside it. The sign-off run on route_03 read
        -1.30 ns on ``jtag_tdo`` at the slow corner, because the two pads
-       alone take 4.4 ns of the 4.75 ns window, so the finding stays open.
-     - ``jtag``, sign-off timing of ``jtag_tdo`` (route_03 sign-off run)
+       alone take 4.4 ns of the 4.75 ns window. signoff_05 reads +0.026 ns
+       there, the chip's worst setup path, which closes the finding with
+       little margin.
+     - ``jtag``, sign-off timing of ``jtag_tdo`` (signoff_05)
    * - R10
      - The 16 mA pad's Liberty capacitance limit of 2.1 pF is below the
        5 pF board load, so 21 outputs fail the electrical check.
