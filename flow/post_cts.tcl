@@ -121,6 +121,14 @@ source $::env(ORONTES_SDC)
 set_false_path -hold -from [get_clocks out_clk_div] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks out_clk_div]
 set_false_path -hold -to [get_clocks out_clk]
+# the same mixing reads the divided clock's own scan hops with the fast launch and the slow capture
+# latency at the fast corner (-2.79 ns hold at u_out's out_data[6] scan input on route_09's tree,
+# 2.03 ns against 6.02 ns at one clock pin), and out_data against the forwarded clock with the slow
+# launch and the fast strobe at the slow corner (-3.10 ns at out_data[12], where one corner loaded
+# reads +2.17 ns, repair_01). These two are flow-only too: sign-off's constraints keep them, and the
+# post-route timing repair times and repairs them one corner at a time.
+set_false_path -hold -from [get_clocks out_clk_div] -to [get_clocks out_clk_div]
+set_false_path -setup -to [get_clocks out_clk]
 estimate_parasitics -placement
 
 # gated branches against the ungated registers, ahead of any repair
