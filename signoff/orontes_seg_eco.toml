@@ -5,7 +5,7 @@ patience = 4
 
 # the frozen chip that the ECO starts from; -D start=PATH for a trial on another layout
 [vars]
-start = "build/flow/results/ihp-sg13g2/orontes_seg/eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/orontes_seg/repair/6_final.odb"
 
 # the patched RTL's synthesis and the ECO variant's layout
 [files]
