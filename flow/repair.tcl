@@ -393,6 +393,43 @@ proc buffer_violators {check cell prefix} {
     }
   }
   utl::info FLW 991 "[buffer_pins $names $cell $prefix] outputs over $check buffered with $cell"
+  return $names
+}
+
+# macro inputs over the slew limit: the SRAM data and address pins allow 0.595 ns at the slow corner,
+# against 2.51 for the cells, so a driver inside its own limit can miss at the pin at the end of a
+# long wire (A_DIN[2] of the box store, 0.795 ns, repair_01). Each such pin gets a CELL of its own
+# in front of it, outside the halo, that takes only that pin.
+proc buffer_macro_inputs {names cell prefix} {
+  global block dbu halo requested
+  set buffered 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 963 "$name not found in the timing network"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[get_property $pin direction] ne "input" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - $halo}] }
+      1 { set x [expr {[$box xMax] + $halo}] }
+      2 { set y [expr {[$box yMin] - $halo}] }
+      3 { set y [expr {[$box yMax] + $halo}] }
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    utl::info FLW 962 "$prefix: $name, buffer at $location"
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] -location $location \
+      -buffer_name ${prefix}_$buffered -net_name ${prefix}_net_$buffered
+    dict set requested [[[[$iterm getNet] getFirstOutput] getInst] getName] [list $x $y]
+    incr buffered
+  }
+  utl::info FLW 961 "$buffered macro inputs over the slew limit buffered with $cell"
 }
 
 # gates on paths within the setup margin whose output edge is slower than 0.6 ns drive long wires:
@@ -427,7 +464,7 @@ foreach scene $scenes {
   set_mode $scene
   set_max_transition 2.25 [current_design]
 }
-buffer_violators max_slew sg13g2_buf_8 repair_long_$round
+buffer_macro_inputs [buffer_violators max_slew sg13g2_buf_8 repair_long_$round] sg13g2_buf_4 repair_macro_in_$round
 repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2 -max_utilization 70
 # outputs over their capacitance limit on the extraction (13 SRAM read outputs at 84 fF against 64
 # in signoff_02, which the resizer's estimates do not show) get a 4x buffer
