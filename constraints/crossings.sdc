@@ -5,10 +5,13 @@ if {!$scan} {
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks clk]
   # read pointer back to the pixel side
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pix_clk]
-  # asynchronous clocks have no hold relation
-  set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
-  # asynchronous clocks have no hold relation
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+  # asynchronous clocks have no hold relation in func. The flow keeps these hold checks, since
+  # scan capture and shift clock both domains in phase and need them met: left to the post-route
+  # repair, the synchronizer stages read -1.1 ns at the slow corner on route_09.
+  if {$mode eq "func"} {
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pix_clk]
+  }
 }
 
 # bist request, acknowledge and result between tck and the core clock
