@@ -113,22 +113,17 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(ORONTES_SDC)
 
-# with both corners in one session the divided and the forwarded clock take the slow corner's
-# latency at the fast one, and hold repair then put 4 to 6 ns of delay cells behind the output
-# unit's registers (route_05, route_06) that a one-corner reading does not need; hold between clk
-# and the divided clock, and at the ports timed against the forwarded clock, is repaired by the
-# post-route timing repair, one corner at a time
-set_false_path -hold -from [get_clocks out_clk_div] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks out_clk_div]
-set_false_path -hold -to [get_clocks out_clk]
-# the same mixing reads the divided clock's own scan hops with the fast launch and the slow capture
-# latency at the fast corner (-2.79 ns hold at u_out's out_data[6] scan input on route_09's tree,
-# 2.03 ns against 6.02 ns at one clock pin), and out_data against the forwarded clock with the slow
-# launch and the fast strobe at the slow corner (-3.10 ns at out_data[12], where one corner loaded
-# reads +2.17 ns, repair_01). These two are flow-only too: sign-off's constraints keep them, and the
-# post-route timing repair times and repairs them one corner at a time.
-set_false_path -hold -from [get_clocks out_clk_div] -to [get_clocks out_clk_div]
-set_false_path -setup -to [get_clocks out_clk]
+# with both corners in one session the divided and the forwarded clock take one source latency
+# for both corners, the early one from the fast corner and the late one from the slow, so every
+# path into or out of them reads 1.7 to 4 ns short: hold repair put 4 to 6 ns of delay cells behind
+# the output unit's registers (route_05, route_06), route_09's tree read -2.79 ns hold between two
+# registers of the divided clock (launch 2.03 ns, capture 6.02 ns at one pin) and -3.10 ns setup at
+# out_data[12] (+2.17 ns with one corner loaded), and route_10's tree a scan hop into out_data[12]
+# read -1.77 ns setup against -0.02 ns. These paths are kept from the flow's repair here only:
+# sign-off's constraints keep them, and the post-route timing repair times them one corner at a time.
+set_false_path -from [get_clocks out_clk_div]
+set_false_path -to [get_clocks out_clk_div]
+set_false_path -to [get_clocks out_clk]
 estimate_parasitics -placement
 
 # gated branches against the ungated registers, ahead of any repair
