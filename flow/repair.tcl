@@ -471,6 +471,61 @@ repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2 -max_utilization 70
 buffer_violators max_capacitance sg13g2_buf_4 repair_cap_$round
 # 50 ps of hold margin as in the flow, for the wires that rerouting changes
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
+
+# hold misses that the resizer leaves at an endpoint whose own input is setup-critical get the delay
+# at the launching register's output instead, where the setup room is. The pixel FIFO's entries
+# reach beat_entry through the read pick, which is the core clock's worst setup path in func, while
+# scan modes time them in phase with pix_clk late (route_10: -0.208 ns at beat_entry[12] after the
+# resizer's hold repair). A register output with less than 1 ns of setup slack is left alone.
+proc delay_hold_launches {cell prefix} {
+  global block dbu requested
+  # the launch pins are listed before any change, since an edit leaves the other path ends stale
+  set launches {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 100] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        if {![get_property $pin is_port] && [get_full_name $pin] ni $launches} {
+          lappend launches [get_full_name $pin]
+        }
+        break
+      }
+    }
+  }
+  set delayed 0
+  set kept 0
+  foreach name $launches {
+    set launch [sta::find_pin $name]
+    set iterm [sta::sta_to_db_pin $launch]
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] == "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $launch slack_max] < 1.0} {
+      incr kept
+      continue
+    }
+    set net [get_nets -of_objects $launch]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_$delayed -net_name ${prefix}_net_$delayed
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        dict set requested [[$load getInst] getName] [list $x $y]
+      }
+    }
+    incr delayed
+  }
+  utl::info FLW 960 "$delayed register outputs on hold misses delayed with $cell, $kept without 1 ns of setup room left"
+  return $delayed
+}
+foreach pass {1 2} {
+  if {[delay_hold_launches sg13g2_dlygate4sd3_1 repair_hold_launch_${round}_$pass] == 0} {
+    break
+  }
+}
 if {[llength $merged_nets] > 0} {
   unset_dont_touch $merged_nets
 }
@@ -664,12 +719,14 @@ global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter 20 -verbose 0
 # antenna repair as the flow's detailed routing does it: the new long nets of signoff_03's repair
 # broke the rule on Metal3 (15 nets, ratio up to 443 against 200), since it had none
+# -allow_congestion as in the incremental route above: without it the diodes' global routes were
+# marked congested and the detailed router refused them (DRT-0352, route_10)
 set antenna_rounds 0
-if {[repair_antennas]} {
+if {[repair_antennas -allow_congestion]} {
   detailed_route -droute_end_iter 20 -verbose 0
 }
 while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -droute_end_iter 20 -verbose 0
   incr antenna_rounds
 }
