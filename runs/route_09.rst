@@ -57,6 +57,12 @@ corners in one timing mode, and both times it spent its iterations on
 (RSZ-0064) the repair put in only 16 hold buffers, where cts_04 put in 294
 on route_08's placement; the rest is left to the post-route repair.
 
+The run was not stopped after all: its antenna round ended clean and the
+flow went on to ``6_final`` (detailed routing ended at 23:08, the GDS at
+23:22, about 3 h 15 min from the start). Its databases served one trial
+repair round without routing (``REPAIR_DRY``) for the macro-input
+buffering, and its figures after routing were not read.
+
 Not checked
 ===========
 

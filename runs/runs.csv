@@ -68,3 +68,7 @@ cts,-3.078,-40.2,-2.790,,,,94523,f1e2025,route_09: after the tree; gates balance
 grt,,,,0,,,95072,f1e2025,route_09: no overflow; 8.54 m; 13 hold buffers
 route,,,,0,0,,,f1e2025,route_09: detailed routing clean after 7 passes; 36 antenna violations; antenna round not finished
 repair,-0.075,-0.075,0.011,,,,,c359360,repair_01 round 1 on route_08 (func and scan modes at slow and fast in one session): 31 hold buffers behind the divided clock removed; 430 cells inserted (128 slow edges; 7 slew; 19 capacitance; 82 design-rule; 194 hold); 29 diodes; 145 min at 4 threads; sign-off timing setup -0.075 ns (remaining[3]; 1 endpoint); hold +0.011 ns; largest move 58.6 um
+cts,-1.771,-5.5,0.050,,,,93112,9e908a9,route_10: after the tree; both corners in one mode misread a scan hop into out_data[12] (-0.02 ns with the slow corner alone); 489 hold buffers
+grt,-1.308,-3.3,0.050,0,,,94390,9e908a9,route_10: no overflow; 8.45 m; 79 hold buffers
+route,,,,0,0,,94443,9e908a9,route_10: detailed routing clean after 7 passes; 32 then 4 antenna violations fixed by two rounds; 81 min at 12 threads
+repair,-1.144,,-0.817,,,,,9e908a9,route_10 repair input (flow extraction): func slow setup -1.144 (next_mask); hold -0.817 slow and -0.339 fast (out_last); stopped in the antenna step on DRT-0352 after 45 diodes

@@ -1,0 +1,124 @@
+==========================================================
+route_10: the final RTL through the flow and its repair
+==========================================================
+
+Run
+===
+
+``make signoff`` in a fresh clone of commit 9e908a9, with its build folder
+inside the clone: the RTL with the design review's fixes (merge_03), the
+flow of route_09 and three changes made while it ran (the flow reads hold
+between ``pix_clk`` and ``clk`` as the scan modes time it, the pre-route
+repair leaves the divided clock's hold and ``out_data``'s setup alone, and
+the post-route repair buffers macro inputs over their slew limit). The
+first phase ran the flow at 12 threads beside the long bench, with one
+2-thread fill job on the machine.
+
+The post-route repair stopped in its antenna step (below), so ``make
+signoff`` ended after 2 h 53 min with exit 2. The repair script of commit
+49f8700 was then checked out into the clone, and the run went on with
+``REPAIR_ROUNDS=1 make gds THREADS=12`` and the second phase of ``make
+signoff`` (``signoff-command``, ``signoff-eco``, ``signoff-handoff``,
+``signoff-own``), in the clone, from a script outside the repository.
+
+Flow
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (12 threads)
+     - Result
+   * - Synthesis
+     - 2 min 17 s
+     -
+   * - Floorplan and grid
+     - 2 min 30 s
+     -
+   * - Placement
+     - 12 min 20 s
+     - 87,907 cells (route_09: 88,425)
+   * - Clock tree and repair
+     - 11 min 53 s
+     - 93,112 cells; 489 hold buffers (route_09: 16)
+   * - Global routing and repair
+     - 15 min 45 s
+     - no overflow, 8.45 m; 94,390 cells; 79 hold buffers
+   * - Detailed routing
+     - 81 min 23 s
+     - clean after 7 passes (30,159 markers after the first); 32 antenna
+       violations, then 4, each fixed by a repair round
+   * - Fill cells, fill, final report
+     - 12 min 16 s
+     - 94,443 cells
+
+From the start of synthesis to the final report took 2 h 19 min, against
+about 3 h 15 min for route_09 at 8 threads on a busier machine. The 12
+bench runs and the long limits run beside it passed.
+
+With the hold checks between ``pix_clk`` and ``clk`` kept in the flow's
+reading, the repair after the tree put in 489 hold buffers, and the repair's
+first reading after routing found scan-mode hold at +0.070 ns (slow) and
+-0.062 ns (fast), where route_09 read -1.10 ns and -0.57 ns. The flow's
+repair after the tree still spent its setup iterations on ``out_data[12]``'s
+scan input, read at -1.771 ns with both corners in one mode and at
+-0.02 ns with the slow corner alone (``4_cts.odb``, placement parasitics).
+Commit 49d7438 keeps every path of the divided and the forwarded clock from
+the flow's repair for the next run. Meanwhile the labeler's ``next_mask``
+paths went unrepaired and came out of routing at -1.144 ns.
+
+Post-route repair
+=================
+
+The round's reading of the routed database on the flow's extraction::
+
+   scan_shift_slow    setup   0.015 ns at jtag_tdo
+   scan_shift_slow    hold    0.070 ns at u_core.u_merger.g_row[1].column[3]$_DFF_P_/SCD
+   scan_shift_fast    hold   -0.062 ns at u_core.u_out.pop_done$_DFF_PN0_/D
+   func_slow          setup  -1.144 ns at u_core.u_labeler.u_scan.next_mask[11]$_DFFE_PN0P_/D
+   func_slow          hold   -0.817 ns at u_core.u_out.out_last$_DFF_PN0_/D
+   func_fast          hold   -0.339 ns at u_core.u_out.out_last$_DFF_PN0_/D
+
+(scan_capture reads as scan_shift, fast setup +2.807 ns). The first attempt
+repaired setup and design rules and left scan-mode hold at -0.208 ns at
+the pixel FIFO's ``beat_entry[12]``, whose input is also on the core clock's
+worst setup path, so the resizer would not delay it. After the incremental
+detailed route, ``repair_antennas`` found 26 violations and put in 45
+diodes, and the next detailed route stopped::
+
+   [INFO GRT-0015] Inserted 45 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The incremental global route had ended with congestion
+(``-allow_congestion``, GRT-0115), and ``repair_antennas`` routes the
+diodes again without that flag, which marks their guides congested.
+
+Commit 49f8700 gives ``repair_antennas`` the flag and adds one step after
+the resizer's hold repair: each register output that launches a remaining
+hold miss and has at least 1 ns of setup slack gets a delay cell. A trial
+round without routing on the same input (``REPAIR_DRY``) delayed 49
+register outputs and read, before routing::
+
+   scan_shift_slow    hold    0.141 ns
+   scan_shift_fast    hold    0.009 ns at u_core.u_pixel_in.beat_entry[12]$_DFFE_PP_/D
+   func_slow          setup   0.015 ns at jtag_tdo
+   func_slow          hold    0.104 ns
+   func_fast          hold    0.050 ns
+
+Clock slew at the SRAMs
+=======================
+
+cts_04 read 173 ps of slew at the typical corner on ``u_box_grid``'s clock
+pin with placement parasitics. route_09's routed database with its own
+extraction (``6_final.spef``), read at the typical corner in a session of
+its own, gives 147 ps on ``u_run_start0``'s ``A_BIST_CLK`` and 143 ps on the
+block table's clock pins as the worst of the SRAMs, against sign-off's
+150 ps. route_10 was not read this way.
+
+Not checked
+===========
+
+The repaired database's own reading after routing, its finished GDS and
+the sign-off of this run are in the run's build folder when the second
+phase ends; they were not read for this record.
