@@ -329,13 +329,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-# pin buffers: a CELL at each named output pin takes all of the pin's loads. Pads' pins are left
-# out, since sign-off holds them to the board's limits. A buffer for a macro pin is asked for
-# outside the macro's halo in front of the pin, since no cell can stand at the pin itself.
+# a buffer for a macro pin is asked for outside the macro's halo in front of the pin, since no cell
+# can stand at the pin itself
 set halo [expr {11 * $dbu}]
 set requested {}
+proc buffer_spot {iterm} {
+  global halo
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {[$box xMin] - $halo}] }
+      1 { set x [expr {[$box xMax] + $halo}] }
+      2 { set y [expr {[$box yMin] - $halo}] }
+      3 { set y [expr {[$box yMax] + $halo}] }
+    }
+  }
+  return [list $x $y]
+}
+
+# pin buffers: a CELL at each named output pin takes all of the pin's loads. Pads' pins are left
+# out, since sign-off holds them to the board's limits.
 proc buffer_pins {names cell prefix} {
-  global block dbu halo requested
+  global block dbu requested
   set buffered 0
   foreach name $names {
     # the name is looked up as it stands: escaped brackets found no bus pin, so that up to commit
@@ -353,18 +371,7 @@ proc buffer_pins {names cell prefix} {
     set net [get_nets -of_objects $pin]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-        0 { set x [expr {[$box xMin] - $halo}] }
-        1 { set x [expr {[$box xMax] + $halo}] }
-        2 { set y [expr {[$box yMin] - $halo}] }
-        3 { set y [expr {[$box yMax] + $halo}] }
-      }
-    }
+    lassign [buffer_spot $iterm] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     utl::info FLW 992 "$prefix: $name, [llength $loads] loads, buffer at $location"
     # names are given, since without them the command crashed on a net with one load
@@ -401,7 +408,7 @@ proc buffer_violators {check cell prefix} {
 # long wire (A_DIN[2] of the box store, 0.795 ns, repair_01). Each such pin gets a CELL of its own
 # in front of it, outside the halo, that takes only that pin.
 proc buffer_macro_inputs {names cell prefix} {
-  global block dbu halo requested
+  global block dbu requested
   set buffered 0
   foreach name $names {
     set pin [sta::find_pin $name]
@@ -413,15 +420,7 @@ proc buffer_macro_inputs {names cell prefix} {
     if {[get_property $pin direction] ne "input" || ![[$inst getMaster] isBlock]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-      0 { set x [expr {[$box xMin] - $halo}] }
-      1 { set x [expr {[$box xMax] + $halo}] }
-      2 { set y [expr {[$box yMin] - $halo}] }
-      3 { set y [expr {[$box yMax] + $halo}] }
-    }
+    lassign [buffer_spot $iterm] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     utl::info FLW 962 "$prefix: $name, buffer at $location"
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins [list $pin] -location $location \
