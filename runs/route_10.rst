@@ -116,9 +116,48 @@ its own, gives 147 ps on ``u_run_start0``'s ``A_BIST_CLK`` and 143 ps on the
 block table's clock pins as the worst of the SRAMs, against sign-off's
 150 ps. route_10 was not read this way.
 
+The round run again with that script took 49 minutes at 12 threads: the
+same 402 inserted cells (152 slow-edge buffers, 3 slew and 19 capacitance
+buffers, 3 macro-input buffers, 49 launch delay cells and the resizer's
+own), largest move 34.1 um from the spot asked for, 23 antenna violations
+after the incremental detailed route and 38 diodes, then clean. Its own
+reading after routing, on its extraction scaled by corner (which equalled
+sign-off's within 1 ps on route_08, repair_01)::
+
+   scan_shift_slow    hold    0.144 ns
+   scan_shift_fast    hold   -0.082 ns at u_core.u_pixel_in.beat_entry[2]$_DFFE_PP_/D
+   func_slow          setup  -0.085 ns at u_core.u_labeler.u_scan.remaining[24]$_DFFE_PN1P_/D
+   func_slow          hold    0.106 ns
+   func_fast          hold    0.027 ns
+   2 pins over their slew or capacitance limit (box store A_DIN[11] 0.62 ns
+   against 0.60; line table A_DOUT[22] 0.07 pF against 0.06)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (ns)
+     - After routing, before repair
+     - After one round
+   * - ``func`` setup, slow
+     - -1.144
+     - -0.085
+   * - ``func`` hold, slow / fast
+     - -0.817 / -0.339
+     - +0.106 / +0.027
+   * - scan hold, slow / fast
+     - +0.070 / -0.062
+     - +0.144 / -0.082
+   * - Pins over slew or capacitance (pads aside)
+     - not read
+     - 2
+
+These misses would start a second round, which ``REPAIR_ROUNDS=1`` left
+out, so that the GDS and sign-off could start within the working session.
+
 Not checked
 ===========
 
-The repaired database's own reading after routing, its finished GDS and
-the sign-off of this run are in the run's build folder when the second
-phase ends; they were not read for this record.
+The finished GDS of the repaired database and the sign-off of this run
+were still being made at the last commit of this work and were not read.
+The launch delay cells did not hold ``beat_entry`` after routing
+(-0.082 ns at the fast corner against +0.009 ns before routing).

@@ -72,3 +72,4 @@ cts,-1.771,-5.5,0.050,,,,93112,9e908a9,route_10: after the tree; both corners in
 grt,-1.308,-3.3,0.050,0,,,94390,9e908a9,route_10: no overflow; 8.45 m; 79 hold buffers
 route,,,,0,0,,94443,9e908a9,route_10: detailed routing clean after 7 passes; 32 then 4 antenna violations fixed by two rounds; 81 min at 12 threads
 repair,-1.144,,-0.817,,,,,9e908a9,route_10 repair input (flow extraction): func slow setup -1.144 (next_mask); hold -0.817 slow and -0.339 fast (out_last); stopped in the antenna step on DRT-0352 after 45 diodes
+repair,-0.085,,-0.082,,,,,49f8700,route_10 repair round 1 again (repair script of 49f8700 in the 9e908a9 clone; 12 threads; 49 min): 402 cells inserted (49 launch delay cells); 38 diodes; largest move 34.1 um; own reading after routing: func slow setup -0.085 (remaining[24]); scan fast hold -0.082 (beat_entry[2]); 2 pins over slew or capacitance; second round not run
