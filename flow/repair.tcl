@@ -475,12 +475,14 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
 # at the launching register's output instead, where the setup room is. The pixel FIFO's entries
 # reach beat_entry through the read pick, which is the core clock's worst setup path in func, while
 # scan modes time them in phase with pix_clk late (route_10: -0.208 ns at beat_entry[12] after the
-# resizer's hold repair). A register output with less than 1 ns of setup slack is left alone.
+# resizer's hold repair). A register output with less than 1 ns of setup slack is left alone. Paths
+# under the resizer's own 50 ps margin are taken, since routing took route_10's from +0.009 to
+# -0.082 ns.
 proc delay_hold_launches {cell prefix} {
   global block dbu requested
   # the launch pins are listed before any change, since an edit leaves the other path ends stale
   set launches {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 100] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 5000 -endpoint_path_count 100] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
