@@ -160,4 +160,7 @@ Not checked
 The finished GDS of the repaired database and the sign-off of this run
 were still being made at the last commit of this work and were not read.
 The launch delay cells did not hold ``beat_entry`` after routing
-(-0.082 ns at the fast corner against +0.009 ns before routing).
+(-0.082 ns at the fast corner against +0.009 ns before routing). Commit
+f077f58 takes hold paths under 50 ps for them; a trial round without
+routing put in 79 (49 before) and read scan-mode hold +0.050 ns at the
+fast corner, but it has not been routed.
