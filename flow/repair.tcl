@@ -435,9 +435,13 @@ proc buffer_macro_inputs {names cell prefix} {
 # each gets a 4x buffer beside it. The resizer alone left four such 1x gates in a row on the
 # labeler's next_mask paths (eco_03), since it judged its changes on estimates that read those
 # wires short.
+# setup margin: the metal fill of the finished GDS is not in the extraction, and its estimate on
+# route_09's 100 worst setup paths cost up to 0.166 ns (fill_02); routing after round 1 took route_10's
+# worst path 0.185 ns below the repair's reading. The repair aims at 0.2 ns.
+set setup_margin 0.2
 set slow_drivers {}
 set merged_names [lmap net $merged_nets {get_full_name $net}]
-foreach path_end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 500 -endpoint_path_count 5 \
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 5 \
                     -unique_paths_to_endpoint] {
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -452,9 +456,9 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 0.1 -group_path_c
   }
 }
 utl::info FLW 971 "[buffer_pins $slow_drivers sg13g2_buf_4 repair_edge_$round] slow edges on paths within\
- 0.1 ns buffered with sg13g2_buf_4"
+ $setup_margin ns buffered with sg13g2_buf_4"
 
-# design rules to 10% and setup to 0.1 ns of margin, for the wires that rerouting changes
+# design rules to 10% of margin, for the wires that rerouting changes, and setup to the margin above
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 # the resizer judges slew on its own estimates, and left 1x gates driving a millimetre of wire over
 # the limit on the extraction (3.2 ns against 2.51 on route_06): each driver within 10% of the limit
@@ -464,7 +468,7 @@ foreach scene $scenes {
   set_max_transition 2.25 [current_design]
 }
 buffer_macro_inputs [buffer_violators max_slew sg13g2_buf_8 repair_long_$round] sg13g2_buf_4 repair_macro_in_$round
-repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2 -max_utilization 70
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 -max_utilization 70
 # outputs over their capacitance limit on the extraction (13 SRAM read outputs at 84 fF against 64
 # in signoff_02, which the resizer's estimates do not show) get a 4x buffer
 buffer_violators max_capacitance sg13g2_buf_4 repair_cap_$round
@@ -476,13 +480,12 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
 # reach beat_entry through the read pick, which is the core clock's worst setup path in func, while
 # scan modes time them in phase with pix_clk late (route_10: -0.208 ns at beat_entry[12] after the
 # resizer's hold repair). A register output with less than 1 ns of setup slack is left alone. Paths
-# under the resizer's own 50 ps margin are taken, since routing took route_10's from +0.009 to
-# -0.082 ns.
+# under 100 ps are taken, since routing took route_10's from +0.009 to -0.082 ns after round 1.
 proc delay_hold_launches {cell prefix} {
   global block dbu requested
   # the launch pins are listed before any change, since an edit leaves the other path ends stale
   set launches {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0.05 -group_path_count 5000 -endpoint_path_count 100] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0.1 -group_path_count 5000 -endpoint_path_count 100] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] eq "output"} {
