@@ -15,6 +15,8 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/seg_clock_ga
                        $(FLOW_DIR)/synth_map.v
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 0
+# arrays become registers before synthesis narrows them, so that they keep the RTL's bit names
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8333
