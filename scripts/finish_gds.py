@@ -38,6 +38,37 @@ METAL_MARGIN = 420
 METAL_GAP = 600
 TRANS = (26, 0)
 TRANS_MARGIN = 1000
+# Fill is not in sign-off's extraction, so it keeps away from signal wires: 1.5 um on
+# the wire's own layer, where the kit's extraction rules put a neighbour's added
+# capacitance at about a seventh of its value at 0.42 um, and 0.5 um (about the
+# 0.55 um of dielectric between two metals) around the wires of the layers directly
+# above and below. Signal wires are the top cell's shapes up to 0.3 um wide (routes
+# are 0.2 um; Metal1 rails 0.44 um, Metal5 power pads 0.62 um) and the vias' cells.
+# The flow's own fill (the DEF's fill cell) loses its shapes that come closer.
+SIGNAL_WIDTH = 300
+VIA_SIZE = 1000
+SIGNAL_MARGIN = 1500
+ADJACENT_MARGIN = 500
+FLOW_FILL = f"{DESIGN}_DEF_FILL"
+# Density windows as the kit's deck places them (MFil.h: at least 25% of metal and
+# filler in any 800 um window, stepped by 400 um, with backup windows on the top and
+# right edges). A window under WINDOW_TARGET gets more tiles, 0.42 um from the own
+# layer's signal wires, which may lie over or under the signal wires of the layers
+# above and below: the cheapest first, as many as bring it to the target. A tile costs
+# its area over or under those wires, and BESIDE_WEIGHT of its area within
+# SIGNAL_MARGIN of its own layer's signal wires: in the kit's extraction rules a
+# 0.2 um wire over fill gains about 0.036 fF/um (0.18 fF per um2 of overlap), one with
+# fill beside it about 0.04 fF/um at 0.42 um, falling to little at 1.5 um (about
+# 0.037 fF per um2 of the band between).
+WINDOW = 800000
+WINDOW_STEP = 400000
+WINDOW_TARGET = 0.26
+BESIDE_WEIGHT = 0.2
+# bucket size for finding a tile by a point
+GRID = 10000
+# a window's lower bound counts a cell's shapes this far inside their box, off the rails
+# that abutting cells share
+CELL_EDGE = 500
 METAL_TILES = [(3000, 3000), (2000, 5000), (1000, 5000), (5000, 1000), (1000, 2000), (2000, 1000),
                (1000, 1000)]
 METALS = {"metal1": 8, "metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
@@ -183,24 +214,29 @@ def drop_crowded(holder, layer_index):
     grown.merged_semantics = False
     clusters = grown.merged().interacting(grown, 2)
     crowded = {(polygon.bbox().left, polygon.bbox().bottom) for polygon in tiles.interacting(clusters).each()}
-    if not crowded:
-        return 0
-    arrays = [instance.cell_inst for instance in holder.each_inst()]
-    holder.clear_insts()
-    for array in arrays:
-        places = [trans for trans in array.each_trans()]
-        if not any((trans.disp.x, trans.disp.y) in crowded for trans in places):
-            holder.insert(array)
-            continue
-        for trans in places:
-            if (trans.disp.x, trans.disp.y) not in crowded:
-                holder.insert(pya.CellInstArray(array.cell_index, trans))
+    remove_tiles(holder, crowded)
     return len(crowded)
 
 
-def metal_fill(layout, top, name, layer, free, vertical):
+def remove_tiles(holder, places):
+    """removes the tiles whose lower left corners are given"""
+    if not places:
+        return
+    arrays = [instance.cell_inst for instance in holder.each_inst()]
+    holder.clear_insts()
+    for array in arrays:
+        transformations = [trans for trans in array.each_trans()]
+        if not any((trans.disp.x, trans.disp.y) in places for trans in transformations):
+            holder.insert(array)
+            continue
+        for trans in transformations:
+            if (trans.disp.x, trans.disp.y) not in places:
+                holder.insert(pya.CellInstArray(array.cell_index, trans))
+
+
+def metal_fill(layout, top, name, layer, free, vertical, required=True):
     """each tile of METAL_TILES in turn, turned to run along the routing direction, on the free
-    area that the ones before left, METAL_GAP apart"""
+    area that the ones before left, METAL_GAP apart; returns the holder cell"""
     holder = layout.create_cell(f"{DESIGN}_{name}_fill")
     counts = []
     for width, height in METAL_TILES:
@@ -219,11 +255,214 @@ def metal_fill(layout, top, name, layer, free, vertical):
     # fill_region_multi keeps the gap only within each part of the free area, which
     # gets a grid of its own, so tiles of neighbouring parts can come too close
     crowded = drop_crowded(holder, layout.layer(layer[0], layer[1]))
-    if sum(count for count, _, _ in counts) == crowded:
+    if sum(count for count, _, _ in counts) == crowded and required:
         fail(f"no {name} fill could be placed")
     top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
     report(f"{name} fill, " + ", ".join(f"{count} of {width / 1000:g}x{height / 1000:g} um"
                                          for count, width, height in counts) + f", {crowded} crowded dropped")
+    return holder
+
+
+def via_cells(layout, top):
+    """the cells placed in the top cell that are no larger than VIA_SIZE: the router's vias"""
+    cells = set()
+    for cell_index in top.each_child_cell():
+        box = layout.cell(cell_index).bbox()
+        if not box.empty() and max(box.width(), box.height()) <= VIA_SIZE:
+            cells.add(cell_index)
+    return cells
+
+
+def signal_wires(layout, top, number, vias):
+    """the top cell's shapes on the layer up to SIGNAL_WIDTH wide, with the vias' shapes on it"""
+    index = layer_index(layout, (number, 0))
+    wires = pya.Region()
+    if index is None:
+        return wires
+    for shape in top.shapes(index).each():
+        box = shape.bbox()
+        if min(box.width(), box.height()) <= SIGNAL_WIDTH:
+            wires.insert(shape.polygon)
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells(list(vias))
+    wires += pya.Region(shapes)
+    wires.merge()
+    return wires
+
+
+def trim_flow_fill(layout, top, number, forbidden):
+    """removes the shapes of the flow's fill on the layer that touch the forbidden area, returns
+    how many shapes it removed and how many it kept"""
+    cell = layout.cell(FLOW_FILL)
+    index = layout.find_layer(number, FILLER)
+    if cell is None or index is None:
+        return 0, 0
+    places = [(parent.parent_cell_index(), parent.child_inst().cell_inst) for parent in cell.each_parent_inst()]
+    if places != [(top.cell_index(), pya.CellInstArray(cell.cell_index(), pya.Trans()))] or not cell.is_leaf():
+        fail(f"{FLOW_FILL} is not a single untransformed leaf cell in the top cell")
+    shapes = cell.shapes(index)
+    tiles = pya.Region(shapes)
+    tiles.merged_semantics = False
+    kept = tiles.not_interacting(forbidden)
+    removed = tiles.count() - kept.count()
+    if removed:
+        shapes.clear()
+        shapes.insert(kept)
+    return removed, kept.count()
+
+
+def window_tiles(holder, index, crossed, beside, short, windows):
+    """keeps of the holder's tiles, for each (density, window's number) of short from the lowest,
+    the cheapest until the window reaches WINDOW_TARGET; a tile counts in the windows that hold its
+    centre. A tile costs its area over or under crossed and BESIDE_WEIGHT of its area in beside.
+    Returns how many tiles it kept and the share of their area over or under crossed, in all and at
+    most."""
+    tiles = pya.Region(holder.begin_shapes_rec(index))
+    tiles.merged_semantics = False
+    places, areas, centres, spans = [], [], [], []
+    grid = {}
+    for number, polygon in enumerate(tiles.each()):
+        box = polygon.bbox()
+        places.append((box.left, box.bottom))
+        areas.append(box.area())
+        centres.append((box.center().x, box.center().y))
+        spans.append(box)
+        for x in range(box.left // GRID, box.right // GRID + 1):
+            for y in range(box.bottom // GRID, box.top // GRID + 1):
+                grid.setdefault((x, y), []).append(number)
+
+    def per_tile(region):
+        """the area of region on each tile; tiles keep METAL_GAP apart, so each piece of the AND
+        lies on one tile"""
+        result = [0] * len(places)
+        for piece in (tiles & region).each():
+            centre = piece.bbox().center()
+            for number in grid.get((centre.x // GRID, centre.y // GRID), []):
+                if spans[number].contains(centre):
+                    result[number] += piece.area()
+                    break
+        return result
+
+    overlaps = per_tile(crossed)
+    costs = [overlap + BESIDE_WEIGHT * near for overlap, near in zip(overlaps, per_tile(beside))]
+    boxes = [(windows[at].left, windows[at].bottom, windows[at].right, windows[at].top) for _, at in short]
+
+    def inside(number, box):
+        x, y = centres[number]
+        return box[0] <= x < box[2] and box[1] <= y < box[3]
+
+    added = [0] * len(short)
+    chosen = set()
+    for position, (value, at) in enumerate(short):
+        need = (WINDOW_TARGET - value) * windows[at].area() - added[position]
+        members = sorted((number for number in range(len(places)) if inside(number, boxes[position])),
+                         key=lambda number: costs[number] / areas[number])
+        for number in members:
+            if need <= 0:
+                break
+            if number in chosen:
+                continue
+            chosen.add(number)
+            need -= areas[number]
+            for other, box in enumerate(boxes):
+                if inside(number, box):
+                    added[other] += areas[number]
+    remove_tiles(holder, {places[number] for number in range(len(places)) if number not in chosen})
+    area = sum(areas[number] for number in chosen)
+    share = sum(overlaps[number] for number in chosen) / area if area else 0
+    most = max((overlaps[number] / areas[number] for number in chosen), default=0)
+    return len(chosen), share, most
+
+
+def boxes_region(boxes):
+    region = pya.Region()
+    for box in boxes:
+        region.insert(box)
+    return region
+
+
+def density_windows(die):
+    """the density deck's windows: a grid from the lower left corner, and one more row and column
+    ending on the top and right edges where the grid does not reach them"""
+    def starts(low, high):
+        count = max(1 + (high - low - WINDOW) // WINDOW_STEP, 1)
+        places = [low + step * WINDOW_STEP for step in range(count)]
+        if high - low > WINDOW + (count - 1) * WINDOW_STEP:
+            places.append(high - WINDOW)
+        return places
+    return [pya.Box(x, y, x + WINDOW, y + WINDOW) & die
+            for x in starts(die.left, die.right) for y in starts(die.bottom, die.top)]
+
+
+class WindowDensity:
+    """metal and filler area of the windows on one layer, summed over the parts that the windows'
+    edges cut the die into. Reading all drawn metal of a part costs seconds in the core, so it is
+    read only for windows that a lower bound leaves under WINDOW_TARGET: their fill, the top cell's
+    own shapes, and the shapes of the cells placed in it that lie CELL_EDGE inside their bounding
+    box on the layer, off the rails that abutting cells share."""
+
+    def __init__(self, layout, top, number, windows, vias):
+        self.layout, self.top, self.windows, self.vias = layout, top, windows, vias
+        self.drawn_index = layer_index(layout, (number, 0))
+        self.fill_index = layer_index(layout, (number, FILLER))
+        xs = sorted({x for window in windows for x in (window.left, window.right, window.center().x)})
+        ys = sorted({y for window in windows for y in (window.bottom, window.top, window.center().y)})
+        parts = [pya.Box(x0, y0, x1, y1) for x0, x1 in zip(xs, xs[1:]) for y0, y1 in zip(ys, ys[1:])]
+        self.members = [[part for part in parts if window.contains(part.center())] for window in windows]
+        self.bound = None
+        self.drawn = {}
+
+    def area(self, index, part, own_only=False):
+        if index is None:
+            return 0
+        shapes = self.top.begin_shapes_rec_overlapping(index, part)
+        if own_only:
+            shapes.max_depth = 0
+        return (pya.Region(shapes) & pya.Region(part)).area()
+
+    def lower_bound(self):
+        """drawn metal of each part that the lower bound counts. Each cell placed in the top cell,
+        other than vias and cells over MACRO_SIZE, gets a box on a scratch layer of the area of its
+        shapes that lie CELL_EDGE inside their bounding box, so that the parts' areas on that layer
+        add up the cells' shapes without reading them"""
+        parts = {part for parts in self.members for part in parts}
+        bound = {part: self.area(self.drawn_index, part, own_only=True) for part in parts}
+        if self.drawn_index is None:
+            return bound
+        scratch = self.layout.insert_layer(pya.LayerInfo())
+        for cell_index in self.top.each_child_cell():
+            cell = self.layout.cell(cell_index)
+            box = cell.bbox_per_layer(self.drawn_index).enlarged(-CELL_EDGE, -CELL_EDGE)
+            if cell_index in self.vias or box.empty() or max(box.width(), box.height()) > MACRO_SIZE:
+                continue
+            area = (pya.Region(cell.begin_shapes_rec(self.drawn_index)) & pya.Region(box)).area()
+            if area >= box.width():
+                cell.shapes(scratch).insert(pya.Box(box.left, box.bottom, box.right, box.bottom + area // box.width()))
+        for part in parts:
+            bound[part] += self.area(scratch, part)
+        self.layout.delete_layer(scratch)
+        return bound
+
+    def densities(self):
+        """(density or its lower bound, window's number) of each window"""
+        result = []
+        fills = {}
+        for at, (window, parts) in enumerate(zip(self.windows, self.members)):
+            for part in parts:
+                if part not in fills:
+                    fills[part] = self.area(self.fill_index, part)
+            fill = sum(fills[part] for part in parts)
+            if sum(self.drawn.get(part, 0) for part in parts) + fill < WINDOW_TARGET * window.area():
+                if self.bound is None:
+                    self.bound = self.lower_bound()
+                if fill + sum(self.bound[part] for part in parts) < WINDOW_TARGET * window.area():
+                    for part in parts:
+                        if part not in self.drawn:
+                            self.drawn[part] = self.area(self.drawn_index, part)
+            drawn = sum(self.drawn.get(part, self.bound[part] if self.bound else 0) for part in parts)
+            result.append(((fill + drawn) / window.area(), at))
+        return result
 
 
 started = time.time()
@@ -282,7 +521,20 @@ fill(layout, top, "base", BASE_TILE, fill_area, keep_out)
 # metal fill
 no_metal_fill = all_shapes(layout, top, NO_METAL_FILL)
 trans = all_shapes(layout, top, TRANS).sized(TRANS_MARGIN)
-for name, number in METALS.items():
+vias = via_cells(layout, top)
+numbers = list(METALS.values())
+signals = {number: signal_wires(layout, top, number, vias) for number in numbers}
+report("signal wires " + ", ".join(f"{name} {signals[number].count()}" for name, number in METALS.items()))
+windows = density_windows(die)
+for position, (name, number) in enumerate(METALS.items()):
+    adjacent = pya.Region()
+    for neighbour in numbers[max(position - 1, 0):position + 2]:
+        if neighbour != number:
+            adjacent += signals[neighbour]
+    removed, kept = trim_flow_fill(layout, top, number, signals[number].sized(SIGNAL_MARGIN - 1)
+                                   + adjacent.sized(ADJACENT_MARGIN - 1))
+    crossed = adjacent
+    adjacent = adjacent.sized(ADJACENT_MARGIN)
     extents, cells = macros[number]
     skipped = cells | {seal.cell_index()}
     keep_out = extents.sized(METAL_MARGIN)
@@ -296,8 +548,36 @@ for name, number in METALS.items():
             keep_out += shapes.sized(METAL_MARGIN)
     keep_out += no_metal_fill
     keep_out += trans
-    keep_out.merge()
-    metal_fill(layout, top, name, (number, FILLER), fill_area - keep_out, number in VERTICAL_METALS)
+    free = fill_area - keep_out
+    report(f"{name} keep-out, flow fill {removed} shapes removed, {kept} kept")
+    layer = (number, FILLER)
+    index = layout.layer(*layer)
+    vertical = number in VERTICAL_METALS
+    metal_fill(layout, top, name, layer, free - adjacent - signals[number].sized(SIGNAL_MARGIN), vertical)
+
+    # windows under the target get tiles 0.42 um from the own layer's signal wires that may lie
+    # over or under the signal wires of the layers above and below, the cheapest first, as many
+    # as bring each window to the target
+    density = WindowDensity(layout, top, number, windows, vias)
+    values = density.densities()
+    short = sorted((value, at) for value, at in values if value < WINDOW_TARGET)
+    if short:
+        area = boxes_region(windows[at] for _, at in short)
+        placed = pya.Region(top.begin_shapes_rec_overlapping(index, area.bbox())).sized(METAL_GAP)
+        holder = metal_fill(layout, top, f"{name}_window", layer, (free & area) - placed, vertical, required=False)
+        chosen, share, most = window_tiles(holder, index, crossed & area,
+                                           signals[number].sized(SIGNAL_MARGIN) & area, short, windows)
+        report(f"{name} window fill, {chosen} tiles kept in {len(short)} windows, {share:.0%} of their area "
+               f"(at most {most:.0%} of a tile's) over or under signal wires")
+        values = density.densities()
+    lowest, at = min(values)
+    report(f"{name} windows: {len(short)} under {WINDOW_TARGET:.0%} before the window fill, lowest now "
+           f"{lowest:.1%} (or more) at {windows[at].to_dtype(layout.dbu)}; drawn metal read in "
+           f"{len(density.drawn)} parts")
+    for value, at in values:
+        if value < 0.25:
+            print(f"finish_gds: warning: {name} window {windows[at].to_dtype(layout.dbu)} "
+                  f"holds {value:.1%} metal and fill, under the kit's 25%")
 
 # output, renamed into place only when complete
 options = pya.SaveLayoutOptions()
