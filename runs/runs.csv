@@ -68,3 +68,4 @@ cts,-3.078,-40.2,-2.790,,,,94523,f1e2025,route_09: after the tree; gates balance
 grt,,,,0,,,95072,f1e2025,route_09: no overflow; 8.54 m; 13 hold buffers
 route,,,,0,0,,,f1e2025,route_09: detailed routing clean after 7 passes; 36 antenna violations; antenna round not finished
 repair,-0.075,-0.075,0.011,,,,,c359360,repair_01 round 1 on route_08 (func and scan modes at slow and fast in one session): 31 hold buffers behind the divided clock removed; 430 cells inserted (128 slow edges; 7 slew; 19 capacitance; 82 design-rule; 194 hold); 29 diodes; 145 min at 4 threads; sign-off timing setup -0.075 ns (remaining[3]; 1 endpoint); hold +0.011 ns; largest move 58.6 um
+fill,,,,,,,,bf7bc25,"fill_02: metal fill 1.5 um from signal wires on its own layer and 0.5 um off those above and below, windows under 26% filled again with the cheapest tiles; on route_09 (unrepaired) estimate loss up to 0.934 -> 0.166 ns, mean 0.379 -> 0.066 ns, 142 -> 35 fF; density deck passes (Metal1-5 47.9/38.9/47.3/47.9/50.5%); finish step 9.8 -> 32.6 min"
