@@ -152,15 +152,100 @@ sign-off's within 1 ps on route_08, repair_01)::
      - 2
 
 These misses would start a second round, which ``REPAIR_ROUNDS=1`` left
-out, so that the GDS and sign-off could start within the working session.
+out, so that the GDS and sign-off could start sooner.
+
+Sign-off of the repaired database (stopped before its end)
+==========================================================
+
+The GDS (``make gds``, the fill of that commit) was done at 06:35; the
+second phase of ``make signoff`` (the sign-off command with ``--record`` at
+7 jobs, the metal-only ECO, the hand-off views and the project's own
+checks) then ran from 06:35 until it was stopped at about 08:00 with the
+DRC decks, the ECO level's GDS and sign-off and a few closing checks not
+reported. No verdict and no record line exist. What reported, from
+``build/signoff/full`` and the phase's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - design, size, placement, structure, bench, antenna, grid, crossings,
+       coverage, equiv, parasitics, corners, exceptions, constrained, clocks,
+       sdc, routing, power, gatesim, macros, ir, mutants
+     - PASS (bench 17 of 17, the 12 runs 71 s together under the load, a
+       note; ir 2.49% worst on VDD; mutants 2 of 2 items, survivors as
+       before)
+   * - lvs
+     - PASS, 30 of 30 items: the repaired database's layout matches its
+       netlist
+   * - electrical
+     - FAIL, 22 of 28: box store ``A_DIN[11]`` slew 0.622 ns (at most
+       0.595) and line table ``A_DOUT[22]`` 67.4 fF (at most 64), in each
+       mode at the slow corner
+   * - slack
+     - FAIL, 54 of 57: ``func`` slow setup -0.0854 ns
+       (``read_delay[2]`` to ``remaining[24]``, 5 endpoints), scan-mode fast
+       hold -0.0823 ns (pixel FIFO ``g_entry[6].value[2]`` to
+       ``beat_entry[2]``, 4 endpoints): equal to the repair's own reading
+   * - rtl
+     - FAIL, 4 of 6: 4,616 of 15,007 registers' next states and 741 of
+       2,310 macro inputs not matched to the RTL (683 RTL registers and 214
+       netlist registers without a partner)
+   * - lock
+     - N/A: the clone stood outside the project's own folder, so the lock
+       had nothing to compare against
+   * - drc, goals, levels, faults, record
+     - not reported
+
+The project's own checks beside it: ``layout-final-check`` clean (52.6% of
+the L, 1,900 spares), ``bsdl-layout`` matches (49 boundary cells, 54 signal
+pads), the three netlist simulations pass (scan: 4 chains over 3,756
+clocks; reset; TAP: 22 checks with IDCODE, BYPASS, SAMPLE/PRELOAD, EXTEST
+and MBIST), ``make handoff`` and ``handoff-check`` pass (clk insertion 3.216
+/ 2.100 / 1.483 ns in the slow / typical / fast Liberty views), and ``make
+fill-estimate`` fails with that fill: worst setup -0.085 ns becomes -0.620
+ns with the fill counted, largest loss 0.695 ns, 157 fF.
+
+The rtl failure
+===============
+
+``rtl/points.txt`` names the registers. The unpaired and differing ones sit
+in the arrays that the frontend leaves as memories: the run extractor's
+``queue``, the merger's ``prefetch``, ``union1_*``, ``column_edge``,
+``column_bottom``, ``scan_cell`` and ``bw_pipe_index``, the labeler's
+``queue`` and ``lookup_index`` (a Yosys ``select -list t:$mem_v2`` on the
+flow's ``1_1_yosys_canonicalize.rtlil`` lists exactly these, and a ROM in
+the TAP). The flow's coarse synthesis narrows a memory to the bits that are
+read and only then maps it to flip-flops, so the netlist's
+``queue[0][0]`` to ``queue[0][64]`` are 65 surviving bits of a 97-bit word,
+numbered again, while the RTL's ``queue[0][27]`` is bit 27 of the item.
+Pairing by name then compares the wrong bits, and everything that they
+feed loses its partner in turn. The SRAM wrappers' registers and the
+clock-gated entries (the pixel FIFO's, for one) pair as they did in
+signoff_05. Commit b8fcaae maps every memory to registers in the flow's
+canonicalisation step (``flow/synth_memories.tcl``), at full width and
+before any narrowing: the run extractor's queue bits then keep their RTL
+numbers (27 to 96, with the constant ones gone), and synthesis gives
+143,174 cells against 142,963. An rtl check on that synthesis alone was
+started; route_11 lays it out.
+
+Round 2 and what replaced it
+============================
+
+A second round from round 1's database with the repair script of 08ec5f9
+(setup margin 0.2 ns, launch delay cells for hold paths under 100 ps) and
+the fill of the fill_02 branch was started at 08:18 and stopped by hand at
+08:26, before any edit was routed, since the synthesis change needs a new
+layout. ``make signoff`` of commit 1faad18 (route_11) started at 08:26.
 
 Not checked
 ===========
 
-The finished GDS of the repaired database and the sign-off of this run
-were still being made at the last commit of this work and were not read.
-The launch delay cells did not hold ``beat_entry`` after routing
+The DRC decks, the metal-only ECO level and the closing sign-off checks
+did not report. The launch delay cells did not hold ``beat_entry`` after routing
 (-0.082 ns at the fast corner against +0.009 ns before routing). Commit
-f077f58 takes hold paths under 50 ps for them; a trial round without
-routing put in 79 (49 before) and read scan-mode hold +0.050 ns at the
-fast corner, but it has not been routed.
+f077f58 takes hold paths under 50 ps for them (a trial round without
+routing put in 79, 49 before, and read scan-mode hold +0.050 ns at the fast
+corner) and 08ec5f9 those under 100 ps; neither has been routed on this
+database.
