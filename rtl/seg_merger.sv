@@ -483,6 +483,7 @@ module seg_merger
   logic [13:0] box_floor;
   logic [14:0] box_top2;
   logic signed [15:0] box_bottom2;
+  logic signed [14:0] box_bottom_half;
   logic [12:0] head_xmin;
   logic [12:0] head_xmax;
   logic [13:0] head_ymin;
@@ -536,9 +537,12 @@ module seg_merger
     box_reach_left <= head_left[14] ? 7'd0 : head_left[12:6];
     box_floor <= (head_ymin & head_ymax) + ((head_ymin ^ head_ymax) >> 1);
     box_ceil <= (head_ymin | head_ymax) - ((head_ymin ^ head_ymax) >> 1);
-    box_top2 <= {head_ymax, 1'b1};
-    box_bottom2 <= $signed({1'b0, head_ymin, 1'b0}) - 16'sd1;
+    box_bottom_half <= $signed({1'b0, head_ymin}) - 15'sd1;
   end
+
+  // twice the box's top and bottom, less or plus one: the low bit is always one, so it is not stored
+  assign box_top2 = {box_ymax, 1'b1};
+  assign box_bottom2 = {box_bottom_half, 1'b1};
 
   function automatic logic line_match(input logic [12:0] xmin, input logic [12:0] xmax,
                                       input logic [13:0] ymin, input logic [13:0] ymax,
@@ -761,19 +765,30 @@ module seg_merger
     .gated_clk(union_clk)
   );
 
-  always_ff @(posedge union1_clk) begin
-    for (int g = 0; g < 3; g++) begin
-      if (g < GROUPS) begin
-        union1_xmin[g] <= least4({masked_xmin[4*g+3], masked_xmin[4*g+2], masked_xmin[4*g+1], masked_xmin[4*g]}, masked_hold[4*g +: 4]);
-        union1_xmax[g] <= greatest4({masked_xmax[4*g+3], masked_xmax[4*g+2], masked_xmax[4*g+1], masked_xmax[4*g]}, masked_hold[4*g +: 4]);
-        union1_ymin[g] <= least4({masked_ymin[4*g+3], masked_ymin[4*g+2], masked_ymin[4*g+1], masked_ymin[4*g]}, masked_hold[4*g +: 4]);
-        union1_ymax[g] <= greatest4({masked_ymax[4*g+3], masked_ymax[4*g+2], masked_ymax[4*g+1], masked_ymax[4*g]}, masked_hold[4*g +: 4]);
-      end else begin
-        union1_xmin[g] <= Y_TOP;
-        union1_xmax[g] <= '0;
-        union1_ymin[g] <= Y_TOP;
-        union1_ymax[g] <= '0;
+  // groups that the comparator count leaves empty hold the identity of each bound as a constant
+  for (genvar g = 0; g < 3; g++) begin : g_union1
+    if (g < GROUPS) begin : g_used
+      logic [13:0] xmin;
+      logic [13:0] xmax;
+      logic [13:0] ymin;
+      logic [13:0] ymax;
+
+      always_ff @(posedge union1_clk) begin
+        xmin <= least4({masked_xmin[4*g+3], masked_xmin[4*g+2], masked_xmin[4*g+1], masked_xmin[4*g]}, masked_hold[4*g +: 4]);
+        xmax <= greatest4({masked_xmax[4*g+3], masked_xmax[4*g+2], masked_xmax[4*g+1], masked_xmax[4*g]}, masked_hold[4*g +: 4]);
+        ymin <= least4({masked_ymin[4*g+3], masked_ymin[4*g+2], masked_ymin[4*g+1], masked_ymin[4*g]}, masked_hold[4*g +: 4]);
+        ymax <= greatest4({masked_ymax[4*g+3], masked_ymax[4*g+2], masked_ymax[4*g+1], masked_ymax[4*g]}, masked_hold[4*g +: 4]);
       end
+
+      assign union1_xmin[g] = xmin;
+      assign union1_xmax[g] = xmax;
+      assign union1_ymin[g] = ymin;
+      assign union1_ymax[g] = ymax;
+    end else begin : g_empty
+      assign union1_xmin[g] = Y_TOP;
+      assign union1_xmax[g] = '0;
+      assign union1_ymin[g] = Y_TOP;
+      assign union1_ymax[g] = '0;
     end
   end
 
