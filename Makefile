@@ -323,7 +323,7 @@ fill-estimate:
 		--out $(FILL_ESTIMATE) --threads $(THREADS)
 
 # the whole chip from an empty build folder, in two phases with pinned thread counts: the flow to the
-# finished GDS at 12 threads beside the long bench, then the sign-off command at 7 threads beside the
+# finished GDS at 12 threads beside the long bench, then the sign-off command at 9 jobs beside the
 # metal-only ECO and its sign-off at 4, the hand-off views and the project's own checks at 2 each. Each phase's start and end go to
 # $(BUILD)/signoff_times.txt; the flow's own logs time its stages.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
@@ -339,7 +339,7 @@ signoff:
 		echo "$$(date +'%F %T') end, exit $$status" >> $(SIGNOFF_TIMES); exit $$status
 
 signoff-command:
-	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j 7 --record
+	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j 9 --record
 
 # the metal-only ECO on the repaired database and its own sign-off level
 signoff-eco:

@@ -75,3 +75,5 @@ repair,-1.144,,-0.817,,,,,9e908a9,route_10 repair input (flow extraction): func 
 repair,-0.085,,-0.082,,,,,49f8700,route_10 repair round 1 again (repair script of 49f8700 in the 9e908a9 clone; 12 threads; 49 min): 402 cells inserted (49 launch delay cells); 38 diodes; largest move 34.1 um; own reading after routing: func slow setup -0.085 (remaining[24]); scan fast hold -0.082 (beat_entry[2]); 2 pins over slew or capacitance; second round not run
 fill,,,,,,,,bf7bc25,"fill_02: metal fill 1.5 um from signal wires on its own layer and 0.5 um off those above and below, windows under 26% filled again with the cheapest tiles; on route_09 (unrepaired) estimate loss up to 0.934 -> 0.166 ns, mean 0.379 -> 0.066 ns, 142 -> 35 fF; density deck passes (Metal1-5 47.9/38.9/47.3/47.9/50.5%); finish step 9.8 -> 32.6 min"
 signoff,-0.085,-0.228,-0.082,,,,,9e908a9,"route_10 after repair round 1 (repair script of 49f8700), make signoff's second phase stopped before its end: no verdict; FAIL electrical (2 SRAM pins), slack (setup -0.0854, scan hold -0.0823), rtl (4,616 registers unpaired: memories narrowed and renumbered by synthesis); lvs 30/30 and 22 other checks pass; drc not reported; fill-estimate -0.620 with the fill of that commit"
+synth,,,,,,3908496,143174,8ab7387,"rtl_01: written arrays mapped to registers before coarse synthesis and the merger's constant registers taken out; rtl check on the synthesis netlist 6 of 6 (route_10's synthesis: 1,195 registers differing)"
+grt,-0.06,-0.28,,0,,2858589,,1faad18,"route_11 (make signoff, stopped by hand in detailed routing for 8ab7387): global route no overflow, 8.43 m; flow setup -0.06 ns after global route (route_10: -1.308) with the generated clocks kept from the flow's repair; 526 hold buffers after the tree, 56 at global route"
