@@ -69,10 +69,14 @@ Result
 
 Synthesis at 8ab7387 counts 143,174 cells (142,963 for route_10's). On the
 merger change the top bench passes its 12 runs and the merger unit bench
-passes at 4, 8 and 12 comparators (``make bench``, ``make merger-unit``).
+passes at 4, 8 and 12 comparators (``make bench``, ``make merger-unit``),
+and sign-off's design, bench, coverage and mutants checks pass (check run
+func_8ab, ``--only`` in a work copy of 8ab7387's sources; the 12 runs took
+67 s together beside layout runs, a note; the same mutant survivors as
+before).
 
 Not checked
 ===========
 
 The check has not run on a final netlist of this RTL: route_12 lays it
-out. Mutants and coverage were not run on the merger change.
+out.
