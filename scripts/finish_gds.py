@@ -563,7 +563,10 @@ for position, (name, number) in enumerate(METALS.items()):
     short = sorted((value, at) for value, at in values if value < WINDOW_TARGET)
     if short:
         area = boxes_region(windows[at] for _, at in short)
-        placed = pya.Region(top.begin_shapes_rec_overlapping(index, area.bbox())).sized(METAL_GAP)
+        # tiles just outside the windows count too: a window tile that abutted one of them made a
+        # Metal3 fill shape 6 um wide on route_10 (M3Fil.a2)
+        placed = pya.Region(top.begin_shapes_rec_overlapping(index, area.bbox().enlarged(METAL_GAP, METAL_GAP)))
+        placed = placed.sized(METAL_GAP)
         holder = metal_fill(layout, top, f"{name}_window", layer, (free & area) - placed, vertical, required=False)
         chosen, share, most = window_tiles(holder, index, crossed & area,
                                            signals[number].sized(SIGNAL_MARGIN) & area, short, windows)
