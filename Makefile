@@ -147,7 +147,7 @@ $(REPAIR_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/repair.sha
 	cp $(FLOW_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/
 	REPAIR_THREADS=$(THREADS) REPAIR_IN=$(FLOW_RESULTS)/6_1_fill.odb REPAIR_OUT=$(REPAIR_RESULTS)/6_1_fill.odb \
 		REPAIR_SPEF=$(FLOW_RESULTS)/6_final.spef ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc \
-		PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
+		PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" MIN_ROUTING_LAYER=Metal2 \
 		MAX_ROUTING_LAYER=Metal5 ORONTES_FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init flow/repair.tcl
 
@@ -225,7 +225,7 @@ $(ECO_METAL_RESULTS)/6_1_fill.odb: $(ECO_METAL_START) flow/metal_eco.tcl
 	mkdir -p $(ECO_METAL_RESULTS)
 	cp $(ECO_METAL_START:.odb=.sdc) $(ECO_METAL_RESULTS)/6_1_fill.sdc
 	ECO_METAL_IN=$(ECO_METAL_START) ECO_METAL_OUT=$@ ECO_METAL_REGISTER='$(ECO_METAL_REGISTER)' \
-		ECO_METAL_THREADS=$(THREADS) FILL_CONFIG=$(PLATFORM_DIR)/fill.json ORONTES_FLOW_DIR=$(CURDIR)/flow \
+		ECO_METAL_THREADS=$(THREADS) ORONTES_FLOW_DIR=$(CURDIR)/flow \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init flow/metal_eco.tcl 2>&1 | tee $(ECO_METAL_RESULTS)/metal_eco.log; exit $${PIPESTATUS[0]}
 
 $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb: $(ECO_METAL_RESULTS)/6_1_fill.odb

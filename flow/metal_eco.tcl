@@ -139,8 +139,8 @@ foreach {side spare} [list D $d_spare Q $q_spare] {
 }
 utl::info FLW 969 "estimated new wire [format %.0f [expr {$cost / double($dbu)}]] um"
 
-# metal fill comes out so that the new wires are not routed against it, and goes in again at the
-# end; the filler cells stay where they are
+# metal fill comes out so that the new wires are not routed against it; the filler cells stay where
+# they are
 set fills 0
 foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
@@ -229,5 +229,5 @@ if {$antenna_nets > 0} {
   utl::error FLW 974 "$antenna_nets rerouted nets break the antenna rule, and a metal-only ECO cannot add diodes"
 }
 
-density_fill -rules $::env(FILL_CONFIG)
+# metal fill is the finishing step's, as after the post-route repair
 write_db $::env(ECO_METAL_OUT)

@@ -735,8 +735,9 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 
+# no metal fill here: the finishing step fills the GDS further from the signal wires, and a database
+# fill shape that it took out failed sign-off's check that the GDS holds every shape of the database
 filler_placement $::env(FILL_CELLS)
-density_fill -rules $::env(FILL_CONFIG)
 global_connect
 check_placement -verbose
 write_db $::env(REPAIR_OUT)
