@@ -173,11 +173,43 @@ Not checked
 The estimate ran on route_09, not on a repaired or signed-off layout, so it
 says nothing about the setup margin of the next sign-off; the loss there
 has to be read again with ``make fill-estimate``. The kit's filler rules
-(MFil table), the main deck and LVS were not run on the new GDS: the tiles,
-gaps and distances to other metal are those of the old script, which passed
-them in signoff_05, and the flow's fill only loses shapes. The finished GDS
-no longer holds all of the database's fill, which no check compares. The
+(MFil table), the main deck and LVS were not run on the new GDS of route_09;
+route_10's run below found two faults. The
 0.5 um margin to the neighbours' wires and the lateral fringe it avoids are
 not in the kit's extraction rules, so no figure here measures them. The
 window fill's tile price is a proxy from the extraction rules' tables, not
 a field solution.
+
+Sign-off DRC and the estimate on route_10
+=========================================
+
+The fill of this record was run on route_10's database after one repair
+round (``6_final.gds`` of the repair variant, 28 minutes) and read by
+sign-off's DRC alone (check run drc_fill10, ``--only drc -j 4``, 90
+minutes) and by the fill estimate. The density deck passes (Metal1 to
+Metal5 at 48.2, 39.0, 47.4, 48.0 and 50.6%), the main and well decks find
+nothing but the bond-pad markers inside the pads, and two items fail:
+
+.. code-block:: text
+
+   fail gds/wires: 5 shapes of the database are missing from the GDS: Metal1 fill,
+        which belongs on layer 8/22, Metal2 fill, ... Metal5 fill
+   fail rule/M3Fil.a2: 1 of '5.18. M3Fil.a2 : Max. Metal3:filler width is 5.0 um'
+        at (402.00, 1786.98) in orontes_seg
+
+The first is the note above: sign-off requires every database shape in the
+GDS, and the finishing step takes some of the flow's fill out. The
+post-route repair and the metal-only ECO no longer place the platform's fill
+(c151bc0), so the database holds none and all metal fill is the finishing
+step's. The second is a window tile placed against a 1 um tile just outside
+its window: the window fill read the fill already placed only inside the
+windows' bounding box, and a touching shape is not inside it. It now reads
+the box grown by the tile gap (b38538c). A script that merges each layer's
+fill and counts the shapes found 232,177 Metal3 tiles in 232,174 shapes on
+the old output and every layer's tiles apart on the new one, whose window
+densities are unchanged (lowest 26.0%).
+
+``make fill-estimate``'s steps on the same database with this fill: worst
+setup -0.085 ns becomes -0.226 ns with the fill counted, a largest loss of
+0.160 ns and 34.4 fF at most (0.695 ns and 157 fF with the fill of
+signoff_05 on the same paths).
