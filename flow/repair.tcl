@@ -112,6 +112,13 @@ proc report_scenes {label} {
         lappend misses [format "%s %s %.3f ns at %s" $scene [expr {$side eq "max" ? "setup" : "hold"}] \
                           $slack $endpoint]
       }
+      # jtag_tdo's fixed 15 ps at the slow corner hides the core's worst register
+      if {$side eq "max" && [get_property [get_property $path_end endpoint] is_port]} {
+        set path_end [lindex [find_timing_paths -path_delay max -scenes $scene -sort_by_slack \
+                                -to [all_registers -data_pins]] 0]
+        utl::info FLW 958 [format "%s: %-18s setup %7.3f ns at %s (registers)" $label $scene \
+                            [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+      }
     }
   }
   return $misses
