@@ -486,9 +486,9 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
 # at the launching register's output instead, where the setup room is. The pixel FIFO's entries
 # reach beat_entry through the read pick, which is the core clock's worst setup path in func, while
 # scan modes time them in phase with pix_clk late (route_10: -0.208 ns at beat_entry[12] after the
-# resizer's hold repair). A register output with less than 1 ns of setup slack is left alone. Paths
+# resizer's hold repair). A register output with less than 0.6 ns of setup slack is left alone. Paths
 # under 100 ps are taken, since routing took route_10's from +0.009 to -0.082 ns after round 1.
-proc delay_hold_launches {cell prefix} {
+proc delay_hold_launches {cell short_cell prefix} {
   global block dbu requested
   # the launch pins are listed before any change, since an edit leaves the other path ends stale
   set launches {}
@@ -504,6 +504,7 @@ proc delay_hold_launches {cell prefix} {
     }
   }
   set delayed 0
+  set short 0
   set kept 0
   foreach name $launches {
     set launch [sta::find_pin $name]
@@ -512,14 +513,22 @@ proc delay_hold_launches {cell prefix} {
     if {[$inst findITerm CLK] == "NULL" || [[$inst getMaster] isBlock]} {
       continue
     }
-    if {[get_property $launch slack_max] < 1.0} {
+    # between 0.6 and 1 ns of setup room the shorter cell (0.35 ns slow, 0.15 fast) still leaves
+    # more than the repair's setup margin
+    set room [get_property $launch slack_max]
+    if {$room < 0.6} {
       incr kept
       continue
+    }
+    set use $cell
+    if {$room < 1.0} {
+      set use $short_cell
+      incr short
     }
     set net [get_nets -of_objects $launch]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    insert_buffer -buffer_cell $use -net $net -load_pins $loads \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${prefix}_$delayed -net_name ${prefix}_net_$delayed
     foreach load [[$iterm getNet] getITerms] {
@@ -529,11 +538,12 @@ proc delay_hold_launches {cell prefix} {
     }
     incr delayed
   }
-  utl::info FLW 960 "$delayed register outputs on hold misses delayed with $cell, $kept without 1 ns of setup room left"
+  utl::info FLW 960 "$delayed register outputs on hold misses delayed, $short of them with $short_cell,\
+ $kept without 0.6 ns of setup room left"
   return $delayed
 }
 foreach pass {1 2} {
-  if {[delay_hold_launches sg13g2_dlygate4sd3_1 repair_hold_launch_${round}_$pass] == 0} {
+  if {[delay_hold_launches sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 repair_hold_launch_${round}_$pass] == 0} {
     break
   }
 }
