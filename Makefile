@@ -111,7 +111,7 @@ final:
 # content stamps: each holds the hashes of a stage's inputs and is rewritten only when they change,
 # so that the stages after it are redone on a change of content and never on a change of date alone
 STAMPS := $(BUILD)/stamps
-FLOW_INPUTS := $(RTL) $(filter-out flow/repair.tcl flow/corners.tcl flow/metal_eco.tcl flow/README.rst,$(wildcard flow/*)) $(wildcard constraints/*.sdc)
+FLOW_INPUTS := $(RTL) $(filter-out flow/repair.tcl flow/corners.tcl flow/metal_eco.tcl flow/fill_top.json flow/README.rst,$(wildcard flow/*)) $(wildcard constraints/*.sdc)
 
 define write_stamp
 	mkdir -p $(STAMPS)
@@ -122,7 +122,7 @@ endef
 $(STAMPS)/flow.sha256: $(FLOW_INPUTS)
 	$(write_stamp)
 
-$(STAMPS)/repair.sha256: flow/repair.tcl flow/corners.tcl flow/fastroute.tcl $(wildcard constraints/*.sdc)
+$(STAMPS)/repair.sha256: flow/repair.tcl flow/corners.tcl flow/fastroute.tcl flow/fill_top.json $(wildcard constraints/*.sdc)
 	$(write_stamp)
 
 $(STAMPS)/seal.sha256: flow/config.mk

@@ -229,5 +229,6 @@ if {$antenna_nets > 0} {
   utl::error FLW 974 "$antenna_nets rerouted nets break the antenna rule, and a metal-only ECO cannot add diodes"
 }
 
-# metal fill is the finishing step's, as after the post-route repair
+# as after the post-route repair, only the top metals are filled here
+density_fill -rules $::env(ORONTES_FLOW_DIR)/fill_top.json
 write_db $::env(ECO_METAL_OUT)

@@ -752,9 +752,12 @@ while {[check_antennas] && $antenna_rounds < 3} {
   incr antenna_rounds
 }
 
-# no metal fill here: the finishing step fills the GDS further from the signal wires, and a database
-# fill shape that it took out failed sign-off's check that the GDS holds every shape of the database
+# Metal1 to Metal5 fill is left to the finishing step, which keeps it further from the signal wires:
+# a database fill shape that it took out failed sign-off's check that the GDS holds every shape of
+# the database. The top metals, which it does not fill, get the platform's fill here, or they fall
+# under the kit's 25% (TopMetal1 24.8%, TopMetal2 22.9% without it on route_10).
 filler_placement $::env(FILL_CELLS)
+density_fill -rules $::env(ORONTES_FLOW_DIR)/fill_top.json
 global_connect
 check_placement -verbose
 write_db $::env(REPAIR_OUT)
