@@ -213,3 +213,14 @@ densities are unchanged (lowest 26.0%).
 setup -0.085 ns becomes -0.226 ns with the fill counted, a largest loss of
 0.160 ns and 34.4 fF at most (0.695 ns and 157 fF with the fill of
 signoff_05 on the same paths).
+
+The same fill on route_10 with the database's fill taken out first, as the
+repair now leaves it (the flow's fill cell of ``6_final.gds`` emptied of
+its 529,475 shapes, then ``scripts/finish_gds.py`` of b38538c, 31 minutes):
+every layer's tiles lie apart, the windows keep 26%, and the kit's density
+deck (``run_drc.py --density_only``) passes Metal1 to Metal5 at 49.1, 40.9,
+49.4, 50.0 and 55.3% but fails the top metals, TopMetal1 at 24.8% and
+TopMetal2 at 22.9% against 25% (42.6% and 40.9% with the flow's fill). The
+finishing step fills only Metal1 to Metal5, so the repair and the
+metal-only ECO place the platform's fill again on the two top metals alone
+(1faf557).
