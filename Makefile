@@ -177,8 +177,12 @@ $(GDS_DIR)/sealring.gds: $(STAMPS)/seal.sha256
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$(word 2,$(DIE_SIZE)) -rd height=$(word 1,$(DIE_SIZE)) -rd output=$(CURDIR)/$@
 
+# the metal fill runs in one KLayout process per layer, Metal1 to Metal5 at once (about 2 GB each)
+FINISH_JOBS := 5
+
 $(GDS_DIR)/orontes_seg.gds: $(REPAIR_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256
-	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@
+	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@ \
+		-rd jobs=$(FINISH_JOBS)
 
 # the kit's density deck alone, for fill work; sign-off runs the whole deck
 gds-density: $(GDS_DIR)/orontes_seg.gds
@@ -233,7 +237,8 @@ $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb: $(ECO_METAL_R
 	$(FLOW_ECO_METAL) do-6_report do-gds
 
 $(ECO_METAL_GDS): $(ECO_METAL_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256
-	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@
+	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@ \
+		-rd jobs=$(FINISH_JOBS)
 
 # every layer below Metal1 of the flow's GDS against the start's, which must be streamed beside its database
 eco-xor: $(ECO_METAL_RESULTS)/6_final.gds

@@ -1,4 +1,6 @@
 import os
+import shutil
+import subprocess
 import sys
 import time
 
@@ -79,6 +81,9 @@ VERTICAL_METALS = [10, 50]
 # shapes would cost much time for little fill.
 MACRO_SIZE = 50000
 
+# seconds between looks at the layers' processes
+POLL = 2
+
 NO_METAL_FILL = (160, 0)
 FILLER = 22
 NOFILL = 23
@@ -104,7 +109,7 @@ def source_file(name):
 
 
 def report(message):
-    print(f"finish_gds: {message} ({time.time() - started:.0f} s)")
+    print(f"finish_gds: {message} ({time.time() - started:.0f} s)", flush=True)
 
 
 def layer_index(layout, layer):
@@ -234,14 +239,16 @@ def remove_tiles(holder, places):
                 holder.insert(pya.CellInstArray(array.cell_index, trans))
 
 
+def metal_tiles(vertical):
+    return [(width, height) if vertical else (height, width) for width, height in METAL_TILES]
+
+
 def metal_fill(layout, top, name, layer, free, vertical, required=True):
     """each tile of METAL_TILES in turn, turned to run along the routing direction, on the free
     area that the ones before left, METAL_GAP apart; returns the holder cell"""
     holder = layout.create_cell(f"{DESIGN}_{name}_fill")
     counts = []
-    for width, height in METAL_TILES:
-        if not vertical:
-            width, height = height, width
+    for width, height in metal_tiles(vertical):
         tile = layout.create_cell(f"{DESIGN}_{name}_fill_{width}x{height}")
         tile.shapes(layout.layer(layer[0], layer[1])).insert(pya.Box(0, 0, width, height))
         before = sum(instance.size() for instance in holder.each_inst())
@@ -465,11 +472,133 @@ class WindowDensity:
         return result
 
 
-started = time.time()
+def fill_cells(name, vertical):
+    """the names of the cells that a layer's metal fill makes, in the order it makes them"""
+    names = []
+    for holder in (f"{DESIGN}_{name}_fill", f"{DESIGN}_{name}_window_fill"):
+        names.append(holder)
+        names += [f"{holder}_{width}x{height}" for width, height in metal_tiles(vertical)]
+    return names
+
+
+def write_layer(layout, name, number, path):
+    """writes the layer's fill cells and its part of the flow's fill, for the process that merges
+    the layers"""
+    options = pya.SaveLayoutOptions()
+    options.write_context_info = False
+    options.deselect_all_layers()
+    options.add_layer(layout.layer(number, FILLER), pya.LayerInfo(number, FILLER))
+    options.clear_cells()
+    for cell_name in fill_cells(name, number in VERTICAL_METALS) + [FLOW_FILL]:
+        cell = layout.cell(cell_name)
+        if cell is not None:
+            options.add_cell(cell.cell_index())
+    layout.write(f"{path}.part", options)
+    os.replace(f"{path}.part", path)
+
+
+def run_layers(names, jobs, folder):
+    """runs each layer's metal fill in a KLayout process of its own, at most jobs at once; returns
+    the paths of their GDS files"""
+    command = [os.readlink("/proc/self/exe"), "-zz", "-r", os.path.abspath(__file__),
+               "-rd", f"input={input_path}", "-rd", f"seal={seal_path}", "-rd", f"started={started}"]
+    paths = {name: os.path.join(folder, f"{name}.gds") for name in names}
+    waiting = list(names)
+    running = {}
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            name = waiting.pop(0)
+            with open(os.path.join(folder, f"{name}.log"), "w") as log:
+                running[name] = subprocess.Popen(command + ["-rd", f"layer={name}", "-rd", f"output={paths[name]}"],
+                                                 stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+        time.sleep(POLL)
+        for name, process in list(running.items()):
+            if process.poll() is None:
+                continue
+            del running[name]
+            if process.returncode == 0 and os.path.isfile(paths[name]):
+                continue
+
+            # stop the other layers, whose work is lost anyway
+            for other in running.values():
+                other.terminate()
+            for other in running.values():
+                other.wait()
+            log = os.path.join(folder, f"{name}.log")
+            with open(log) as text:
+                tail = text.read().splitlines()[-10:]
+            if process.returncode < 0:
+                how = f"was killed by signal {-process.returncode}"
+            elif process.returncode:
+                how = f"failed with exit code {process.returncode}"
+            else:
+                how = f"ended without writing {paths[name]}"
+            fail(f"the {name} fill process {how}, see {log}; its last lines:\n" + "\n".join(tail))
+    return paths
+
+
+def layer_lines(folder, name, first):
+    """the report lines of a layer's process from its signal wires on (the lines before are this
+    process's own), without its last line"""
+    log = os.path.join(folder, f"{name}.log")
+    with open(log) as text:
+        lines = text.read().splitlines()
+    starts = [at for at, line in enumerate(lines) if line.startswith("finish_gds: signal wires")]
+    if len(starts) != 1 or not lines[-1].startswith("finish_gds: wrote "):
+        fail(f"{log} does not read as a finished layer's report")
+    return lines[starts[0] if first else starts[0] + 1:-1]
+
+
+def merge_layer(layout, top, name, number, path):
+    """copies the layer's fill cells from its process's GDS into the layout, in the order that this
+    process would have made them, and replaces the layer's part of the flow's fill"""
+    part = pya.Layout()
+    part.read(path)
+    names = fill_cells(name, number in VERTICAL_METALS)
+    strange = [cell.name for cell in part.each_cell() if cell.name not in names and cell.name != FLOW_FILL]
+    if strange or part.cell(names[0]) is None:
+        fail(f"{path} lacks {names[0]} or holds other cells ({', '.join(strange)})")
+
+    flow = layout.cell(FLOW_FILL)
+    index = layout.find_layer(number, FILLER)
+    if flow is not None and index is not None:
+        trimmed = part.cell(FLOW_FILL)
+        if trimmed is None:
+            fail(f"{path} lacks the {name} part of {FLOW_FILL}")
+        flow.shapes(index).clear()
+        for part_index in part.layer_indexes():
+            flow.shapes(layout.layer(part.get_info(part_index))).insert(trimmed.shapes(part_index))
+
+    copies = {}
+    for cell_name in names:
+        cell = part.cell(cell_name)
+        if cell is not None:
+            copies[cell.cell_index()] = layout.create_cell(cell_name)
+    for source, copy in copies.items():
+        cell = part.cell(source)
+        for part_index in part.layer_indexes():
+            copy.shapes(layout.layer(part.get_info(part_index))).insert(cell.shapes(part_index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = copies[array.cell_index].cell_index()
+            copy.insert(array)
+    for holder in f"{DESIGN}_{name}_fill", f"{DESIGN}_{name}_window_fill":
+        if layout.cell(holder) is not None:
+            top.insert(pya.CellInstArray(layout.cell(holder).cell_index(), pya.Trans()))
+
+
+started = float(globals().get("started") or time.time())
 
 input_path = source_file("input")
 seal_path = source_file("seal")
 output_path = argument("output")
+jobs = globals().get("jobs") or "1"
+if not jobs.isdigit() or int(jobs) < 1:
+    fail(f"jobs must be a whole number from 1 up, not {jobs}")
+jobs = int(jobs)
+own_layer = globals().get("layer")
+if own_layer is not None and own_layer not in METALS:
+    fail(f"layer {own_layer} is none of {', '.join(METALS)}")
 
 # flow layout
 layout = pya.Layout()
@@ -518,15 +647,25 @@ for layer, _ in BASE_TILE:
 keep_out.merge()
 fill(layout, top, "base", BASE_TILE, fill_area, keep_out)
 
-# metal fill
-no_metal_fill = all_shapes(layout, top, NO_METAL_FILL)
-trans = all_shapes(layout, top, TRANS).sized(TRANS_MARGIN)
-vias = via_cells(layout, top)
-numbers = list(METALS.values())
-signals = {number: signal_wires(layout, top, number, vias) for number in numbers}
-report("signal wires " + ", ".join(f"{name} {signals[number].count()}" for name, number in METALS.items()))
-windows = density_windows(die)
+# metal fill, here or in one process per layer
+if own_layer:
+    names = [own_layer]
+elif jobs == 1:
+    names = list(METALS)
+else:
+    names = []
+cells_before = layout.cells()
+if names:
+    no_metal_fill = all_shapes(layout, top, NO_METAL_FILL)
+    trans = all_shapes(layout, top, TRANS).sized(TRANS_MARGIN)
+    vias = via_cells(layout, top)
+    numbers = list(METALS.values())
+    signals = {number: signal_wires(layout, top, number, vias) for number in numbers}
+    report("signal wires " + ", ".join(f"{name} {signals[number].count()}" for name, number in METALS.items()))
+    windows = density_windows(die)
 for position, (name, number) in enumerate(METALS.items()):
+    if name not in names:
+        continue
     adjacent = pya.Region()
     for neighbour in numbers[max(position - 1, 0):position + 2]:
         if neighbour != number:
@@ -577,7 +716,31 @@ for position, (name, number) in enumerate(METALS.items()):
     for value, at in values:
         if value < 0.25:
             print(f"finish_gds: warning: {name} window {windows[at].to_dtype(layout.dbu)} "
-                  f"holds {value:.1%} metal and fill, under the kit's 25%")
+                  f"holds {value:.1%} metal and fill, under the kit's 25%", flush=True)
+
+# a layer's process hands its cells to the one that started it
+if own_layer:
+    number = METALS[own_layer]
+    expected = [cell for cell in fill_cells(own_layer, number in VERTICAL_METALS) if layout.cell(cell) is not None]
+    if layout.cells() - cells_before != len(expected):
+        fail(f"{own_layer} fill made {layout.cells() - cells_before} cells, {len(expected)} of them known")
+    write_layer(layout, own_layer, number, output_path)
+    report(f"wrote {output_path}")
+    sys.exit(0)
+
+# the layers' processes, their reports in layer order, and their cells
+folder = f"{output_path}.layers"
+if not names:
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    report(f"metal fill in {len(METALS)} processes, {min(jobs, len(METALS))} at once, in {folder}")
+    paths = run_layers(list(METALS), jobs, folder)
+    for position, name in enumerate(METALS):
+        for line in layer_lines(folder, name, position == 0):
+            print(line)
+    for name, number in METALS.items():
+        merge_layer(layout, top, name, number, paths[name])
+    report("metal fill merged")
 
 # output, renamed into place only when complete
 options = pya.SaveLayoutOptions()
@@ -585,4 +748,6 @@ options.write_context_info = False
 partial_path = f"{output_path}.part"
 layout.write(partial_path, options)
 os.replace(partial_path, output_path)
+if not names:
+    shutil.rmtree(folder)
 report(f"wrote {output_path}")
