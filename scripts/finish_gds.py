@@ -519,9 +519,10 @@ def run_layers(names, jobs, folder):
             if process.returncode == 0 and os.path.isfile(paths[name]):
                 continue
 
-            # stop the other layers, whose work is lost anyway
+            # stop the other layers, whose work is lost anyway. KLayout catches SIGTERM and
+            # carries on, so they are killed.
             for other in running.values():
-                other.terminate()
+                other.kill()
             for other in running.values():
                 other.wait()
             log = os.path.join(folder, f"{name}.log")
