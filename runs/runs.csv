@@ -77,3 +77,4 @@ fill,,,,,,,,bf7bc25,"fill_02: metal fill 1.5 um from signal wires on its own lay
 signoff,-0.085,-0.228,-0.082,,,,,9e908a9,"route_10 after repair round 1 (repair script of 49f8700), make signoff's second phase stopped before its end: no verdict; FAIL electrical (2 SRAM pins), slack (setup -0.0854, scan hold -0.0823), rtl (4,616 registers unpaired: memories narrowed and renumbered by synthesis); lvs 30/30 and 22 other checks pass; drc not reported; fill-estimate -0.620 with the fill of that commit"
 synth,,,,,,3908496,143174,8ab7387,"rtl_01: written arrays mapped to registers before coarse synthesis and the merger's constant registers taken out; rtl check on the synthesis netlist 6 of 6 (route_10's synthesis: 1,195 registers differing)"
 grt,-0.06,-0.28,,0,,2858589,,1faad18,"route_11 (make signoff, stopped by hand in detailed routing for 8ab7387): global route no overflow, 8.43 m; flow setup -0.06 ns after global route (route_10: -1.308) with the generated clocks kept from the flow's repair; 526 hold buffers after the tree, 56 at global route"
+fill,,,,,,,,c0be0fa,"fill_03: finishing step with Metal1 to Metal5 filled in one KLayout process each (jobs=5) on route_10's repaired layout: 13.0 and 13.9 min against 28.4 (serial reference) and 33.9 (jobs=1, same loaded machine); XOR against the serial GDS 0 on 58 layers, shape counts and cells equal; largest process 1.85 GiB, 6.8 GiB together"
