@@ -584,11 +584,12 @@ foreach inst [$block getInsts] {
 legalize
 
 # displacement of each inserted cell from where it was asked for (or where the resizer put it) and
-# from its driver. A cell moved further than REPAIR_MAX_MOVE um (default 60) is asked for again after
+# from its driver. A cell moved further than REPAIR_MAX_MOVE um (default 100) is asked for again after
 # the decaps nearest its spot, within 25 um and twice its width, are taken out; a second miss stops
 # the round. A spot inside a macro's halo is at least the halo (10 um) from a legal site, and on
-# route_08 one slow-edge buffer moved 58.6 um with no decap within 25 um of its spot (repair_01).
-set max_move 60
+# route_08 one slow-edge buffer moved 58.6 um with no decap within 25 um of its spot (repair_01), and
+# route_12's second round stopped on a long-wire buffer that landed 94.9 um from its spot twice.
+set max_move 100
 if {[info exists ::env(REPAIR_MAX_MOVE)]} {
   set max_move $::env(REPAIR_MAX_MOVE)
 }
