@@ -103,3 +103,26 @@ clock's output paths to the repair (the 2.0 ns at ``u_out.head``), which
 the repair's one-corner modes time as sign-off does. Routing took the
 worst register path 0.16 ns below the repair's reading and the pixel FIFO's
 hold 0.073 ns, as in route_10 (0.09 ns), so round 2 started at 13:05.
+
+Round 2 (repair script of 1faf557) put in 89 cells, 43 launch delay cells
+among them (6 of the shorter kind, 2 launches left without 0.6 ns of setup
+room), and then stopped the round, and with it ``make signoff`` (exit 2 at
+13:31, 3 h 50 min after the start): a long-wire ``sg13g2_buf_8`` that the
+resizer put in (``wire24068``, driven by ``_196562_/Y``) landed 94.9 um
+from its spot at (1648.9, 1238.3) at both tries, over the limit of 60 um
+(FLW-0967). The limit is 100 um from 2c5a918. The clone was moved to
+2c5a918, and round 2 was started again by hand from round 1's database at
+13:32, followed by ``make gds`` (now with the per-layer fill of fill_03)
+and the commands of ``make signoff``'s second phase; these had not ended at
+the last commit of this record, so route_12 is not a complete ``make
+signoff`` and gives no verdict here. The long bench (``limits`` with
+``+long``) passed beside the flow.
+
+Not checked
+===========
+
+Nothing after round 1's routing: round 2's result, the GDS, sign-off, the
+metal-only ECO, the hand-off views and the project's own checks. The
+launch delay cells of round 1 did not hold ``beat_entry[14]`` after
+routing, which took its hold 0.073 ns lower than the repair's reading, as
+route_10's did; the cause of that drop was not found.

@@ -80,3 +80,4 @@ grt,-0.06,-0.28,,0,,2858589,,1faad18,"route_11 (make signoff, stopped by hand in
 route,,,,0,0,,94423,fe79734,"route_12 (make signoff of fe79734, moved to af04904 before its repair): global route no overflow 8.51 m, flow setup -0.048; detailed route clean after 3 passes in 76 min, 6.53 m"
 repair,0.040,,-0.113,,,,,af04904,"route_12 repair round 1 (55 min at 12 threads): 956 cells (693 launch delay cells), 25 diodes, largest move 50.8 um; func slow setup -2.003 -> +0.040 (registers), func hold -1.482 -> +0.121 slow; scan fast hold -0.113 at beat_entry[14]; 3 SRAM pins over limits; round 2 started"
 fill,,,,,,,,c0be0fa,"fill_03: finishing step with Metal1 to Metal5 filled in one KLayout process each (jobs=5) on route_10's repaired layout: 13.0 and 13.9 min against 28.4 (serial reference) and 33.9 (jobs=1, same loaded machine); XOR against the serial GDS 0 on 58 layers, shape counts and cells equal; largest process 1.85 GiB, 6.8 GiB together"
+repair,,,,,,,,1faf557,"route_12 repair round 2 stopped before routing (FLW-0967: a long-wire buf_8 landed 94.9 um from its spot twice, limit 60 um); make signoff exit 2 after 3 h 50 min; round 2 started again by hand at 2c5a918 (limit 100 um)"
