@@ -193,21 +193,47 @@ if {$round == 1} {
   }
 }
 
+# setup margin: the metal fill of the finished GDS is not in the extraction, and its estimate on
+# route_09's 100 worst setup paths cost up to 0.166 ns (fill_02); routing after round 1 took route_10's
+# worst path 0.185 ns below the repair's reading. The repair aims at 0.2 ns.
+set setup_margin 0.2
+
 # delay cells on failing setup paths come out: on eco_02 a hold repair at the fast corner put two
-# delay cells (2.25 ns at the slow corner) on the pixel FIFO's read pick
+# delay cells (2.25 ns at the slow corner) on the pixel FIFO's read pick. Only as many come out as
+# bring each path to the setup margin, the longest first: route_12's first round took out every delay
+# cell on 214 failing paths (37 cells), which left the pixel FIFO's beat_entry at -0.238 ns of hold in
+# the scan modes, and the merged nets that replace them read less delay after routing than estimated.
 set delay_cells {}
 set failed_ends 0
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   incr failed_ends
+  set needed [expr {$setup_margin - [get_property $path_end slack]}]
+  set candidates {}
+  set previous_arrival 0
   foreach point [get_property $path_end points] {
     set name [get_full_name [get_property $point pin]]
-    if {![regexp {^(hold[0-9]+)/X$} $name -> cell]} {
-      continue
+    set arrival [get_property $point arrival]
+    if {[regexp {^(hold[0-9]+)/X$} $name -> cell]} {
+      set inst [$block findInst $cell]
+      if {$inst != "NULL" && [regexp {^sg13g2_(dlygate|buf_)} [[$inst getMaster] getName]]} {
+        # the cell's delay on this path: its output's arrival less its input's
+        set delay [expr {$arrival - $previous_arrival}]
+        if {$cell in $delay_cells} {
+          set needed [expr {$needed - $delay}]
+        } else {
+          lappend candidates [list $cell $delay]
+        }
+      }
     }
-    set inst [$block findInst $cell]
-    if {$inst != "NULL" && [regexp {^sg13g2_(dlygate|buf_)} [[$inst getMaster] getName]] && $cell ni $delay_cells} {
-      lappend delay_cells $cell
+    set previous_arrival $arrival
+  }
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$needed <= 0} {
+      break
     }
+    lassign $candidate cell delay
+    lappend delay_cells $cell
+    set needed [expr {$needed - $delay}]
   }
 }
 # each chain of delay cells merges into the net of the first driver ahead of it
@@ -442,10 +468,7 @@ proc buffer_macro_inputs {names cell prefix} {
 # each gets a 4x buffer beside it. The resizer alone left four such 1x gates in a row on the
 # labeler's next_mask paths (eco_03), since it judged its changes on estimates that read those
 # wires short.
-# setup margin: the metal fill of the finished GDS is not in the extraction, and its estimate on
-# route_09's 100 worst setup paths cost up to 0.166 ns (fill_02); routing after round 1 took route_10's
-# worst path 0.185 ns below the repair's reading. The repair aims at 0.2 ns.
-set setup_margin 0.2
+# the setup margin is set above, where delay cells come out
 set slow_drivers {}
 set merged_names [lmap net $merged_nets {get_full_name $net}]
 foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 500 -endpoint_path_count 5 \
@@ -550,6 +573,56 @@ foreach pass {1 2} {
 if {[llength $merged_nets] > 0} {
   unset_dont_touch $merged_nets
 }
+
+# SRAM pins within 10% of their slew or capacitance limit after every edit above get a buffer of their
+# own: the limits are tight (0.595 ns and 64 fF at the slow corner) and the wires that routing
+# rebuilds read longer than their estimates. route_10's first round left a box store data input at
+# 0.622 ns and a line table read output at 67.4 fF after routing, route_12's a box grid read output
+# at 70 fF, none of them over before routing. Each SRAM net is read on its own, since a report of
+# every pin in the design took too long.
+proc macro_pins_near {} {
+  global block
+  set inputs {}
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set prefix "[$inst getName]/"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_check_types -max_slew -max_capacitance -net [get_nets [$net getName]] -digits 4 -no_line_splits \
+        -max_count 100
+      set report [sta::redirect_string_end]
+      set check ""
+      foreach line [split $report "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> check]} {
+          continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit slack]
+            || [string first $prefix $name] != 0 || $slack >= 0.1 * $limit} {
+          continue
+        }
+        if {$check eq "slew" && [$iterm isInputSignal] && $name ni $inputs} {
+          lappend inputs $name
+        } elseif {$check eq "capacitance" && [$iterm isOutputSignal] && $name ni $outputs} {
+          lappend outputs $name
+        }
+      }
+    }
+  }
+  return [list $inputs $outputs]
+}
+lassign [macro_pins_near] near_inputs near_outputs
+utl::info FLW 957 "SRAM pins within 10% of a limit: [llength $near_inputs] inputs (slew), [llength $near_outputs]\
+ outputs (capacitance)"
+buffer_macro_inputs $near_inputs sg13g2_buf_4 repair_macro_near_$round
+utl::info FLW 956 "[buffer_pins $near_outputs sg13g2_buf_4 repair_macro_out_$round] SRAM outputs within 10% of the\
+ capacitance limit buffered with sg13g2_buf_4"
 
 # only new and resized cells move: the others, decaps included, are locked while the cells are
 # legalized, so that no unchanged cell's wires or decap's shapes move under the routing
