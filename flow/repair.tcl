@@ -421,18 +421,34 @@ proc buffer_pins {names cell prefix} {
   return $buffered
 }
 
-# output pins that break CHECK (max_slew or max_capacitance) in any scene
+# output pins within 10% of their CHECK limit (max_slew or max_capacitance) in any scene. The pins
+# are read from the report of the 2,000 least slacks, since a report of every pin took too long and a
+# design-wide set_max_transition does not tighten a limit that the cell's view sets (on route_12 the
+# report read 2.51 ns after set_max_transition 2.25, and a box grid data input that read 1.87 ns
+# before round 1 read 2.76 ns after its routing).
 proc buffer_violators {check cell prefix} {
   sta::redirect_string_begin
-  report_check_types -$check -violators -digits 4 -no_line_splits -max_count 100000
+  report_check_types -$check -digits 4 -no_line_splits -max_count 2000
   set report [sta::redirect_string_end]
   set names {}
+  set read 0
+  set near 0
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] && $name ni $names} {
-      lappend names $name
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> name limit slack]} {
+      continue
+    }
+    incr read
+    if {$slack < 0.1 * $limit} {
+      incr near
+      if {$name ni $names} {
+        lappend names $name
+      }
     }
   }
-  utl::info FLW 991 "[buffer_pins $names $cell $prefix] outputs over $check buffered with $cell"
+  if {$read >= 2000 && $near == $read} {
+    utl::warn FLW 945 "all 2000 pins read are within 10% of the $check limit: more may be"
+  }
+  utl::info FLW 991 "[buffer_pins $names $cell $prefix] outputs within 10% of the $check limit buffered with $cell"
   return $names
 }
 
@@ -493,17 +509,15 @@ repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 # the resizer judges slew on its own estimates, and left 1x gates driving a millimetre of wire over
 # the limit on the extraction (3.2 ns against 2.51 on route_06): each driver within 10% of the limit
 # gets an 8x buffer beside it that takes all of its loads
-foreach scene $scenes {
-  set_mode $scene
-  set_max_transition 2.25 [current_design]
-}
 buffer_macro_inputs [buffer_violators max_slew sg13g2_buf_8 repair_long_$round] sg13g2_buf_4 repair_macro_in_$round
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent 2 -max_utilization 70
-# outputs over their capacitance limit on the extraction (13 SRAM read outputs at 84 fF against 64
-# in signoff_02, which the resizer's estimates do not show) get a 4x buffer
+# outputs within 10% of their capacitance limit on the extraction (13 SRAM read outputs at 84 fF
+# against 64 in signoff_02, which the resizer's estimates do not show) get a 4x buffer
 buffer_violators max_capacitance sg13g2_buf_4 repair_cap_$round
-# 50 ps of hold margin as in the flow, for the wires that rerouting changes
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -max_utilization 70
+# 50 ps of hold margin as in the flow, for the wires that rerouting changes. The hold buffers keep the
+# setup margin: without it, route_12's round put two delay cells on the pixel FIFO's read pick that
+# left beat_entry[9] at -0.036 ns of setup after routing (+0.200 before).
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin -max_buffer_percent 2 -max_utilization 70
 
 # hold misses that the resizer leaves at an endpoint whose own input is setup-critical get the delay
 # at the launching register's output instead, where the setup room is. The pixel FIFO's entries
