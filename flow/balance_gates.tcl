@@ -170,10 +170,10 @@ proc group_means {groups} {
 
 # buffers that bring a group at (slow, fast) closest to the target at both corners; a fast error
 # weighs 2.5 times a slow one, the ratio of the two steps
-proc best_count {slow fast target_slow target_fast} {
+proc best_count {slow fast target_slow target_fast {most 20}} {
   set best_error 1e9
   set best 0
-  for {set count 0} {$count <= 20} {incr count} {
+  for {set count 0} {$count <= $most} {incr count} {
     set error [expr {max(abs($slow + $count * $::balance_step_slow - $target_slow),
                          2.5 * abs($fast + $count * $::balance_step_fast - $target_fast))}]
     if {$error < $best_error - 0.001} {
@@ -488,3 +488,53 @@ foreach clock [all_clocks] {
     [tcl::mathfunc::min {*}$slow_errors] [tcl::mathfunc::max {*}$slow_errors] \
     [tcl::mathfunc::min {*}$fast_errors] [tcl::mathfunc::max {*}$fast_errors]]
 }
+
+# In the scan modes the tester drives pix_clk and clk in phase, but the pixel clock's tree is the
+# shallower: on route_12 the pixel FIFO's entries were clocked at 0.86 ns and the read side's
+# beat_entry at 1.63 ns at the fast corner (2.27 and 3.14 ns slow). Every pixel-to-core path then
+# needs about 0.9 ns of data delay at the fast corner to hold, which the hold repairs put into the
+# FIFO's read pick, shared with the core clock's own setup paths through it, and the post-route
+# repair then traded setup against hold there in every round. A delay at the pixel clock's pad
+# output moves the whole pixel tree, gates and all, toward the core clock's ungated mean. In func the
+# two clocks are asynchronous and their crossings are bounded with the clock latency ignored; the
+# pixel inputs, timed against pix_clk at the pad, take the later capture as hold at the slow corner.
+proc clock_ungated_mean {clock_name} {
+  set ::balance_roots($clock_name) [dict create]
+  set groups [clock_groups [get_clocks $clock_name]]
+  if {![dict exists $groups ""]} {
+    utl::error FLW 946 "$clock_name has no ungated registers to align"
+  }
+  return [dict get [group_means [dict create "" [dict get $groups ""]]] ""]
+}
+set align_pad [[ord::get_db_block] findInst u_pad_pix_clk]
+if {$align_pad == "NULL"} {
+  utl::error FLW 947 "no pixel clock pad u_pad_pix_clk"
+}
+set align_net [[$align_pad findITerm p2c] getNet]
+estimate_parasitics -placement
+lassign [clock_ungated_mean pix_clk] pix_slow pix_fast
+lassign [clock_ungated_mean clk] clk_slow clk_fast
+# the count that leaves the larger error least, up to 40 buffers
+lassign [best_count $pix_slow $pix_fast $clk_slow $clk_fast 40] align_count align_error
+# the buffers go one after another between the pad and every load of its core net
+set align_loads {}
+foreach iterm [$align_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend align_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+lassign [$align_pad getLocation] pad_x pad_y
+set core [[ord::get_db_block] getCoreArea]
+set align_x [expr {min(max($pad_x, [$core xMin] + 20 * $dbu), [$core xMax] - 20 * $dbu) / double($dbu)}]
+set align_y [expr {min(max($pad_y, [$core yMin] + 20 * $dbu), [$core yMax] - 20 * $dbu) / double($dbu)}]
+for {set i 0} {$i < $align_count} {incr i} {
+  insert_buffer -buffer_cell $::balance_delay_cell -load_pins $align_loads -location [list $align_x $align_y] \
+    -buffer_name clkalign
+  [[sta::sta_to_db_pin [lindex $align_loads 0]] getNet] setSigType CLOCK
+}
+estimate_parasitics -placement
+lassign [clock_ungated_mean pix_clk] new_slow new_fast
+puts [format "clock pix_clk: %d buffers at the pad toward clk's ungated mean (%.3f ns slow, %.3f ns fast):\
+ ungated mean %.3f -> %.3f ns slow, %.3f -> %.3f ns fast" $align_count $clk_slow $clk_fast $pix_slow $new_slow \
+  $pix_fast $new_fast]
