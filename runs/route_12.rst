@@ -118,6 +118,120 @@ the last commit of this record, so route_12 is not a complete ``make
 signoff`` and gives no verdict here. The long bench (``limits`` with
 ``+long``) passed beside the flow.
 
+Second session
+==============
+
+The round 2 started by hand ended, unfinished, when the machine's working
+session ended; a third start at 14:10 the next session, at 4 threads, was
+stopped at 14:30 for the repair below.
+
+Why the pixel FIFO's hold fell
+------------------------------
+
+Read with one OpenROAD session a database in the repair's scenes
+(``flow/corners.tcl``, scan shift mode, both corners) on the flow's
+database with its extraction and on round 1's with its own, the path from
+``g_entry[48].value[14]`` to ``beat_entry[14]`` at the fast corner:
+
+- In the scan modes ``pix_clk`` and ``clk`` are driven in phase, but the
+  entry registers' clock arrives at 0.861 ns and ``beat_entry``'s at
+  1.634 ns (slow corner: 2.27 and 3.14 ns). The read needs about 0.9 ns of
+  data delay at the fast corner to hold.
+- In the flow's database that delay is three of the flow's hold cells on
+  the read pick (``hold22599`` to ``hold22601``, 0.97 ns at the fast
+  corner; slack +0.861 ns). Round 1 of af04904 took them out with the 34
+  other delay cells on the worst paths of its 214 failing setup endpoints,
+  which left ``beat_entry`` at -0.238 ns before any repair, and after
+  routing the path had no delay cell at all (-0.113 ns).
+- The pixel FIFO's data is bounded in ``func`` at 8.0 ns from ``pix_clk`` to
+  ``clk`` (clock latency ignored), and the flow's hold cells fill most of
+  it: the entry outputs whose launch delay the repair skipped had less than
+  0.6 ns of that bound left.
+
+The drop after routing itself (0.073 ns) was not traced net by net: the
+estimate before routing was not kept. The nets that the removal merged were
+re-routed from scratch, and they are the likeliest place.
+
+Repair of 40ae941 and ac701b7
+------------------------------
+
+From these readings the repair changed in two commits:
+
+- 40ae941: delay cells on failing setup paths come out, longest first, only
+  until each path reaches the setup margin (12 cells instead of 37), and
+  SRAM pins within 10% of a slew or capacitance limit get a buffer after
+  the last edit.
+- ac701b7: the resizer's hold repair keeps the setup margin (it had put two
+  delay cells on the read pick, see below), and the design rules' 10%
+  margin is read from the report of the 2,000 least slacks: a design-wide
+  ``set_max_transition 2.25`` leaves the cells' own 2.51 ns limit in force
+  (read on the flow's database: the report showed 2.5074 before and after
+  it), so the margin the script meant to keep since route_06 had not been
+  kept.
+
+Round 1 of 40ae941 was run again from the flow's database at 8 threads
+into a folder of its own (60 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (ns)
+     - af04904, round 1
+     - 40ae941 before routing
+     - 40ae941 after routing
+   * - scan hold, fast, before any repair
+     - -0.238 (``beat_entry[18]``)
+     - +0.021
+     -
+   * - scan hold, fast
+     - -0.113
+     - +0.095 (``g_row[0].xmax[3]``)
+     - +0.021 (``beat_entry[15]``)
+   * - ``func`` setup, slow (registers)
+     - +0.040
+     - +0.200
+     - -0.036 (``beat_entry[9]``)
+   * - ``func`` hold, slow / fast
+     - +0.121 / +0.062
+     - +0.132 / +0.095
+     - +0.122 / +0.083
+   * - cells put in; largest move
+     - 956; 50.8 um
+     - 788; 29.3 um
+     -
+   * - SRAM pins over a limit after routing
+     - 3
+     -
+     - 0 (12 read outputs buffered)
+   * - other pins over a limit after routing
+     -
+     -
+     - 2 (one net, below)
+
+The setup miss after routing is on the clock path from ``read_select[9]``
+through the read pick, where the round's own hold repair had put
+``hold23312`` and ``hold23313`` (0.78 and 0.93 ns at the slow corner): the
+resizer's hold repair ran with no setup margin (fixed in ac701b7). The
+two pins are one net: ``_205263_`` (``sg13g2_nand3_1``) drives the box
+grid's ``wdata_q[0]`` 717 um away; its extracted capacitance rose from
+0.121 to 0.181 pF in the round's routing, and its slew from 1.87 ns (under
+the 10% margin) to 2.76 ns against 2.51. The router moved a net that the
+round had not touched; the repair does not guard against that.
+
+Round 2 of 40ae941 followed (63 minutes at 8 threads, beside route_13):
+78 cells, 51 launch delay cells (2 launches left without 0.6 ns of setup
+room), one delay cell taken out (``hold23313``), the largest move 94.9 um
+(a long-wire ``sg13g2_buf_8``). Before routing it read +0.084 ns of setup
+at ``beat_entry[15]``, short of the 0.2 ns margin, and after routing
+-0.175 ns there; scan hold +0.079 ns fast, ``func`` hold +0.172 ns slow; no
+pin over a limit. The second round made setup worse on the read pick, so
+the repair of these two commits does not converge on this database.
+
+A trial of ac701b7's round 1 (``REPAIR_DRY``, no routing, 4 threads) on
+the same database read +0.200 ns setup, +0.095 ns scan hold and 798 cells
+before routing, 7 outputs within 10% of the slew limit buffered (6 over it
+with 40ae941).
+
 Not checked
 ===========
 

@@ -81,3 +81,8 @@ route,,,,0,0,,94423,fe79734,"route_12 (make signoff of fe79734, moved to af04904
 repair,0.040,,-0.113,,,,,af04904,"route_12 repair round 1 (55 min at 12 threads): 956 cells (693 launch delay cells), 25 diodes, largest move 50.8 um; func slow setup -2.003 -> +0.040 (registers), func hold -1.482 -> +0.121 slow; scan fast hold -0.113 at beat_entry[14]; 3 SRAM pins over limits; round 2 started"
 fill,,,,,,,,c0be0fa,"fill_03: finishing step with Metal1 to Metal5 filled in one KLayout process each (jobs=5) on route_10's repaired layout: 13.0 and 13.9 min against 28.4 (serial reference) and 33.9 (jobs=1, same loaded machine); XOR against the serial GDS 0 on 58 layers, shape counts and cells equal; largest process 1.85 GiB, 6.8 GiB together"
 repair,,,,,,,,1faf557,"route_12 repair round 2 stopped before routing (FLW-0967: a long-wire buf_8 landed 94.9 um from its spot twice, limit 60 um); make signoff exit 2 after 3 h 50 min; round 2 started again by hand at 2c5a918 (limit 100 um)"
+repair,-0.036,,0.021,,,,,40ae941,"route_12 repair of 40ae941 from the flow's database (8 threads, 60 min): 12 delay cells taken out (37 before), 788 cells, 552 launch delay cells, largest move 29.3 um, 12 SRAM read outputs buffered; after routing func slow setup -0.036 (beat_entry[9], +0.200 before routing), scan fast hold +0.021, func hold +0.122 slow, one net over the slew limit"
+repair,-0.175,,0.079,,,,,40ae941,"route_12 repair of 40ae941, round 2 (63 min, beside route_13): 78 cells; setup +0.084 before routing and -0.175 after at beat_entry[15]; no pin over a limit"
+route,,,,0,0,,,c4a9713,"route_13 (make signoff of c4a9713, moved to ac701b7 before its repair): flow 2 h 18 min to the repair at 12 threads, detailed route 78 min; results equal to route_12's"
+repair,-0.021,,0.021,,,,,ac701b7,"route_13 repair round 1 (57 min at 12 threads): 798 cells, largest move 29.3 um; func slow setup -2.003 -> -0.021 (beat_entry[9]); scan fast hold +0.021; 2 pins (one net, wdata_q[0]) over the slew limit; stopped by hand in round 2"
+cts,,,,,,,,7cc68e8,"cts_05 (trial from route_12's placement through global route, 8 threads): pixel clock aligned with 18 buffers at its pad; hold buffers 497 -> 267 after the tree, 31 -> 116 at global route; beat_entry scan hold +0.057 -> +0.239, func setup +2.326 -> +4.193 (placement parasitics); worst scan hold -0.276 slow at the read pointer's synchronizer"
