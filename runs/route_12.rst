@@ -232,11 +232,40 @@ the same database read +0.200 ns setup, +0.095 ns scan hold and 798 cells
 before routing, 7 outputs within 10% of the slew limit buffered (6 over it
 with 40ae941).
 
+GDS and sign-off of the repair of 40ae941
+-----------------------------------------
+
+Round 2's database went through ``make gds`` (6 threads, 16:25 to 16:55,
+beside route_13 and at low priority) and then, at 16:55, through the
+commands of ``make signoff``'s second phase in the clone: ``signoff run
+--record`` at 4 jobs instead of 9, beside the metal-only ECO and its
+sign-off, the hand-off views and checks and the project's own checks. At
+the last commit of this record the sign-off command had reported:
+
+- PASS: lock, design, size, structure, placement, antenna, crossings,
+  equiv, grid, parasitics, electrical (28 of 28: no SRAM pin over a limit),
+  coverage, bench (17 of 17; the runs took 58 s, a note), corners,
+  exceptions, constrained, clocks (33 of 33; the worst SRAM clock pin,
+  ``u_block_table``'s ``A_CLK``, at 128 ps of slew at the typical corner in
+  the check's timing table, against 150), sdc, routing (5 of 5), power, ir and macros;
+- FAIL: slack, one endpoint of 29,496: setup -0.1746 ns in ``func`` at the
+  slow corner from ``read_select[13]`` to ``beat_entry[15]``, the repair's
+  own reading (-0.175 ns);
+- not yet reported: drc, lvs, rtl, gatesim, mutants and the rest.
+
+The project's checks: the final-layout check (clean), the BSDL file
+against the final netlist and pad ring, the scan-shift (4 chains over 3,756
+clocks), reset and TAP (22 checks) netlist simulations and the hand-off
+views' read-back all passed. The fill estimate failed, as expected from the
+slack: worst setup -0.1746 ns, -0.1888 ns with the fill near the 100 worst
+paths' wires counted, the largest loss on one path 0.246 ns (48 fF). The
+metal-only ECO (``spare166_nor`` and ``spare167_inverter`` at
+``thresholds[102]``, 253 um of new wire) was still routing at 2 threads.
+
 Not checked
 ===========
 
-Nothing after round 1's routing: round 2's result, the GDS, sign-off, the
-metal-only ECO, the hand-off views and the project's own checks. The
-launch delay cells of round 1 did not hold ``beat_entry[14]`` after
-routing, which took its hold 0.073 ns lower than the repair's reading, as
-route_10's did; the cause of that drop was not found.
+The sign-off checks and the ECO level listed above as not yet reported.
+The drop of the first round's setup after routing was read on the worst
+path only; the routed read pick was not compared net by net with its
+estimate.
