@@ -82,11 +82,47 @@ repair did not fix it (its single timing mode reads the crossings
 differently), and it is left to the post-route repair, where that input
 has the 8.0 ns crossing bound of room. The ``func`` readings are unchanged.
 
+Routed
+======
+
+The trial went on in its clone through detailed routing (its own global
+route again, then 1 h 54 min of detailed routing with antenna rounds at 8
+threads beside route_12's sign-off; no violation, no antenna left) and the
+finishing step, and the post-route repair of ac701b7 started at 19:28. Its
+input reading (the routed database with its own extraction, every mode at
+both corners, as the repair times them), against route_12's on the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (ns)
+     - route_12 input
+     - trial input
+   * - ``func`` setup, slow (worst; registers)
+     - -2.003 (``u_out.head[24]``); 214 endpoints under 0
+     - -2.007 (``u_out.head[24]``); 194 endpoints under 0
+   * - delay cells on the failing setup paths' worst paths
+     - 37 (all taken out by af04904; 12 by 40ae941)
+     - 0
+   * - ``func`` hold, slow / fast
+     - -1.482 / -0.565 (``out_last``)
+     - -1.460 / -0.557 (``out_last``)
+   * - scan hold, slow / fast
+     - +0.077 / +0.021
+     - -0.047 (``u_read_ptr_sync.stage[13]``) / +0.019
+
+No failing setup path runs through a hold cell any more: the read pick
+carries none that a setup path needs taken out, which is what made each
+repair round trade setup against hold on route_12 and route_13. The
+``func`` misses left are the divided and forwarded clocks' paths that the
+flow leaves to the post-route repair (as on route_12), and the new scan
+hold miss at the read pointer's synchronizer (-0.047 ns slow).
+
 Not checked
 ===========
 
-The trial's detailed routing and one post-route repair round (repair
-script of ac701b7) were started after global route; their figures are
-below if they ended before the commit of this record. No sign-off run has
-read the aligned tree; the ``clocks`` check's view of the alignment chain
-(18 buffers in series at the pad) is not known.
+The trial's repair round had not ended at the commit of this record, so
+whether one round closes the aligned layout is not known. No sign-off run
+has read the aligned tree; the ``clocks`` check's view of the alignment
+chain (18 buffers in series at the pad) is not known.
