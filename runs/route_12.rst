@@ -250,12 +250,13 @@ the last commit of this record the sign-off command had reported:
   the check's timing table, against 150), sdc, routing (5 of 5), power, ir, macros, drc (3 of 3:
   main, wells and density decks on the finished GDS with the fill of
   fill_02 and fill_03; 867 bond-pad markers inside the pads not counted;
-  the kit's extra rules not run), lvs (30 of 30) and gatesim (24 of 24);
+  the kit's extra rules not run), lvs (30 of 30), gatesim (24 of 24) and rtl (6 of 6: the final
+  netlist's registers paired with the RTL's and proven equal, with
+  ``scan_en`` and ``test_mode`` at 0);
 - FAIL: slack, one endpoint of 29,496: setup -0.1746 ns in ``func`` at the
   slow corner from ``read_select[13]`` to ``beat_entry[15]``, the repair's
   own reading (-0.175 ns);
-- not yet reported: rtl, mutants and the remaining checks, and so no
-  verdict.
+- not yet reported: mutants and the remaining checks, and so no verdict.
 
 The project's checks: the final-layout check (clean), the BSDL file
 against the final netlist and pad ring, the scan-shift (4 chains over 3,756
