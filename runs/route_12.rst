@@ -239,8 +239,8 @@ Round 2's database went through ``make gds`` (6 threads, 16:25 to 16:55,
 beside route_13 and at low priority) and then, at 16:55, through the
 commands of ``make signoff``'s second phase in the clone: ``signoff run
 --record`` at 4 jobs instead of 9, beside the metal-only ECO and its
-sign-off, the hand-off views and checks and the project's own checks. At
-the last commit of this record the sign-off command had reported:
+sign-off, the hand-off views and checks and the project's own checks. The
+sign-off command reported:
 
 - PASS: lock, design, size, structure, placement, antenna, crossings,
   equiv, grid, parasitics, electrical (28 of 28: no SRAM pin over a limit),
@@ -256,7 +256,18 @@ the last commit of this record the sign-off command had reported:
 - FAIL: slack, one endpoint of 29,496: setup -0.1746 ns in ``func`` at the
   slow corner from ``read_select[13]`` to ``beat_entry[15]``, the repair's
   own reading (-0.175 ns);
-- not yet reported: mutants and the remaining checks, and so no verdict.
+- also PASS: mutants (the three survivors of merge_03 over all modules,
+  ``page_flags[5]``, a bit of the run extractor's start vector and
+  ``bist_write_q``) and goals; not applicable: frozen, rebuilt, levels,
+  faults and record.
+
+The verdict, at 19:41 (2 h 46 min at 4 jobs beside the other work):
+``SIGNOFF FAIL orontes_seg (not signed off): 28 passed; failed: slack``.
+Its figures (written to the clone's ``runs/signoff.csv`` by ``--record``;
+the project's copy keeps signoff_05's): merge 7.47 cycles a box, 143,183
+cells at synthesis, die 9.824 mm2, core 5.872 mm2, cell area 1.763 mm2,
+6.55 m of wire, 111.9 mW, setup -0.1746 ns, hold +0.0787 ns, 100,120
+timed endpoints.
 
 The project's checks: the final-layout check (clean), the BSDL file
 against the final netlist and pad ring, the scan-shift (4 chains over 3,756
@@ -270,7 +281,8 @@ metal-only ECO (``spare166_nor`` and ``spare167_inverter`` at
 Not checked
 ===========
 
-The sign-off checks and the ECO level listed above as not yet reported.
+The metal-only ECO of this database and its sign-off level, which had not
+ended at the last commit of this record.
 The drop of the first round's setup after routing was read on the worst
 path only; the routed read pick was not compared net by net with its
 estimate.
