@@ -36,7 +36,7 @@ bench:
 	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
 		echo "$$t: $$($(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1)"; done
 
-# the limits run with the large-count page, which is too long for the bench's time budget
+# the limits run with the large-count pages, which are too long for the bench's time budget
 bench-long: bench
 	$(BUILD)/bench/obj/Vorontes_seg_tb +test=limits +long +period_ns=8.333 | tee $(BUILD)/bench/limits_long.log
 	grep -q "BENCH PASS" $(BUILD)/bench/limits_long.log

@@ -932,6 +932,23 @@
     end else begin
       fail("model case dense_count is missing");
     end
+
+    // a solid component past 2^24 black pixels
+    // The count reaches 16,773,120 after 3,276 full lines and carries into bit 24 on the last line,
+    // from bit 12 through bits 13 to 23. A lost carry leaves 1,024, far below any density threshold.
+    if ($test$plusargs("long")) begin
+      new_stream();
+      new_page();
+      add_rect(new_group(), 0, 5119, 0, 3276);
+      build_lines(0, 3276, 320, 1'b1);
+      expect_desc(DESC_HALFTONE, 3'd0, 0, 5119, 0, 3276);
+      expect_trailer(8'h00, 3276, 1);
+      allow_time(stream_time(beat_count) + 1000000.0);
+      page_sync();
+      send_and_compare(0, beat_count, "count past 2^24");
+    end else begin
+      note("count past 2^24 not run: its 1,048,640 beats take longer than the run time budget allows");
+    end
   endtask
 
   // 10. page_sync
