@@ -176,6 +176,8 @@ The failing run on the copy with survivor 107 ended::
 
 The long runs used the binaries of the bench checks on the design and on
 that copy, each run from the project root with ``+test=limits +long``.
+``make bench-long THREADS=1`` on this change, which builds with
+``--assert``, passed all 12 runs and then ``limits +long`` in 151 s.
 ``make check`` passes on this change (lock, design and bench, 17 of 17 bench
 items). The added page changes nothing in the 12 runs but a note in
 ``limits``, so the bench time differs only by the load of the shared
