@@ -171,6 +171,21 @@ DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config
 
 gds: $(GDS_DIR)/orontes_seg.gds
 
+# the wires of every setup path under 0.5 ns and of the fill estimate's 100 worst (func, slow
+# corner, scripts/fill_cap.py), which the metal fill keeps clear of
+FILL_CRITICAL := $(BUILD)/fill_critical
+
+$(STAMPS)/critical.sha256: scripts/fill_cap.py $(wildcard constraints/*.sdc)
+	$(write_stamp)
+
+$(FILL_CRITICAL)/critical.txt: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/critical.sha256
+	mkdir -p $(FILL_CRITICAL)
+	$(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step critical --odb $< --out $(FILL_CRITICAL) \
+		--threads $(THREADS)
+
+$(STAMPS)/critical_list.sha256: $(FILL_CRITICAL)/critical.txt
+	$(write_stamp)
+
 # the kit's seal-ring script lays its width along y, so the die's height goes in as width
 $(GDS_DIR)/sealring.gds: $(STAMPS)/seal.sha256
 	mkdir -p $(GDS_DIR)
@@ -180,9 +195,10 @@ $(GDS_DIR)/sealring.gds: $(STAMPS)/seal.sha256
 # the metal fill runs in one KLayout process per layer, Metal1 to Metal5 at once (about 2 GB each)
 FINISH_JOBS := 5
 
-$(GDS_DIR)/orontes_seg.gds: $(REPAIR_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256
+$(GDS_DIR)/orontes_seg.gds: $(REPAIR_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256 \
+		$(STAMPS)/critical_list.sha256
 	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@ \
-		-rd jobs=$(FINISH_JOBS)
+		-rd jobs=$(FINISH_JOBS) -rd critical=$(FILL_CRITICAL)/critical.txt
 
 # the kit's density deck alone, for fill work; sign-off runs the whole deck
 gds-density: $(GDS_DIR)/orontes_seg.gds
@@ -335,7 +351,7 @@ SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 OWN_CHECKS := layout-final-check bsdl-layout netlist-sims fill-estimate
 
 signoff:
-	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/stamps $(HANDOFF) $(HANDOFF_LOGS) $(FILL_ESTIMATE)
+	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/stamps $(HANDOFF) $(HANDOFF_LOGS) $(FILL_ESTIMATE) $(FILL_CRITICAL)
 	mkdir -p $(BUILD)
 	echo "$$(date +'%F %T') flow and long bench" > $(SIGNOFF_TIMES)
 	$(MAKE) -j 2 gds bench-long THREADS=12

@@ -7,11 +7,12 @@ import odb
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--step", choices=["paths", "slack"], required=True)
+parser.add_argument("--step", choices=["paths", "slack", "critical"], required=True)
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--paths", type=int, default=100)
 parser.add_argument("--halo", type=float, default=2.0)
+parser.add_argument("--slack", type=float, default=0.5)
 parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
@@ -114,10 +115,13 @@ def total_caps(path, names):
     return caps
 
 
-if args.step == "paths":
+def worst_paths(count, slack_max=None):
+    """(endpoint, slack, nets) of the worst setup path of each endpoint, the count worst of them,
+    or every one under slack_max"""
+    limit = "" if slack_max is None else f"-slack_max {slack_max}"
     report = tcl(f"""
 set lines {{}}
-foreach path [find_timing_paths -path_delay max -group_path_count {args.paths} -endpoint_path_count 1 -sort_by_slack] {{
+foreach path [find_timing_paths -path_delay max -group_path_count {count} -endpoint_path_count 1 -sort_by_slack {limit}] {{
   set nets {{}}
   foreach point [get_property $path points] {{
     set pin [get_property $point pin]
@@ -139,13 +143,19 @@ join $lines "\\n"
             fail(f"unparsed path line: {line}")
         paths.append(fields[:3])
     paths.sort(key=lambda path: float(path[1]))
-    paths = paths[:args.paths]
-    if len(paths) < args.paths:
-        fail(f"{len(paths)} setup paths found, {args.paths} asked for")
-    names = {name for _, _, nets in paths for name in nets.split(",") if name}
-    regions = 0
+    if slack_max is None:
+        paths = paths[:count]
+        if len(paths) < count:
+            fail(f"{len(paths)} setup paths found, {count} asked for")
+    return paths
+
+
+def write_wires(names, listing_path):
+    """writes the routed wire shapes of the nets, one 'layer x0 y0 x1 y1' a line; returns how many
+    and the nets that have no wire"""
+    shapes = 0
     unwired = set()
-    with open(f"{args.out}/regions.txt", "w") as listing:
+    with open(f"{listing_path}.part", "w") as listing:
         for name in sorted(names):
             net = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
             if net is None:
@@ -166,7 +176,33 @@ join $lines "\\n"
                         continue
                     box = shape.shape.getBox()
                     listing.write(f"{shape.shape.getTechLayer().getName()} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
-                    regions += 1
+                    shapes += 1
+    os.replace(f"{listing_path}.part", listing_path)
+    return shapes, unwired
+
+
+def net_names(paths):
+    return {name for _, _, nets in paths for name in nets.split(",") if name}
+
+
+if args.step == "critical":
+    # the estimate's worst paths and every endpoint under the slack, so that the fill keep-out
+    # covers whatever the estimate judges
+    paths = {endpoint: (endpoint, slack, nets) for endpoint, slack, nets in worst_paths(args.paths)}
+    for endpoint, slack, nets in worst_paths(1000000, args.slack):
+        paths.setdefault(endpoint, (endpoint, slack, nets))
+    paths = sorted(paths.values(), key=lambda path: float(path[1]))
+    names = net_names(paths)
+    shapes, unwired = write_wires(names, f"{args.out}/critical.txt")
+    with open(f"{args.out}/critical_paths.txt", "w") as listing:
+        for endpoint, slack, nets in paths:
+            listing.write(f"{endpoint} {slack} {nets}\n")
+    print(f"FILL critical endpoints {len(paths)} under {args.slack} ns or among the {args.paths} worst, "
+          f"nets {len(names) - len(unwired)} wire_shapes {shapes} slack {paths[0][1]} to {paths[-1][1]}")
+elif args.step == "paths":
+    paths = worst_paths(args.paths)
+    names = net_names(paths)
+    regions, unwired = write_wires(names, f"{args.out}/regions.txt")
     with open(f"{args.out}/paths.txt", "w") as listing:
         for endpoint, slack, nets in paths:
             listing.write(f"{endpoint} {slack} {nets}\n")

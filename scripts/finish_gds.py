@@ -1,4 +1,5 @@
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -51,6 +52,16 @@ SIGNAL_WIDTH = 300
 VIA_SIZE = 1000
 SIGNAL_MARGIN = 1500
 ADJACENT_MARGIN = 500
+# The wires of the worst setup paths (the optional critical list, from fill_cap.py's critical
+# step) keep every fill further away: 2.52 um on their own layer, the largest spacing in the
+# kit's extraction rules, beyond which they count no neighbour at all, and 1.05 um on the layers
+# directly above and below (about twice the dielectric between two metals; in the same rules a
+# neighbour at 1.05 um adds a quarter of what it adds at 0.42 um). The window fill keeps these
+# distances too and finds its tiles elsewhere.
+CRITICAL_MARGIN = 2520
+CRITICAL_ADJACENT = 1050
+# the critical list must lie on drawn metal, else it belongs to another layout
+CRITICAL_COVERED = 0.95
 FLOW_FILL = f"{DESIGN}_DEF_FILL"
 # Density windows as the kit's deck places them (MFil.h: at least 25% of metal and
 # filler in any 800 um window, stepped by 400 um, with backup windows on the top and
@@ -502,6 +513,8 @@ def run_layers(names, jobs, folder):
     the paths of their GDS files"""
     command = [os.readlink("/proc/self/exe"), "-zz", "-r", os.path.abspath(__file__),
                "-rd", f"input={input_path}", "-rd", f"seal={seal_path}", "-rd", f"started={started}"]
+    if critical_path:
+        command += ["-rd", f"critical={critical_path}"]
     paths = {name: os.path.join(folder, f"{name}.gds") for name in names}
     waiting = list(names)
     running = {}
@@ -536,6 +549,30 @@ def run_layers(names, jobs, folder):
                 how = f"ended without writing {paths[name]}"
             fail(f"the {name} fill process {how}, see {log}; its last lines:\n" + "\n".join(tail))
     return paths
+
+
+def critical_wires(layout, top, path):
+    """the wire shapes of the critical list by GDS layer number, each layer checked against the
+    layout's drawn metal"""
+    names = {name.capitalize(): number for name, number in METALS.items()}
+    wires = {number: pya.Region() for number in METALS.values()}
+    with open(path) as listing:
+        for line in listing:
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in names or not all(re.fullmatch(r"-?\d+", field)
+                                                                     for field in fields[1:]):
+                fail(f"unparsed line in {path}: {line.strip()}")
+            wires[names[fields[0]]].insert(pya.Box(*map(int, fields[1:])))
+    for name, number in names.items():
+        region = wires[number]
+        region.merge()
+        if region.is_empty():
+            continue
+        covered = (region & top_shapes(layout, top, (number, 0))).area() / region.area()
+        if covered < CRITICAL_COVERED:
+            fail(f"only {covered:.0%} of the critical {name} wires in {path} lie on drawn {name}: "
+                 f"the list is not of this layout")
+    return wires
 
 
 def layer_lines(folder, name, first):
@@ -593,6 +630,9 @@ started = float(globals().get("started") or time.time())
 input_path = source_file("input")
 seal_path = source_file("seal")
 output_path = argument("output")
+critical_path = globals().get("critical") or None
+if critical_path is not None and not os.path.isfile(critical_path):
+    fail(f"critical file {critical_path} does not exist")
 jobs = globals().get("jobs") or "1"
 if not jobs.isdigit() or int(jobs) < 1:
     fail(f"jobs must be a whole number from 1 up, not {jobs}")
@@ -629,6 +669,13 @@ if ring.count() != 1 or ring.holes().is_empty():
     fail("seal ring drawing is not one closed ring")
 fill_area = ring.holes().sized(-SEAL_MARGIN)
 
+# critical wires
+critical = {number: pya.Region() for number in METALS.values()}
+if critical_path:
+    critical = critical_wires(layout, top, critical_path)
+    report("critical wires " + ", ".join(f"{name} {critical[number].count()}" for name, number in METALS.items())
+           + f" from {critical_path}")
+
 # keep-out of every fill, taken before the seal ring instance covers the die.
 # A cell holding only filler (the flow's metal fill) is no macro on its layer, so
 # an empty corner of the core inside its extent still gets fill.
@@ -645,6 +692,8 @@ for layer in DEVICE_LAYERS:
     keep_out += top_shapes(layout, top, layer).sized(DEVICE_MARGIN)
 for layer, _ in BASE_TILE:
     keep_out += all_shapes(layout, top, (layer[0], NOFILL))
+# gatpoly lies directly under Metal1
+keep_out += critical[METALS["metal1"]].sized(CRITICAL_ADJACENT)
 keep_out.merge()
 fill(layout, top, "base", BASE_TILE, fill_area, keep_out)
 
@@ -668,11 +717,14 @@ for position, (name, number) in enumerate(METALS.items()):
     if name not in names:
         continue
     adjacent = pya.Region()
+    critical_keep_out = critical[number].sized(CRITICAL_MARGIN)
     for neighbour in numbers[max(position - 1, 0):position + 2]:
         if neighbour != number:
             adjacent += signals[neighbour]
+            critical_keep_out += critical[neighbour].sized(CRITICAL_ADJACENT)
+    critical_keep_out.merge()
     removed, kept = trim_flow_fill(layout, top, number, signals[number].sized(SIGNAL_MARGIN - 1)
-                                   + adjacent.sized(ADJACENT_MARGIN - 1))
+                                   + adjacent.sized(ADJACENT_MARGIN - 1) + critical_keep_out.sized(-1))
     crossed = adjacent
     adjacent = adjacent.sized(ADJACENT_MARGIN)
     extents, cells = macros[number]
@@ -688,6 +740,7 @@ for position, (name, number) in enumerate(METALS.items()):
             keep_out += shapes.sized(METAL_MARGIN)
     keep_out += no_metal_fill
     keep_out += trans
+    keep_out += critical_keep_out
     free = fill_area - keep_out
     report(f"{name} keep-out, flow fill {removed} shapes removed, {kept} kept")
     layer = (number, FILLER)
