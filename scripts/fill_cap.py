@@ -187,17 +187,16 @@ def net_names(paths):
 
 if args.step == "critical":
     # the estimate's worst paths and every endpoint under the slack, so that the fill keep-out
-    # covers whatever the estimate judges
-    paths = {endpoint: (endpoint, slack, nets) for endpoint, slack, nets in worst_paths(args.paths)}
-    for endpoint, slack, nets in worst_paths(1000000, args.slack):
-        paths.setdefault(endpoint, (endpoint, slack, nets))
-    paths = sorted(paths.values(), key=lambda path: float(path[1]))
+    # covers whatever the estimate judges. An endpoint captured by two clocks has a path in each
+    # group, and both are kept.
+    paths = {tuple(path) for path in worst_paths(args.paths) + worst_paths(1000000, args.slack)}
+    paths = sorted(paths, key=lambda path: (float(path[1]), path[0]))
     names = net_names(paths)
     shapes, unwired = write_wires(names, f"{args.out}/critical.txt")
     with open(f"{args.out}/critical_paths.txt", "w") as listing:
         for endpoint, slack, nets in paths:
             listing.write(f"{endpoint} {slack} {nets}\n")
-    print(f"FILL critical endpoints {len(paths)} under {args.slack} ns or among the {args.paths} worst, "
+    print(f"FILL critical paths {len(paths)} under {args.slack} ns or among the {args.paths} worst, "
           f"nets {len(names) - len(unwired)} wire_shapes {shapes} slack {paths[0][1]} to {paths[-1][1]}")
 elif args.step == "paths":
     paths = worst_paths(args.paths)
