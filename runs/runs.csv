@@ -87,3 +87,4 @@ route,,,,0,0,,,c4a9713,"route_13 (make signoff of c4a9713, moved to ac701b7 befo
 repair,-0.021,,0.021,,,,,ac701b7,"route_13 repair round 1 (57 min at 12 threads): 798 cells, largest move 29.3 um; func slow setup -2.003 -> -0.021 (beat_entry[9]); scan fast hold +0.021; 2 pins (one net, wdata_q[0]) over the slew limit; stopped by hand in round 2"
 cts,,,,,,,,7cc68e8,"cts_05 (trial from route_12's placement through global route, 8 threads): pixel clock aligned with 18 buffers at its pad; hold buffers 497 -> 267 after the tree, 31 -> 116 at global route; beat_entry scan hold +0.057 -> +0.239, func setup +2.326 -> +4.193 (placement parasitics); worst scan hold -0.276 slow at the read pointer's synchronizer"
 route,-2.007,,-1.460,0,0,,,7cc68e8,"cts_05 routed (trial clone, 8 threads, detailed route 1 h 54 min beside other runs): post-route repair input reading; 194 failing setup endpoints (the flow's forwarded-clock paths, as on route_12), 0 delay cells on their worst paths (route_12: 37); scan hold -0.047 slow at the read pointer's synchronizer, +0.019 fast"
+fill,,,,,0,,,c4b6b62,"fill_04: fill kept 2.52 um (own layer) and 1.05 um (layers above and below) off the wires of the 245 setup paths under 0.5 ns, window fill included, on route_12's repaired database: estimate worst with fill -0.1888 -> -0.1752 ns (database -0.1746), largest loss 0.2455 -> 0.0158 ns, largest added cap 48.1 -> 4.5 fF; 753 unlisted endpoints to 1.025 ns mean loss 0.082 -> 0.040 ns, worst +0.301; every window 26%; sign-off DRC (drc_fill) passes; finish step 695 s at 3 jobs"
