@@ -328,11 +328,10 @@ fill-estimate:
 		--out $(FILL_ESTIMATE) --threads $(THREADS)
 
 # the whole chip from an empty build folder, in two phases with pinned thread counts: the flow to the
-# finished GDS at 12 threads beside the long bench, then the sign-off command at 8 jobs beside the
-# metal-only ECO (4 threads) and its sign-off at 8, the hand-off views and the project's own checks at
-# 2 each. The ECO's database and its sign-off are the longer chain of the second phase, so its sign-off
-# gets as many jobs as the chip's. Each phase's and each part's end go to $(BUILD)/signoff_times.txt;
-# the flow's own logs time its stages.
+# finished GDS at 12 threads beside the long bench, then the chip's sign-off command at 10 jobs beside
+# the metal-only ECO (2 threads) and its sign-off at 6, the hand-off views and the project's own checks
+# at 2 each. The chip's verdict comes first, and the ECO level's sign-off takes the cores that it frees.
+# Each phase's and each part's end go to $(BUILD)/signoff_times.txt; the flow's own logs time its stages.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 OWN_CHECKS := layout-final-check bsdl-layout netlist-sims fill-estimate
 signoff_time = status=$$?; echo "$$(date +'%F %T') $(1), exit $$status" >> $(SIGNOFF_TIMES); exit $$status
@@ -346,12 +345,12 @@ signoff:
 	$(MAKE) -k -j 4 signoff-command signoff-eco signoff-handoff signoff-own; $(call signoff_time,end)
 
 signoff-command:
-	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j 8 --record; $(call signoff_time,sign-off command)
+	signoff run signoff/orontes_seg.toml --out $(BUILD)/signoff/full -j 10 --record; $(call signoff_time,sign-off command)
 
 # the metal-only ECO on the repaired database and its own sign-off level
 signoff-eco:
-	$(MAKE) eco THREADS=4; $(call signoff_time,metal-only ECO)
-	signoff run signoff/orontes_seg_eco.toml --out $(BUILD)/signoff/eco -j 8 --record; $(call signoff_time,ECO sign-off)
+	$(MAKE) eco THREADS=2; $(call signoff_time,metal-only ECO)
+	signoff run signoff/orontes_seg_eco.toml --out $(BUILD)/signoff/eco -j 6 --record; $(call signoff_time,ECO sign-off)
 
 signoff-handoff:
 	$(MAKE) handoff THREADS=2; $(call signoff_time,hand-off views)
