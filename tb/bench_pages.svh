@@ -102,25 +102,36 @@
 
   task automatic group_box(input int group, output int xmin, output int xmax, output int ymin, output int ymax,
                            output longint count);
+    shape_t members[$];
+
     xmin = 1 << 20;
     xmax = -1;
     ymin = 1 << 20;
     ymax = -1;
     foreach (shapes[s]) begin
       if (shapes[s].group == group) begin
+        members.push_back(shapes[s]);
         if (shapes[s].x0 < xmin) xmin = shapes[s].x0;
         if (shapes[s].x1 > xmax) xmax = shapes[s].x1;
         if (shapes[s].y0 < ymin) ymin = shapes[s].y0;
         if (shapes[s].y1 > ymax) ymax = shapes[s].y1;
       end
     end
+
+    // a lone rectangle needs no pixel walk
     count = 0;
+    if (members.size() == 1 && members[0].kind == SHAPE_RECT) begin
+      count = longint'(xmax - xmin + 1) * longint'(ymax - ymin + 1);
+      return;
+    end
     for (int y = ymin; y <= ymax; y++) begin
       for (int x = xmin; x <= xmax; x++) begin
-        bit hit;
-        hit = 1'b0;
-        foreach (shapes[s]) if (shapes[s].group == group && shape_covers(shapes[s], x, y)) hit = 1'b1;
-        if (hit) count++;
+        foreach (members[s]) begin
+          if (shape_covers(members[s], x, y)) begin
+            count++;
+            break;
+          end
+        end
       end
     end
   endtask
