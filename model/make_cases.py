@@ -327,7 +327,7 @@ def case_label_exhaust():
 
 
 def case_tall_page():
-    canvas = Canvas(1, 16390, idle=15)
+    canvas = Canvas(1, 16390, idle=3)
     canvas.rect(2, 3, 9, 14)
     canvas.rect(4, 8150, 11, 8260)
     canvas.rect(2, 16378, 9, 16389)
