@@ -29,17 +29,26 @@ cases:
 lint:
 	verilator --lint-only -Wno-fatal -Wno-ASSIGNIN -Wno-MULTITOP --timing -Irtl $(RTL) $(MACRO_MODELS) $(IO_MODELS) --top-module orontes_seg
 
+# built and run as sign-off's bench check does it: X values random, C++ at -O1, seed 1, one run at a time
 bench:
 	mkdir -p $(BUILD)/bench
-	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-ASSIGNIN -Irtl -Itb --Mdir $(BUILD)/bench/obj \
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-ASSIGNIN --x-assign unique --x-initial unique \
+		-DFUNCTIONAL -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -Irtl -Itb --Mdir $(BUILD)/bench/obj \
 		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
-	for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
-		echo "$$t: $$($(BUILD)/bench/obj/Vorontes_seg_tb +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1)"; done
+	total=0; for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+		start=$$(date +%s.%N); \
+		result=$$($(BUILD)/bench/obj/Vorontes_seg_tb +verilator+seed+1 +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1); \
+		seconds=$$(awk "BEGIN {printf \"%.1f\", $$(date +%s.%N) - $$start}"); \
+		total=$$(awk "BEGIN {print $$total + $$seconds}"); \
+		echo "$$t: $$result ($$seconds s)"; done; \
+	echo "all runs: $$total s"
 
-# the limits run with the large-count pages, which are too long for the bench's time budget
+# runs with the pages that the bench's time budget leaves out: limits with the large-count pages, and
+# page_sync with case text_small
 bench-long: bench
-	$(BUILD)/bench/obj/Vorontes_seg_tb +test=limits +long +period_ns=8.333 | tee $(BUILD)/bench/limits_long.log
-	grep -q "BENCH PASS" $(BUILD)/bench/limits_long.log
+	for t in limits page_sync; do \
+		$(BUILD)/bench/obj/Vorontes_seg_tb +verilator+seed+1 +test=$$t +long +period_ns=8.333 | tee $(BUILD)/bench/$${t}_long.log; \
+		grep -q "BENCH PASS" $(BUILD)/bench/$${t}_long.log || exit 1; done
 
 # the merger's unit bench at three register counts; MERGER_RTL can name another copy of the merger
 MERGER_RTL ?= rtl/seg_merger.sv

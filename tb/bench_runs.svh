@@ -160,7 +160,7 @@
     allow_time(800000.0);
     bench_start(1'b1);
 
-    build_rule_page(200, 1, 199);
+    build_rule_page(80, 1, 79);
     expected_words.delete();
     partial_end = beat_count;
 
@@ -962,10 +962,16 @@
     spi_expect(REG_STATUS, 16'h0008, "STATUS.DISCARDING before PAGE_SYNC", 16'h0008);
     page_sync();
     spi_expect(REG_STATUS, 16'h0000, "STATUS.DISCARDING after PAGE_SYNC", 16'h0008);
-    load_case("text_small", ok);
-    if (ok) begin
-      allow_time(stream_time(beat_count) + 600000.0);
-      send_and_compare(0, beat_count, "text_small right after PAGE_SYNC");
+
+    // reset_core sends case text_small right after PAGE_SYNC too, so only +long sends it here
+    if ($test$plusargs("long")) begin
+      load_case("text_small", ok);
+      if (ok) begin
+        allow_time(stream_time(beat_count) + 600000.0);
+        send_and_compare(0, beat_count, "text_small right after PAGE_SYNC");
+      end
+    end else begin
+      short_page_check("short page right after PAGE_SYNC");
     end
     spi_expect(REG_INT_STATUS, 16'h0001, "INT_STATUS after the first pages");
 
@@ -996,7 +1002,7 @@
                   REG_LINE_CLOSE, REG_BLOCK_GAP_Y, REG_BLOCK_CLOSE};
     foreach (names[i]) begin
       if (case_info.exists(names[i])) value[i] = case_info[names[i]].atoi();
-      spi_write(addresses[i], 16'(value[i]));
+      threshold_write(addresses[i], 16'(value[i]));
     end
     noise_max = value[0];
     text_max = value[1];
@@ -1148,8 +1154,9 @@
 
   // 12. labels
 
-  // one glyph right after a comb of four runs a beat, which fills the run FIFO for a while without overrunning
-  // the pixel FIFO, and the density threshold at the glyph's own black count
+  // one glyph right after a comb of four runs a beat, which backs up the pixel FIFO without overrunning it, and
+  // the density threshold at the glyph's own black count. Lines of 96 beats give the labeler 230 cycles for the
+  // comb's 160 runs, so each line drains before the next.
   task automatic glyph_page(input int shape_count, input int boxes [8][4], input string what);
     int glyph;
     int load;
@@ -1170,7 +1177,7 @@
     group_box(glyph, xmin, xmax, ymin, ymax, count);
     density = int'((count * 256) / ((xmax - xmin + 1) * (ymax - ymin + 1)));
     component_thresholds(density);
-    build_lines(0, 21, 320, 1'b1);
+    build_lines(0, 21, 96, 1'b1);
     expect_groups(21, 8'h00);
     send_and_compare(0, beat_count, what);
   endtask

@@ -41,6 +41,11 @@
   // sclk at clk/14, a little under the clk/12 limit
   localparam real SPI_HALF = 58.0;
 
+  // threshold values written since the last reset, so that a page skips the writes that change nothing
+  logic [15:0] threshold_values [logic [6:0]];
+
+  always @(negedge rst_n) threshold_values.delete();
+
   // a frame of `bits` sclk cycles; fewer than 24 cuts it short
   task automatic spi_frame(input bit read, input logic [6:0] address, input logic [15:0] write_data,
                            output logic [15:0] read_data, input int bits = 24);
@@ -48,6 +53,7 @@
 
     frame = {read, address, write_data};
     read_data = '0;
+    if (!read) threshold_values.delete(address);
     spi_sclk = 1'b0;
     spi_cs_n = 1'b0;
     for (int i = 0; i < bits; i++) begin
@@ -119,13 +125,19 @@
     end
   endtask
 
+  task automatic threshold_write(input logic [6:0] address, input logic [15:0] value);
+    if (threshold_values.exists(address) && threshold_values[address] === value) return;
+    spi_write(address, value);
+    threshold_values[address] = value;
+  endtask
+
   task automatic write_thresholds(input logic [15:0] noise_max, input logic [15:0] text_max,
                                   input logic [15:0] rule_thick, input logic [15:0] rule_len,
                                   input logic [15:0] halftone_density);
-    spi_write(REG_NOISE_MAX, noise_max);
-    spi_write(REG_TEXT_MAX, text_max);
-    spi_write(REG_RULE_THICK, rule_thick);
-    spi_write(REG_RULE_LEN, rule_len);
-    spi_write(REG_HALFTONE_DENSITY, halftone_density);
+    threshold_write(REG_NOISE_MAX, noise_max);
+    threshold_write(REG_TEXT_MAX, text_max);
+    threshold_write(REG_RULE_THICK, rule_thick);
+    threshold_write(REG_RULE_LEN, rule_len);
+    threshold_write(REG_HALFTONE_DENSITY, halftone_density);
   endtask
 
