@@ -327,11 +327,15 @@ def case_label_exhaust():
 
 
 def case_tall_page():
-    canvas = Canvas(1, 16390, idle=3)
+    canvas = Canvas(1, 16390, idle=2)
     canvas.rect(2, 3, 9, 14)
     canvas.rect(4, 8150, 11, 8260)
     canvas.rect(2, 16378, 9, 16389)
     canvas.rect(3, 16386, 12, 16388)
+    # a line with a run, and the line after it, take the core longer than the 7.2 cycles that 2 idle clocks give
+    for y in range(canvas.height):
+        if canvas.lines[y] or (y > 0 and canvas.lines[y - 1]):
+            canvas.idle[y] = 7
     return [canvas], {}, "A page of 16,390 one-beat lines with glyphs at the top, across y = 8,192 and past y = 16,383."
 
 
