@@ -88,3 +88,4 @@ repair,-0.021,,0.021,,,,,ac701b7,"route_13 repair round 1 (57 min at 12 threads)
 cts,,,,,,,,7cc68e8,"cts_05 (trial from route_12's placement through global route, 8 threads): pixel clock aligned with 18 buffers at its pad; hold buffers 497 -> 267 after the tree, 31 -> 116 at global route; beat_entry scan hold +0.057 -> +0.239, func setup +2.326 -> +4.193 (placement parasitics); worst scan hold -0.276 slow at the read pointer's synchronizer"
 route,-2.007,,-1.460,0,0,,,7cc68e8,"cts_05 routed (trial clone, 8 threads, detailed route 1 h 54 min beside other runs): post-route repair input reading; 194 failing setup endpoints (the flow's forwarded-clock paths, as on route_12), 0 delay cells on their worst paths (route_12: 37); scan hold -0.047 slow at the read pointer's synchronizer, +0.019 fast"
 bench,,,,,,,,33d6e24,"mutants_01: the six survivors of route_12's mutant draw made by hand in copies of the RTL, each passing the 12 runs; five cannot change the pins in simulation (argued from the RTL, scratch checks over the 12 runs); the lost carry into bit 24 (107) caught by a page past 2^24 black pixels in limits +long (RULE for HALFTONE), which passes on the design in 148 s; 12 runs 55 s -> 59 s at one job (load of the shared machine)"
+bench,,,,,,,,8376306,"bench_01: 12 runs 13.07 -> 7.64 ms simulated; bench check at one job 59.1 s -> 30.9 s and 25.2 s (one run of 41 s on aedc9f5 under load); tall_page idles 2 clocks a blank line (7 at runs) for 15, glyph pages 96 beats, unchanged threshold writes left out, page_sync sends text_small only with +long; mutants and gatesim not run"
