@@ -200,8 +200,16 @@ THREADS=1`` on 8376306 passed ``limits +long`` (102.6 s, 27.8 ms simulated,
 against 151 s and 32.1 ms in mutants_01) and ``page_sync +long`` (2.1 s).
 With ``tests/cases/text_small`` moved away, ``make bench-long``
 failed at ``page_sync`` (``BENCH FAIL page_sync: model case text_small is
-missing``, make error 1), so the added run is seen to fail. ``make check``
-passes, and the coverage check is reported in the README.
+missing``, make error 1), so the added run is seen to fail. ``make check
+THREADS=1`` passes on 8376306 (model self-test, BSDL check, lint, and lock,
+design and bench). The coverage check on 8376306 (``signoff run ... --only
+coverage -j 1``, 237 s) passes::
+
+   lines     97.952 % (at least 90), 2679 of 2735 covered
+   branches  96.811 % (at least 90), 1093 of 1129 covered
+
+No coverage run was made on 2edc434, so the change in coverage is not
+known.
 
 Not run
 =======
