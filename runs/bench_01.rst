@@ -214,11 +214,15 @@ known.
 Not run
 =======
 
-The mutants and gatesim checks were not run, so whether the shorter pages
-still catch the same mutants is not known. The changed pages keep every
-comparison and were chosen so that the design does the same work on each
-line, but ``tall_page``'s shorter gaps and the glyph pages' shorter lines
-change the stimulus. The netlist simulations, the merger's unit bench and
+The gatesim check was not run on the shorter pages. The mutants check
+was run afterwards on the same bench (commit 0a6dc3a, check run mut_new,
+``signoff run --only mutants -j 3``, beside a chip run): it passes with 90%
+of the draw over all modules and 85% in control logic caught, the same six
+survivors as route_12's draw (mutants_01), in 1,026 s::
+
+   PASS  mutants      2 of 2 items passed, 1026 s
+
+The netlist simulations, the merger's unit bench and
 the other unit benches were not run, and none of their files changed.
 
 ``make bench`` prints each run's last ``BENCH`` line and its time but does

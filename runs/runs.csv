@@ -90,3 +90,4 @@ route,-2.007,,-1.460,0,0,,,7cc68e8,"cts_05 routed (trial clone, 8 threads, detai
 bench,,,,,,,,33d6e24,"mutants_01: the six survivors of route_12's mutant draw made by hand in copies of the RTL, each passing the 12 runs; five cannot change the pins in simulation (argued from the RTL, scratch checks over the 12 runs); the lost carry into bit 24 (107) caught by a page past 2^24 black pixels in limits +long (RULE for HALFTONE), which passes on the design in 148 s; 12 runs 55 s -> 59 s at one job (load of the shared machine)"
 fill,,,,,0,,,c4b6b62,"fill_04: fill kept 2.52 um (own layer) and 1.05 um (layers above and below) off the wires of the 245 setup paths under 0.5 ns, window fill included, on route_12's repaired database: estimate worst with fill -0.1888 -> -0.1752 ns (database -0.1746), largest loss 0.2455 -> 0.0158 ns, largest added cap 48.1 -> 4.5 fF; 753 unlisted endpoints to 1.025 ns mean loss 0.082 -> 0.040 ns, worst +0.301; every window 26%; sign-off DRC (drc_fill) passes; finish step 695 s at 3 jobs"
 bench,,,,,,,,8376306,"bench_01: 12 runs 13.07 -> 7.64 ms simulated; bench check at one job 59.1 s -> 30.9 s and 25.2 s (one run of 41 s on aedc9f5 under load); tall_page idles 2 clocks a blank line (7 at runs) for 15, glyph pages 96 beats, unchanged threshold writes left out, page_sync sends text_small only with +long; mutants and gatesim not run"
+bench,,,,,,,,0a6dc3a,"mut_new: mutants check on the bench of bench_01 (3 jobs, beside route_14): PASS, 90% of the draw over all modules and 85% in control logic, the same six survivors as route_12's draw, 1,026 s"
