@@ -91,3 +91,6 @@ bench,,,,,,,,33d6e24,"mutants_01: the six survivors of route_12's mutant draw ma
 fill,,,,,0,,,c4b6b62,"fill_04: fill kept 2.52 um (own layer) and 1.05 um (layers above and below) off the wires of the 245 setup paths under 0.5 ns, window fill included, on route_12's repaired database: estimate worst with fill -0.1888 -> -0.1752 ns (database -0.1746), largest loss 0.2455 -> 0.0158 ns, largest added cap 48.1 -> 4.5 fF; 753 unlisted endpoints to 1.025 ns mean loss 0.082 -> 0.040 ns, worst +0.301; every window 26%; sign-off DRC (drc_fill) passes; finish step 695 s at 3 jobs"
 bench,,,,,,,,8376306,"bench_01: 12 runs 13.07 -> 7.64 ms simulated; bench check at one job 59.1 s -> 30.9 s and 25.2 s (one run of 41 s on aedc9f5 under load); tall_page idles 2 clocks a blank line (7 at runs) for 15, glyph pages 96 beats, unchanged threshold writes left out, page_sync sends text_small only with +long; mutants and gatesim not run"
 bench,,,,,,,,0a6dc3a,"mut_new: mutants check on the bench of bench_01 (3 jobs, beside route_14): PASS, 90% of the draw over all modules and 85% in control logic, the same six survivors as route_12's draw, 1,026 s"
+route,,,,0,0,,,5f6b2eb,"route_14 (make signoff of 5f6b2eb; the clone took 6bd83f8 and ac25db3 for the second phase's job counts): flow 2 h 31 min to the repair at 12 threads, detailed route 85.5 min beside other work; 267 hold buffers after the tree, 116 at global route, as in cts_05"
+repair,-0.025,,0.072,,,,,5f6b2eb,"route_14 repair round 1 (60 min, 12 threads): 793 cells, largest move 26.5 um; func slow setup -2.007 -> -0.025 (group_line_end[10]); 3 pins over a limit (the wdata_q[0] net, the box store's A_DIN[44])"
+repair,0.030,,0.091,,,,,5f6b2eb,"route_14 repair round 2 (69 min): 35 cells; func slow setup +0.150 on registers, +0.030 at jtag_tdo; hold at least +0.091 in every mode at both corners; no pin over a limit; the repair ended after 2 h 9 min"
