@@ -138,7 +138,7 @@ Not checked
 
 The first phase ended with the finished GDS at 01:05:15, 5 h 2 min after
 the start. The second phase started then and was still running at this
-record's commit (01:40): the chip's sign-off command (10 jobs) had not
+record's commit (01:46): the chip's sign-off command (10 jobs) had not
 given its verdict, and the metal-only ECO was in its detailed routing.
 What had reported by then:
 
@@ -146,7 +146,7 @@ What had reported by then:
   17), size, structure, antenna, grid, equiv, crossings, coverage,
   parasitics, electrical (28 of 28), macros, slack (57 of 57), corners,
   exceptions, clocks (33 of 33, the pixel clock's alignment chain
-  included), constrained and sdc. Its worst setup and hold by mode and
+  included), constrained, sdc and routing (5 of 5, after 2,266 s). Its worst setup and hold by mode and
   corner (``timing/MODE/CORNER/sta.tsv``) equal the repair's own reading
   within 1 ps:
 
@@ -166,7 +166,7 @@ What had reported by then:
        - +0.030 / +1.912 / +2.811
        - +0.233 / +0.155 / +0.091
 
-  Still running: mutants, gatesim, rtl, routing, power, ir, drc and lvs.
+  Still running: mutants, gatesim, rtl, power, ir, drc and lvs.
 * the hand-off views and their read-back check: done, exit 0 (01:14 and
   01:19).
 * the project's own checks (exit 2 at 01:24): the final-layout check is
