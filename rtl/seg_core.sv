@@ -333,7 +333,7 @@ module seg_core
 
   assign events = {ev_line_long, ev_y_overflow, ev_partial_page, ev_label_exhausted,
                    ev_run_overflow, ev_overrun, page_done};
-  assign status = {discarding, bist_active, page_active | !pipeline_empty, !bist_active};
+  assign status = {discarding, bist_active, page_active | !pipeline_empty, !(bist_active | bist_hold)};
 
   seg_spi_regs u_spi_regs (
     .clk(clk),

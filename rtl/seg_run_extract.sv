@@ -126,7 +126,8 @@ module seg_run_extract
   logic load;
   logic fast_done;
 
-  assign discarding = (discard | hold) & !page_open;
+  // discard_start is included because the hold falls at the edge that raises it, one edge before discard
+  assign discarding = (discard | discard_start | hold) & !page_open;
   assign fast_done = cur_valid & word_pending & few & !cur_line_end & space;
   assign beat_ready = !cur_valid | fast_done;
   assign take = beat_valid & beat_ready;
