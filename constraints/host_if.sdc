@@ -1,12 +1,14 @@
 # spi, stop, reset and test pins are asynchronous to every clock; each reaches a synchronizer first stage
 set async_inputs [get_ports {out_stop rst_n spi_sclk spi_cs_n spi_mosi}]
-# a bound of one core period keeps each asynchronous input's wire short without a clock relation
-set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+# spi_miso may change at most 5 clk periods after the spi_sclk falling edge. Two synchronizer stages and
+# the miso register take 3, so the pin-to-synchronizer bound here and the miso bound below share the
+# other 2 periods (16.67 ns): 5.5 + 11.0 ns. The pads take about 1 ns in and 3.5 ns into 5 pF out.
+set_max_delay 5.5 -ignore_clock_latency -from $async_inputs
 # asynchronous inputs have no hold relation
 set_false_path -hold -from $async_inputs
 
 # spi_miso and irq are sampled by the host with no relation to clk
-set_max_delay 15.0 -ignore_clock_latency -to [get_ports {spi_miso irq}]
+set_max_delay 11.0 -ignore_clock_latency -to [get_ports {spi_miso irq}]
 # the host samples spi_miso and irq asynchronously, so there is no hold relation
 set_false_path -hold -to [get_ports {spi_miso irq}]
 

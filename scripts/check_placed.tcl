@@ -93,6 +93,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the SPI read path within the interface's 5 clk periods from the spi_sclk falling edge to spi_miso:
+# the two bounds of the constraints plus the synchronizer's two stages and the miso register
+set sdc_file [file join [file dirname $odb_file] check_placed_spi.sdc]
+write_sdc -no_timestamp $sdc_file
+set sdc [open $sdc_file]
+set text [string map [list "\\\n" " "] [read $sdc]]
+close $sdc
+set bounds {}
+foreach line [split $text "\n"] {
+  if {![string match "set_max_delay*" $line]} continue
+  set from ""
+  set to ""
+  regexp -- {-from (.*?)(?: -to |$)} $line -> from
+  regexp -- {-to (.*)$} $line -> to
+  if {[string match "*{spi_sclk}*" $from] || [string match "*{spi_miso}*" $to]} {
+    set bound ""
+    regexp -- {([0-9.]+)\s*$} $line -> bound
+    lappend bounds $bound
+  }
+}
+set period [get_property [get_clocks clk] period]
+if {[llength $bounds] != 2 || ![string is double -strict [lindex $bounds 0]] || ![string is double -strict [lindex $bounds 1]]} {
+  puts "FAIL spi read path: expected a bound from spi_sclk and one to spi_miso, found {$bounds}"
+  incr misses
+} else {
+  set spi_read [expr {[lindex $bounds 0] + [lindex $bounds 1] + 3 * $period}]
+  set spi_limit [expr {5 * $period}]
+  if {$spi_read > $spi_limit + 1e-6} {
+    puts [format "FAIL spi read path: bounds %s and 3 clk periods give %.2f ns, over 5 periods (%.2f ns)" \
+      [join $bounds " + "] $spi_read $spi_limit]
+    incr misses
+  } else {
+    puts [format "spi read path: bounds %s and 3 clk periods give %.2f ns of %.2f ns" [join $bounds " + "] $spi_read $spi_limit]
+  }
+}
+
 if {$misses > 0} {
   puts "placed check: $misses misses"
   exit 1
