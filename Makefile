@@ -11,7 +11,7 @@ MACRO_MODELS := $(foreach m,1P_512x32 1P_512x16 1P_512x64 1P_256x64 2P_512x32 2P
 .PHONY: coverage eco eco-sources eco-synth eco-xor repair corner-agreement bench-long merger-unit route final gds gds-density picture handoff pinout handoff-check layout-final-check bsdl-layout netlist-sims netsim-scan netsim-reset netsim-tap signoff layout-checks placed-check check ci model cases lint bench signoff-function mutants early floorplan-check place place-gp synth bsdl clean
 
 # the test command: what CI runs on every landing
-check: model bsdl lint signoff-function
+check: model bsdl lint fill-keepout-cases signoff-function
 
 # mutants, coverage (from RTL freeze on) and the layout checks run side by side, four threads each
 ci: check
@@ -102,7 +102,7 @@ placed-check:
 floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py -- --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk
 
-.PHONY: unit-cells fill-estimate signoff-command signoff-eco signoff-handoff signoff-own
+.PHONY: unit-cells fill-estimate fill-estimate-eco fill-keepout fill-keepout-eco fill-keepout-cases signoff-command signoff-eco signoff-handoff signoff-own
 
 # cells by unit from a hierarchical synthesis, for the specification's size (scripts/unit_cells.py)
 unit-cells:
@@ -183,16 +183,24 @@ gds: $(GDS_DIR)/orontes_seg.gds
 # the wires of every setup path under 0.5 ns and of the fill estimate's 100 worst (func, slow
 # corner, scripts/fill_cap.py), which the metal fill keeps clear of
 FILL_CRITICAL := $(BUILD)/fill_critical
+FILL_CRITICAL_ECO := $(BUILD)/fill_critical_eco
+critical_list = mkdir -p $(2); $(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step critical --odb $(1) \
+	--out $(2) --threads $(THREADS)
 
 $(STAMPS)/critical.sha256: scripts/fill_cap.py $(wildcard constraints/*.sdc)
 	$(write_stamp)
 
 $(FILL_CRITICAL)/critical.txt: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/critical.sha256
-	mkdir -p $(FILL_CRITICAL)
-	$(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step critical --odb $< --out $(FILL_CRITICAL) \
-		--threads $(THREADS)
+	$(call critical_list,$<,$(FILL_CRITICAL))
 
 $(STAMPS)/critical_list.sha256: $(FILL_CRITICAL)/critical.txt
+	$(write_stamp)
+
+# the metal-only ECO's own list, from its database
+$(FILL_CRITICAL_ECO)/critical.txt: $(ECO_METAL_RESULTS)/6_final.odb $(STAMPS)/critical.sha256
+	$(call critical_list,$<,$(FILL_CRITICAL_ECO))
+
+$(STAMPS)/critical_list_eco.sha256: $(FILL_CRITICAL_ECO)/critical.txt
 	$(write_stamp)
 
 # the kit's seal-ring script lays its width along y, so the die's height goes in as width
@@ -261,9 +269,10 @@ $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb: $(ECO_METAL_R
 	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
 	$(FLOW_ECO_METAL) do-6_report do-gds
 
-$(ECO_METAL_GDS): $(ECO_METAL_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256
+$(ECO_METAL_GDS): $(ECO_METAL_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256 \
+		$(STAMPS)/critical_list_eco.sha256
 	klayout -n sg13g2 -zz -r scripts/finish_gds.py -rd input=$< -rd seal=$(GDS_DIR)/sealring.gds -rd output=$@ \
-		-rd jobs=$(FINISH_JOBS)
+		-rd jobs=$(FINISH_JOBS) -rd critical=$(FILL_CRITICAL_ECO)/critical.txt
 
 # every layer below Metal1 of the flow's GDS against the start's, which must be streamed beside its database
 eco-xor: $(ECO_METAL_RESULTS)/6_final.gds
@@ -343,14 +352,34 @@ FILL_ESTIMATE := $(BUILD)/fill_estimate
 FILL_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	ORONTES_SDC=$(CURDIR)/constraints/orontes_seg.sdc
 
+FILL_ESTIMATE_ECO := $(BUILD)/fill_estimate_eco
+fill_estimate = mkdir -p $(3) \
+	&& $(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step paths --odb $(1) --out $(3) --threads $(THREADS) \
+	&& klayout -b -r scripts/fill_near.py -rd gds=$(2) -rd regions=$(3)/regions.txt -rd output=$(3)/fill_boxes.txt \
+	&& $(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step slack --odb $(1) --out $(3) --threads $(THREADS)
+
 fill-estimate:
-	mkdir -p $(FILL_ESTIMATE)
-	$(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step paths --odb $(REPAIR_RESULTS)/6_final.odb \
-		--out $(FILL_ESTIMATE) --threads $(THREADS)
-	klayout -b -r scripts/fill_near.py -rd gds=$(GDS_DIR)/orontes_seg.gds -rd regions=$(FILL_ESTIMATE)/regions.txt \
-		-rd output=$(FILL_ESTIMATE)/fill_boxes.txt
-	$(FILL_ENV) openroad -python -exit scripts/fill_cap.py -- --step slack --odb $(REPAIR_RESULTS)/6_final.odb \
-		--out $(FILL_ESTIMATE) --threads $(THREADS)
+	$(call fill_estimate,$(REPAIR_RESULTS)/6_final.odb,$(GDS_DIR)/orontes_seg.gds,$(FILL_ESTIMATE))
+
+fill-estimate-eco:
+	$(call fill_estimate,$(ECO_METAL_RESULTS)/6_final.odb,$(ECO_METAL_GDS),$(FILL_ESTIMATE_ECO))
+
+# no fill of a finished GDS inside the keep-out of its own critical list (scripts/check_fill_keepout.py);
+# fill-keepout-cases sees the check pass on a clean case and fail on a violation
+fill_keepout = klayout -b -r scripts/check_fill_keepout.py -rd gds=$(1) -rd critical=$(2)
+FILL_CASES := tests/cases/fill_keepout
+
+fill-keepout:
+	$(call fill_keepout,$(GDS_DIR)/orontes_seg.gds,$(FILL_CRITICAL)/critical.txt)
+
+fill-keepout-eco:
+	$(call fill_keepout,$(ECO_METAL_GDS),$(FILL_CRITICAL_ECO)/critical.txt)
+
+fill-keepout-cases:
+	mkdir -p $(BUILD)
+	$(call fill_keepout,$(FILL_CASES)/clean.gds,$(FILL_CASES)/critical.txt)
+	set -o pipefail; $(call fill_keepout,$(FILL_CASES)/violation.gds,$(FILL_CASES)/critical.txt) | tee $(BUILD)/fill_keepout_violation.txt; \
+		test $$? -eq 1 && grep -q " 2 fill shapes inside their keep-out" $(BUILD)/fill_keepout_violation.txt
 
 # the whole chip from an empty build folder, in two phases with pinned thread counts: the flow to the
 # finished GDS at 12 threads beside the long bench, then the chip's sign-off command at 10 jobs beside
@@ -358,11 +387,12 @@ fill-estimate:
 # at 2 each. The chip's verdict comes first, and the ECO level's sign-off takes the cores that it frees.
 # Each phase's and each part's end go to $(BUILD)/signoff_times.txt; the flow's own logs time its stages.
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
-OWN_CHECKS := layout-final-check bsdl-layout netlist-sims fill-estimate
+OWN_CHECKS := layout-final-check bsdl-layout netlist-sims fill-estimate fill-keepout
 signoff_time = status=$$?; echo "$$(date +'%F %T') $(1), exit $$status" >> $(SIGNOFF_TIMES); exit $$status
 
 signoff:
-	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/stamps $(HANDOFF) $(HANDOFF_LOGS) $(FILL_ESTIMATE) $(FILL_CRITICAL)
+	rm -rf $(BUILD)/flow $(BUILD)/gds $(BUILD)/stamps $(HANDOFF) $(HANDOFF_LOGS) $(FILL_ESTIMATE) $(FILL_CRITICAL) \
+		$(FILL_ESTIMATE_ECO) $(FILL_CRITICAL_ECO)
 	mkdir -p $(BUILD)
 	echo "$$(date +'%F %T') flow and long bench" > $(SIGNOFF_TIMES)
 	$(MAKE) -j 2 gds bench-long THREADS=12
@@ -375,6 +405,7 @@ signoff-command:
 # the metal-only ECO on the repaired database and its own sign-off level
 signoff-eco:
 	$(MAKE) eco THREADS=2; $(call signoff_time,metal-only ECO)
+	$(MAKE) -k fill-keepout-eco fill-estimate-eco THREADS=2; $(call signoff_time,ECO fill checks)
 	signoff run signoff/orontes_seg_eco.toml --out $(BUILD)/signoff/eco -j 6 --record; $(call signoff_time,ECO sign-off)
 
 signoff-handoff:
