@@ -187,8 +187,12 @@ Both resets are asserted asynchronously and act on their own logic alone.
      - 5 TCK rising edges with ``jtag_tms`` at 1
      - as ``jtag_trst_n``, but the boundary update stages keep their values
 
-An SPI frame must not start before ``rst_n`` rises. What each reset does at
-the pins is given in *Orontes-SEG interface*, section Resets.
+An SPI frame must not start before ``rst_n`` rises. The TAP state register
+leaves Test-Logic-Reset straight from the pad, so ``jtag_tms`` must be 1, or
+``jtag_tck`` stopped, while ``jtag_trst_n`` rises. The pads have no pull-ups,
+and the board pulls ``jtag_tms``, ``jtag_tdi`` and ``jtag_trst_n`` up. What
+each reset does at the pins is given in *Orontes-SEG interface*, section
+Resets.
 
 Board conditions and budgets
 ============================
@@ -265,6 +269,10 @@ and BYPASS. Their opcodes, the data registers and the 49 cells of the boundary
 register are given in *Orontes-SEG interface*, section Test access, and in the
 BSDL file. MBIST_RUN starts a March C- run on all 11 SRAMs, which takes about
 43 us of ``clk`` once the pipeline is idle, and MBIST_STATUS reads its result.
+Boundary scan needs ``test_mode`` and ``scan_en`` at 0, since in test mode
+``out_data[3:0]`` carry the scan chain ends. The BSDL file's
+``COMPLIANCE_PATTERNS`` attribute gives these levels, so an interconnect
+test generated from it sets them.
 
 Scan uses four chains of scan flops, shifted at 25 MHz with ``clk`` and
 ``pix_clk`` driven in phase.

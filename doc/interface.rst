@@ -416,7 +416,7 @@ at the earliest 2 ns after it and must be stable at the latest 9 ns after it,
 which is 11 ns before the capturing edge.
 
 The chip accepts one beat per ``pix_clk`` without loss as long as each line
-averages no more runs than the core can label in the 768 core cycles of a
+takes at least 320 ``pix_clk`` periods and averages no more runs than the core can label in the 768 core cycles of a
 full line, and no more text boxes than the merger can take (see
 *Orontes-SEG specification*, sections Rates and Rate and limits). Beats that
 the chip cannot take are dropped as described in Overrun.
@@ -498,7 +498,7 @@ the union box and a line count of the sum plus 1, saturating at 255. Then
 every open block with ``K.ymax + BLOCK_CLOSE < y`` closes and is sent as a
 BLOCK descriptor.
 
-At the end of a page every open line closes in the same order and goes to the
+At the end of a page, after the end of its last line, every open line closes in the same order and goes to the
 blocks, every block closes and is sent, and then the page trailer is sent.
 
 Thresholds
@@ -508,9 +508,9 @@ The threshold registers are listed in Register map. The classifier takes a
 copy of them when it accepts the first item of a page, and the merger when
 the first item of a page reaches the head of its input, which is after the
 first line of the page has ended in both cases. A write made while
-``STATUS.BUSY`` is 0 applies to the next page. A write made during a page
-applies from the next page, except that a write completed before the first
-item of a page reaches a unit may already apply to that page, in either unit.
+``STATUS.BUSY`` is 0 applies from the next page. A write applies in each
+unit from the first page whose first item reaches that unit after the write,
+which can be a page sent before the write while the output is backed up.
 
 Descriptor output
 =================
@@ -646,8 +646,8 @@ A frame is 24 bits with ``spi_cs_n`` low:
 A write takes effect one ``clk`` cycle after the 24th bit is sampled. A read
 returns the register value sampled after the 8th bit, so a counter reads as
 it was at the end of the command byte. ``spi_miso`` is 0 during bits 1 to 8
-and while ``spi_cs_n`` is high, which it follows about 3 ``clk`` periods
-late. It changes at most 5 ``clk`` periods (42 ns) after the falling edge of
+and while ``spi_cs_n`` is high, which it follows at most 3 ``clk`` periods
+late, plus the pad delays. It changes at most 5 ``clk`` periods (42 ns) after the falling edge of
 ``spi_sclk``, which is before the next rising edge at 10 MHz. A frame cut
 short (``spi_cs_n`` high before the 24th bit) has no effect. Addresses 0x15
 to 0x7F read 0 and ignore writes, and no register appears at a second
@@ -675,7 +675,8 @@ Register map
      - RW
      - 0x0000
      - bit 0 ``PAGE_SYNC``, bit 1 ``COUNTER_CLEAR``, both self-clearing and
-       read as 0
+       read as 0. ``COUNTER_CLEAR`` clears ``MERGE_BUSY`` and ``TEXT_BOXES``
+       only.
    * - 0x02
      - STATUS
      - RO
@@ -794,8 +795,9 @@ text box.
    * - ``READY``
      - 1 when no BIST is requested or running.
    * - ``BUSY``
-     - 1 from the first beat taken for a page until the extractor has ended
-       it.
+     - 1 from the first beat taken for a page until the last word of its
+       trailer has left, and while the merger clears its tables after
+       ``rst_n`` and after a BIST (512 cycles).
    * - ``BIST_ACTIVE``
      - 1 from the grant of a BIST request until the pipeline is handed back.
        It stays 0 while the page in progress drains before the grant.
@@ -816,6 +818,9 @@ text box.
      - set when a page reaches line 16,384
    * - ``LINE_LONG``
      - set when a line has a 321st beat
+
+Lines discarded by the intake rule set no status bit but ``PARTIAL_PAGE``,
+and ``OVERRUN`` for a mark.
 
 ``irq`` is a registered level, the OR of ``INT_STATUS & INT_ENABLE``. It
 falls once the host has cleared the enabled bits.
@@ -885,7 +890,10 @@ by ``jtag_trst_n`` only. There are no control cells, since no boundary pad is
 tri-state. The BSDL file (``views/orontes_seg.bsd``) names each pin by its
 pad label and describes the clock inputs as ``clock``, the other BC_4 cells
 as ``observe_only``, the data inputs as ``input`` and the outputs as
-``output2``.
+``output2``. Boundary scan needs ``test_mode`` and ``scan_en`` at 0, because
+with ``test_mode`` at 1 ``out_data[3:0]`` carry the scan chain ends behind
+their boundary cells. The BSDL file gives this as its
+``COMPLIANCE_PATTERNS``.
 
 .. list-table::
    :header-rows: 1
@@ -1152,12 +1160,14 @@ nothing.
 
 MBIST_STATUS holds the result of the last run. It is loaded while the
 synchronized acknowledge is high, and it reads 0 before any run, from the
-start of a run until its result is loaded, and after a TAP reset. A run
-stopped by a TAP reset reports ``done`` 0, ``pass`` 0 and the fail bits found
-until it stopped. A run takes about 43 us of ``clk`` once granted. The request
+start of a run until its result is loaded, and after a TAP reset. After a
+run stopped by a TAP reset, ``done`` and ``pass`` read 0 and the fail bits are
+free. A run takes about 43 us of ``clk`` once granted. The request
 is granted only with the pipeline idle, so a request during a page waits for
 the end of that page. From the grant to the hand-back, beats that arrive are
-discarded, and after the run intake restarts with the intake rule.
+discarded and set ``PARTIAL_PAGE``, and after the run intake restarts with
+the intake rule. A request withdrawn before its grant also restarts intake
+with the intake rule once the page in progress has ended.
 
 Resets
 ======
@@ -1192,18 +1202,21 @@ Test-Logic-Reset while ``jtag_trst_n`` is low.
        boundary update stages and the ``tck`` side of the BIST handshake.
        Pins return to core control. A BIST request is withdrawn and a run in
        progress stops at the end of its current address step, after which
-       intake restarts with the intake rule. The core and the SPI registers
-       are not affected.
+       intake restarts with the intake rule. A request withdrawn before its
+       grant also restarts intake with the intake rule once the page in
+       progress has ended. The core and the SPI registers are not affected.
    * - Test-Logic-Reset
      - 5 TCK rising edges with ``jtag_tms`` at 1
      - Same as ``jtag_trst_n``, except that the boundary update stages keep
        their values. Pins return to core control because IDCODE is
        selected.
 
-The first cycle after a reset ends is a normal cycle. A beat in the first
-``pix_clk`` cycle after release is taken (and discarded by the intake rule),
-and the TAP leaves Test-Logic-Reset on the first TCK edge with ``jtag_tms``
-at 0. An SPI frame must not start before ``rst_n`` rises. The chip-select
+The first cycle after a reset ends is a normal cycle. The ``pix_clk`` logic
+leaves reset two or three rising edges of ``pix_clk`` after ``rst_n`` rises,
+and a beat at the next edge is taken (and discarded by the intake rule). The
+TAP leaves Test-Logic-Reset on the first TCK edge with ``jtag_tms`` at 0.
+``jtag_tms`` must be 1, or ``jtag_tck`` stopped, while ``jtag_trst_n`` rises,
+and the board pulls ``jtag_tms``, ``jtag_tdi`` and ``jtag_trst_n`` up. An SPI frame must not start before ``rst_n`` rises. The chip-select
 synchronizer resets to the deselected level, so a frame whose ``spi_cs_n``
 falls in the first ``clk`` cycle after release is taken from its first
 bit.
@@ -1332,7 +1345,8 @@ Concurrent requests
    * - SPI read of a counter or status register while it changes
      - The value at the end of the command byte is returned.
    * - Threshold write during a page
-     - Applies from the next page (see Thresholds).
+     - Applies in each unit from the first page whose first item reaches
+       that unit after the write (see Thresholds).
    * - Descriptors of one page
      - Their order is free. The trailer comes last.
    * - ``out_stop`` and a page end in the same cycle

@@ -959,7 +959,9 @@ is granted only with the pipeline idle and held. After a request the core
 finishes the page in progress and holds its intake. All ``MEN`` pins are low
 for a cycle, ``BIST_EN`` rises, the march runs, all ``MEN`` pins are low for a
 cycle again, and ``BIST_EN`` falls. Intake then restarts with the discard
-rule. A TAP reset withdraws the request, and the march stops at the end of
+rule, and it discards without a break from the held intake to the discard,
+so no beat is taken at the hand-back. ``READY`` falls with the request,
+while the page in progress drains, and rises at the hand-back. A TAP reset withdraws the request, and the march stops at the end of
 the current address step, never inside an access. A request still pending
 from before ``rst_n`` is answered at once with ``done`` 0 and no test.
 

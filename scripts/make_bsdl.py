@@ -190,6 +190,10 @@ def write_bsdl(boundary_path, tap_path):
     lines.append("  attribute TAP_SCAN_RESET of jtag_trst_n : signal is true;")
     lines.append("")
 
+    # with test_mode at 1 the low output bits carry the scan chain ends behind their boundary cells
+    lines.append('  attribute COMPLIANCE_PATTERNS of orontes_seg : entity is "(test_mode, scan_en) (00)";')
+    lines.append("")
+
     opcodes = tap["opcodes"]
     instructions = []
     for name, code in opcodes.items():
