@@ -113,6 +113,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # cannot converge to about two hours here
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+# the design repair after placement and after global route fixes slew to 70% and capacitance to 80%
+# of each limit, because the post-route repair's reroutes lengthen untouched nets (the box grid's
+# write-data net went from 74% to 110% of its slew limit in one round) and each such miss costs a
+# further repair round of about an hour
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
