@@ -232,12 +232,12 @@ the file names.
      - scan modes; held at 0 in ``func``
    * - ``rst_n``, ``out_stop``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - none (asynchronous)
-     - 8.0 from the pin
+     - 5.5 from the pin
      - into a synchronizer, no hold check
    * - ``spi_miso``, ``irq``
      - none (asynchronous)
-     - 15.0 to the pin
-     - no hold check
+     - 11.0 to the pin
+     - no hold check; with the 5.5 ns above and 3 ``clk`` periods, within the 5 periods of the SPI read path
    * - ``jtag_trst_n``
      - none (asynchronous)
      - 20.0 from the pin
@@ -248,7 +248,12 @@ the file names.
      - driven from the boundary update stages
 
 The bounds on asynchronous pins are ``set_max_delay -ignore_clock_latency``
-values that keep their wires short. They are no requirement on the board,
+values that keep their wires short. The two on the SPI pins also bound the
+read path: the falling edge of ``spi_sclk`` passes two synchronizer stages
+and the ``spi_miso`` register, so the pin-to-pin time is at most
+5.5 + 3 x 8.333 + 11.0 = 41.5 ns, within the 5 ``clk`` periods of the
+interface. The placed-database check in CI fails when these bounds and 3
+periods exceed 5 periods. The bounds are no requirement on the board,
 whose own rules are those of *Orontes-SEG interface*: the SPI clock at most
 ``clk``/12 with its high and low times and the chip-select gaps at least 6
 ``clk`` periods (section Frame), and up to 4 more words to be accepted after
