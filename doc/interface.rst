@@ -419,7 +419,12 @@ The chip accepts one beat per ``pix_clk`` without loss as long as each line
 takes at least 320 ``pix_clk`` periods and averages no more runs than the core can label in the 768 core cycles of a
 full line, and no more text boxes than the merger can take (see
 *Orontes-SEG specification*, sections Rates and Rate and limits). Beats that
-the chip cannot take are dropped as described in Overrun.
+the chip cannot take are dropped as described in Overrun. At the end of a
+page the chip takes no line of the next page until it has closed the open
+lines and blocks, which takes at most 2L\ :sup:`2` + (2B + 529)L + 8B + 163
+``clk`` cycles for L open text lines and B open blocks. A sender that must
+lose nothing leaves that time plus 50 us between the last beat of a page and
+the first beat of the next, which is 9 ms for 512 lines and 256 blocks.
 
 Segmentation
 ============

@@ -176,6 +176,17 @@ extractor registers its five status events (overrun, run overflow, y
 overflow, long line and partial page), so their ``INT_STATUS`` bits are set
 one ``clk`` cycle after the event, which SPI cannot observe.
 
+A page end holds the merger until every open line and block has closed.
+Each closing table line is found by a walk of all the table lines still open
+(3 cycles a line and 2 for each grid cell that lists one), and each closed
+line then walks the open blocks (1 cycle a block and 1 more for each block
+moved down). With L open lines and at most B open blocks the close takes at
+most 2L\ :sup:`2` + (2B + 529)L + 8B + 163 cycles, which is 8.8 ms for 512
+lines and 256 blocks. 512 lines that form one block in one grid column take
+3.6 ms (run pageend_01). Meanwhile the merger takes no line of the next
+page, and only the pixel FIFO and the items of a few lines are held, so a
+page that follows at once loses beats to an overrun.
+
 Memories
 ========
 
