@@ -638,6 +638,8 @@
     int page_end;
     int pages;
     int pages_before;
+    int waiting_reads;
+    int ready_reads;
     logic [15:0] status;
 
     allow_time(6000000.0);
@@ -663,10 +665,21 @@
     pages_before = pages_sent;
     wait_lines(10, "BIST during a page");
     mbist_start(1'b0, 4'd0);
+    repeat (50) @(posedge clk);
+    spi_expect(REG_STATUS, 16'h0002, "STATUS 50 clk cycles after a BIST request during a page (READY 0, BUSY 1)");
+    waiting_reads = 0;
+    ready_reads = 0;
     while (sending) begin
       spi_read(REG_STATUS, status);
       if (status[STATUS_BIST_ACTIVE] && pages_sent == pages_before) fail("BIST started before the page ended");
+      if (pages_sent == pages_before) begin
+        waiting_reads++;
+        if (status[STATUS_READY] !== 1'b0) ready_reads++;
+      end
     end
+    if (ready_reads > 0)
+      fail($sformatf("READY read 1 in %0d of %0d STATUS reads while the BIST request waited for the page",
+                     ready_reads, waiting_reads));
     wait_pages(pages, stream_time(page_end), "page during a BIST request");
     compare_pages(pages, "page during a BIST request");
     wait_status(STATUS_BIST_ACTIVE, 1'b0, 1000000.0, "BIST after the page");
