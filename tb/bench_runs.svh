@@ -1152,6 +1152,39 @@
     send_and_compare(0, beat_count, "evicted line joined by the next glyph");
   endtask
 
+  // the chip's MERGE_COMPARATORS, the number of lines held in registers
+  localparam int MERGE_REGISTERS = 4;
+
+  // V and MERGE_REGISTERS - 1 fillers close on line 1 and fill the registers, V in the lowest. On line 2, A closes
+  // first, opens a line and evicts V (least ymax, lowest on a tie), and B closes `specks` noise specks later. B must
+  // join V (gap 9, one row of overlap against heights 2 and 1) whatever the number of specks between them.
+  task automatic evict_join_page(input int specks);
+    new_page();
+    add_rect(new_group(), 100, 102, 0, 1);
+    for (int i = 0; i < specks; i++) add_rect(new_group(), 200 + 10 * i, 200 + 10 * i, 0, 1);
+    add_rect(new_group(), 2452, 2454, 0, 1);
+    add_rect(new_group(), 2464, 2466, 0, 0);
+    for (int i = 0; i < MERGE_REGISTERS - 1; i++) add_rect(new_group(), 2800 + 160 * i, 2802 + 160 * i, 0, 0);
+    build_lines(0, 3, 320, 1'b1);
+    expect_desc(DESC_BLOCK, 3'd0, 100, 102, 0, 1);
+    expect_desc(DESC_BLOCK, 3'd0, 2452, 2466, 0, 1);
+    for (int i = 0; i < MERGE_REGISTERS - 1; i++) expect_desc(DESC_BLOCK, 3'd0, 2800 + 160 * i, 2802 + 160 * i, 0, 0);
+    expect_trailer(8'h00, 3, MERGE_REGISTERS + 1);
+  endtask
+
+  // page p of the sweep has p specks
+  task automatic evict_join_pages();
+    int specks[$];
+
+    new_stream();
+    case_info.delete();
+    case_thresholds();
+    for (int k = 0; k <= 12; k++) specks.push_back(k);
+    foreach (specks[i]) evict_join_page(specks[i]);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "box joining the line evicted by the box before it");
+  endtask
+
   task automatic run_merge_search();
     allow_time(200000.0);
     bench_start(1'b0);
@@ -1163,6 +1196,7 @@
     table_close_page();
     eviction_order_pages();
     victim_rejoin_page();
+    evict_join_pages();
   endtask
 
   // 12. labels
