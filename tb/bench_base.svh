@@ -30,13 +30,23 @@
   endtask
 
   // clocks
+  // a clk_slip set by a run lengthens the next half period of clk once, which moves clk against the other clocks.
+  real clk_slip = 0.0;
+  realtime clk_rise_time = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
       #(clk_period / 2.0);
+      if (clk_slip > 0.0) begin
+        #(clk_slip);
+        clk_slip = 0.0;
+      end
       if (clk_running) clk = ~clk;
     end
   end
+
+  always @(posedge clk) clk_rise_time = $realtime;
 
   // pix_clk starts out of phase with clk and keeps its own period
   initial begin

@@ -52,6 +52,34 @@
     sending = 1'b0;
   endtask
 
+  // beats first .. last-1 of beat_mem back to back within a line, each line taking `line_clocks` pixel clocks
+  task automatic send_paced_lines(input int first, input int last, input int line_clocks);
+    logic [23:0] word;
+    int used;
+
+    sending = 1'b1;
+    used = 0;
+    for (int i = first; i < last; i++) begin
+      word = beat_mem[i];
+      @(posedge pix_clk);
+      #(PIX_DRIVE);
+      pix_data = word[15:0];
+      pix_eol = word[16] | word[17];
+      pix_eop = word[17];
+      pix_valid = 1'b1;
+      beats_sent++;
+      used++;
+      if (word[16] || word[17]) begin
+        lines_sent++;
+        if (word[17]) pages_sent++;
+        repeat (line_clocks - used) pix_idle_cycle();
+        used = 0;
+      end
+    end
+    pix_idle_cycle();
+    sending = 1'b0;
+  endtask
+
   task automatic send_all_beats();
     send_beats(0, beat_count);
   endtask

@@ -632,6 +632,108 @@
     if (result !== wanted) fail($sformatf("%s: MBIST_STATUS %b, expected %b", what, result, wanted));
   endtask
 
+  // hand-back while a page arrives
+  // a beat taken in the wrong clk cycle of the hand-back would open a page. The passes place the hand-back at four
+  // points 5 ns apart in the pix_clk period, each once in the first and once in the second half of a line, so at
+  // least one of them meets a beat in any one clk cycle. The request starts on a TCK edge with pix_clk low or high
+  // (10 ns apart), and clk is slipped first so that that edge comes 1 or 6 ns after a clk edge.
+  localparam int HANDBACK_PASSES = 8;
+
+  task automatic handback_phase(input int pass);
+    real offset;
+    real target;
+
+    target = pass[0] ? 6.0 : 1.0;
+    do @(posedge jtag_tck); while (pix_clk !== pass[1]);
+    offset = $realtime - clk_rise_time - target;
+    while (offset < 0.0) offset += clk_period;
+    while (offset >= clk_period) offset -= clk_period;
+    clk_slip = offset;
+    do @(posedge jtag_tck); while (pix_clk !== pass[1]);
+  endtask
+
+  // two rows of 6 x 9 glyphs 3 pixels apart, lines of 20 beats every 40 pixel clocks
+  task automatic build_glyph_rows(input int lines);
+    new_page();
+    for (int row = 1; row + 8 < lines; row += 14)
+      for (int k = 0; k < 35; k++) add_rect(new_group(), 4 + 9 * k, 9 + 9 * k, row, row + 8);
+    build_lines(0, lines - 1, 20, 1'b1);
+  endtask
+
+  task automatic handback_page(input int pass);
+    logic [15:0] status;
+    logic [12:0] result;
+    logic [63:0] seen[$];
+    logic [63:0] trailer;
+    bit ok;
+    bit in_page;
+    int first_line;
+    int line;
+    string what;
+
+    what = $sformatf("hand-back during a page, pass %0d", pass);
+    page_sync();
+    spi_write(REG_INT_STATUS, 16'hFFFF);
+    new_stream();
+    build_glyph_rows(24);
+    clear_output();
+
+    // the page starts a fixed time after the request, about 7 us before the hand-back
+    handback_phase(pass);
+    mbist_start(1'b0, 4'd0);
+    wait_status(STATUS_BIST_ACTIVE, 1'b1, 20000.0, {what, ": BIST start"});
+    #30000;
+    spi_read(REG_STATUS, status);
+    if (status[STATUS_BIST_ACTIVE] !== 1'b1) fail($sformatf("%s: BIST over before the page (STATUS 0x%04h)", what, status));
+    if (pass[2]) repeat (20) @(posedge pix_clk);
+    first_line = lines_sent;
+    fork
+      send_paced_lines(0, beat_count, 40);
+    join_none
+
+    // DISCARDING must be 1 from the hand-back to the page end
+    do spi_read(REG_STATUS, status); while (status[STATUS_BIST_ACTIVE] === 1'b1 && sending);
+    in_page = sending;
+    line = lines_sent - first_line;
+    if (!in_page) fail($sformatf("%s: the page ended before the hand-back", what));
+    else if (status[STATUS_DISCARDING] !== 1'b1)
+      fail($sformatf("%s: STATUS 0x%04h after the hand-back in line %0d of 24, DISCARDING must be 1 up to pix_eop",
+                     what, status, line));
+    while (sending) #100;
+    #3000;
+
+    // nothing of the page may come out
+    if (got_words.size() != 0) begin
+      take_page(got_words, seen, trailer, ok, what);
+      fail($sformatf("%s: the rest of the page came out as a page, %0d descriptors and %s", what, seen.size(),
+                     describe(trailer)));
+      clear_output();
+    end
+    spi_expect(REG_STATUS, 16'h0001, {what, ": STATUS after pix_eop"}, 16'h000F);
+    spi_expect(REG_INT_STATUS, 16'h0001 << INT_PARTIAL_PAGE, {what, ": PARTIAL_PAGE"}, 16'h0001 << INT_PARTIAL_PAGE);
+    mbist_status(result);
+    if (result !== 13'b11) fail($sformatf("%s: MBIST_STATUS %b", what, result));
+    note($sformatf("%s: hand-back seen in line %0d", what, line));
+  endtask
+
+  // after the passes, a page of one 31 x 16 rectangle must come out alone
+  task automatic handback_pages();
+    int passes[$];
+
+    for (int pass = 0; pass < HANDBACK_PASSES; pass++) passes.push_back(pass);
+    foreach (passes[i]) handback_page(passes[i]);
+
+    new_stream();
+    new_page();
+    add_rect(new_group(), 40, 70, 6, 21);
+    build_lines(0, 29, 20, 1'b1);
+    expect_groups(29, 8'h00);
+    clear_output();
+    send_paced_lines(0, beat_count, 40);
+    wait_pages(1, 60000.0, "page after the hand-backs");
+    compare_pages(1, "page after the hand-backs");
+  endtask
+
   task automatic run_mbist();
     logic [12:0] result;
     int macros [4];
@@ -688,6 +790,8 @@
     wait_status(STATUS_READY, 1'b1, 20000.0, "READY after BIST");
     page_sync();
     short_page_check("page after BIST");
+
+    handback_pages();
 
     // a TAP reset stops the BIST
     mbist_start(1'b0, 4'd0);
