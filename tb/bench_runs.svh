@@ -632,12 +632,116 @@
     if (result !== wanted) fail($sformatf("%s: MBIST_STATUS %b, expected %b", what, result, wanted));
   endtask
 
+  // hand-back while a page arrives
+  // a beat taken in the wrong clk cycle of the hand-back would open a page. The passes place the hand-back at four
+  // points 5 ns apart in the pix_clk period, each once in the first and once in the second half of a line, so at
+  // least one of them meets a beat in any one clk cycle. The request starts on a TCK edge with pix_clk low or high
+  // (10 ns apart), and clk is slipped first so that that edge comes 1 or 6 ns after a clk edge.
+  localparam int HANDBACK_PASSES = 8;
+
+  task automatic handback_phase(input int pass);
+    real offset;
+    real target;
+
+    target = pass[0] ? 6.0 : 1.0;
+    do @(posedge jtag_tck); while (pix_clk !== pass[1]);
+    offset = $realtime - clk_rise_time - target;
+    while (offset < 0.0) offset += clk_period;
+    while (offset >= clk_period) offset -= clk_period;
+    clk_slip = offset;
+    do @(posedge jtag_tck); while (pix_clk !== pass[1]);
+  endtask
+
+  // two rows of 6 x 9 glyphs 3 pixels apart, lines of 20 beats every 40 pixel clocks
+  task automatic build_glyph_rows(input int lines);
+    new_page();
+    for (int row = 1; row + 8 < lines; row += 14)
+      for (int k = 0; k < 35; k++) add_rect(new_group(), 4 + 9 * k, 9 + 9 * k, row, row + 8);
+    build_lines(0, lines - 1, 20, 1'b1);
+  endtask
+
+  task automatic handback_page(input int pass);
+    logic [15:0] status;
+    logic [12:0] result;
+    logic [63:0] seen[$];
+    logic [63:0] trailer;
+    bit ok;
+    bit in_page;
+    int first_line;
+    int line;
+    string what;
+
+    what = $sformatf("hand-back during a page, pass %0d", pass);
+    page_sync();
+    spi_write(REG_INT_STATUS, 16'hFFFF);
+    new_stream();
+    build_glyph_rows(24);
+    clear_output();
+
+    // the page starts a fixed time after the request, about 7 us before the hand-back
+    handback_phase(pass);
+    mbist_start(1'b0, 4'd0);
+    wait_status(STATUS_BIST_ACTIVE, 1'b1, 20000.0, {what, ": BIST start"});
+    #30000;
+    spi_read(REG_STATUS, status);
+    if (status[STATUS_BIST_ACTIVE] !== 1'b1) fail($sformatf("%s: BIST over before the page (STATUS 0x%04h)", what, status));
+    if (pass[2]) repeat (20) @(posedge pix_clk);
+    first_line = lines_sent;
+    fork
+      send_paced_lines(0, beat_count, 40);
+    join_none
+
+    // DISCARDING must be 1 from the hand-back to the page end
+    do spi_read(REG_STATUS, status); while (status[STATUS_BIST_ACTIVE] === 1'b1 && sending);
+    in_page = sending;
+    line = lines_sent - first_line;
+    if (!in_page) fail($sformatf("%s: the page ended before the hand-back", what));
+    else if (status[STATUS_DISCARDING] !== 1'b1)
+      fail($sformatf("%s: STATUS 0x%04h after the hand-back in line %0d of 24, DISCARDING must be 1 up to pix_eop",
+                     what, status, line));
+    while (sending) #100;
+    #3000;
+
+    // nothing of the page may come out
+    if (got_words.size() != 0) begin
+      take_page(got_words, seen, trailer, ok, what);
+      fail($sformatf("%s: the rest of the page came out as a page, %0d descriptors and %s", what, seen.size(),
+                     describe(trailer)));
+      clear_output();
+    end
+    spi_expect(REG_STATUS, 16'h0001, {what, ": STATUS after pix_eop"}, 16'h000F);
+    spi_expect(REG_INT_STATUS, 16'h0001 << INT_PARTIAL_PAGE, {what, ": PARTIAL_PAGE"}, 16'h0001 << INT_PARTIAL_PAGE);
+    mbist_status(result);
+    if (result !== 13'b11) fail($sformatf("%s: MBIST_STATUS %b", what, result));
+    note($sformatf("%s: hand-back seen in line %0d", what, line));
+  endtask
+
+  // after the passes, a page of one 31 x 16 rectangle must come out alone
+  task automatic handback_pages();
+    int passes[$];
+
+    for (int pass = 0; pass < HANDBACK_PASSES; pass++) passes.push_back(pass);
+    foreach (passes[i]) handback_page(passes[i]);
+
+    new_stream();
+    new_page();
+    add_rect(new_group(), 40, 70, 6, 21);
+    build_lines(0, 29, 20, 1'b1);
+    expect_groups(29, 8'h00);
+    clear_output();
+    send_paced_lines(0, beat_count, 40);
+    wait_pages(1, 60000.0, "page after the hand-backs");
+    compare_pages(1, "page after the hand-backs");
+  endtask
+
   task automatic run_mbist();
     logic [12:0] result;
     int macros [4];
     int page_end;
     int pages;
     int pages_before;
+    int waiting_reads;
+    int ready_reads;
     logic [15:0] status;
 
     allow_time(6000000.0);
@@ -663,10 +767,21 @@
     pages_before = pages_sent;
     wait_lines(10, "BIST during a page");
     mbist_start(1'b0, 4'd0);
+    repeat (50) @(posedge clk);
+    spi_expect(REG_STATUS, 16'h0002, "STATUS 50 clk cycles after a BIST request during a page (READY 0, BUSY 1)");
+    waiting_reads = 0;
+    ready_reads = 0;
     while (sending) begin
       spi_read(REG_STATUS, status);
       if (status[STATUS_BIST_ACTIVE] && pages_sent == pages_before) fail("BIST started before the page ended");
+      if (pages_sent == pages_before) begin
+        waiting_reads++;
+        if (status[STATUS_READY] !== 1'b0) ready_reads++;
+      end
     end
+    if (ready_reads > 0)
+      fail($sformatf("READY read 1 in %0d of %0d STATUS reads while the BIST request waited for the page",
+                     ready_reads, waiting_reads));
     wait_pages(pages, stream_time(page_end), "page during a BIST request");
     compare_pages(pages, "page during a BIST request");
     wait_status(STATUS_BIST_ACTIVE, 1'b0, 1000000.0, "BIST after the page");
@@ -675,6 +790,8 @@
     wait_status(STATUS_READY, 1'b1, 20000.0, "READY after BIST");
     page_sync();
     short_page_check("page after BIST");
+
+    handback_pages();
 
     // a TAP reset stops the BIST
     mbist_start(1'b0, 4'd0);
@@ -1139,6 +1256,39 @@
     send_and_compare(0, beat_count, "evicted line joined by the next glyph");
   endtask
 
+  // the chip's MERGE_COMPARATORS, the number of lines held in registers
+  localparam int MERGE_REGISTERS = 4;
+
+  // V and MERGE_REGISTERS - 1 fillers close on line 1 and fill the registers, V in the lowest. On line 2, A closes
+  // first, opens a line and evicts V (least ymax, lowest on a tie), and B closes `specks` noise specks later. B must
+  // join V (gap 9, one row of overlap against heights 2 and 1) whatever the number of specks between them.
+  task automatic evict_join_page(input int specks);
+    new_page();
+    add_rect(new_group(), 100, 102, 0, 1);
+    for (int i = 0; i < specks; i++) add_rect(new_group(), 200 + 10 * i, 200 + 10 * i, 0, 1);
+    add_rect(new_group(), 2452, 2454, 0, 1);
+    add_rect(new_group(), 2464, 2466, 0, 0);
+    for (int i = 0; i < MERGE_REGISTERS - 1; i++) add_rect(new_group(), 2800 + 160 * i, 2802 + 160 * i, 0, 0);
+    build_lines(0, 3, 320, 1'b1);
+    expect_desc(DESC_BLOCK, 3'd0, 100, 102, 0, 1);
+    expect_desc(DESC_BLOCK, 3'd0, 2452, 2466, 0, 1);
+    for (int i = 0; i < MERGE_REGISTERS - 1; i++) expect_desc(DESC_BLOCK, 3'd0, 2800 + 160 * i, 2802 + 160 * i, 0, 0);
+    expect_trailer(8'h00, 3, MERGE_REGISTERS + 1);
+  endtask
+
+  // page p of the sweep has p specks
+  task automatic evict_join_pages();
+    int specks[$];
+
+    new_stream();
+    case_info.delete();
+    case_thresholds();
+    for (int k = 0; k <= 12; k++) specks.push_back(k);
+    foreach (specks[i]) evict_join_page(specks[i]);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "box joining the line evicted by the box before it");
+  endtask
+
   task automatic run_merge_search();
     allow_time(200000.0);
     bench_start(1'b0);
@@ -1150,6 +1300,7 @@
     table_close_page();
     eviction_order_pages();
     victim_rejoin_page();
+    evict_join_pages();
   endtask
 
   // 12. labels
