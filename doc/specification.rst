@@ -652,7 +652,9 @@ is taken:
 
 The column bounds take an eviction at the end of its cycle, so the search
 decision of the next cycle tests the victim's own column and ``ymax``
-beside them.
+beside them. Like the column bounds, this test is made with the box that
+searches next, which is the box loaded into the search stage in the
+eviction's cycle when the stage was empty.
 
 Table slots for new lines are taken from the slots never used in the page
 first, and then from the spare slot. The spare slot is a free-list slot taken

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import random
 import sys
 
 sys.dont_write_bytecode = True
@@ -248,10 +249,31 @@ def rule_burst():
     return items, merge
 
 
+# finding: a box loaded while the box ahead moves its victim to the table must still find that line. In
+# each band 13 to 16 one-row glyphs fill every register, and two-row glyphs on the next row evict them,
+# some 9 pixels left of a one-row glyph that they must join. The bands are 170 rows apart, so every line
+# of a band closes before the next, and the bench sends the boxes with random waits between them.
+def sparse_random():
+    draw = random.Random(4)
+    boxes = []
+    for band in range(12):
+        top = 20 + 170 * band
+        slots = draw.sample(range(2, 126), 24)
+        singles = slots[:draw.randint(13, 16)]
+        for slot in singles:
+            x = 40 * slot
+            boxes.append(rect(x, top, 3, 1))
+            if draw.random() < 0.6:
+                boxes.append(rect(x - 12, top, 3, 2))
+        boxes += [rect(40 * slot, top, 3, 2) for slot in slots[16:16 + draw.randint(3, 8)]]
+    boxes.sort(key=lambda box: (box[3], box[0]))
+    return stream(boxes, 2100), merge
+
+
 REVIEW = (("line_after_full", line_after_full), ("drop_full", drop_full), ("evict_then_close", evict_then_close),
           ("last_table_line", last_table_line), ("victim_cell", victim_cell), ("tall_line", tall_line),
           ("crowded_cell", crowded_cell), ("spare_first", spare_first), ("spare_second", spare_second),
-          ("rule_burst", rule_burst))
+          ("rule_burst", rule_burst), ("sparse_random", sparse_random))
 
 
 def main():

@@ -1335,15 +1335,16 @@ module seg_merger
   end
 
   // the bounds reach the column search a cycle after an eviction moves them, so in that cycle the victim's own
-  // column and row are tested beside the old bounds
+  // column and row are tested beside the old bounds. The test takes the box that decides next, as the column
+  // search does, because a box loaded in the eviction's cycle searches in the next one.
   logic [15:0] victim_hit;
   logic        victim_rows;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      victim_hit[c] <= (walk_cell[3:0] == 4'(c)) && (cand_edge <= $signed({2'b00, box_xmax}));
+      victim_hit[c] <= (walk_cell[3:0] == 4'(c)) && (cand_edge <= $signed({2'b00, next_xmax}));
     end
-    victim_rows <= (cand_ymax >= box_ymin);
+    victim_rows <= (cand_ymax >= next_ymin);
   end
 
   // a column is searched only if its bounds admit a match

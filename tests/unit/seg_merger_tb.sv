@@ -310,6 +310,7 @@ module seg_merger_tb;
   int    paced_start;
   int    paced_lines;
   int    accepted [$];
+  int    item_waits [$];
 
   function automatic item_t make_box(int cls, int xmin, int xmax, int ymin, int ymax);
     item_t it;
@@ -456,9 +457,14 @@ module seg_merger_tb;
     last_line = int'(page_items[page_items.size() - 1].ymax);
     @(negedge clk);
     foreach (page_items[i]) begin
+      if (i < item_waits.size() && item_waits[i] != 0) begin
+        in_valid = 1'b0;
+        repeat (item_waits[i]) @(negedge clk);
+      end
       put(page_items[i]);
     end
     in_valid = 1'b0;
+    item_waits.delete();
     while (!trailer_seen) begin
       @(posedge clk);
     end
@@ -534,6 +540,36 @@ module seg_merger_tb;
     boxes.push_back(make_box(CLS_TEXT, 145, 185, 105, 135));
     build_page(200, 8'h10);
     send_page("g joins an evicted fragment");
+  endtask
+
+  // A closes, opens a line and evicts V; B arrives a set number of cycles later and must join V in the table,
+  // also when it is loaded into the search stage in the cycle that the eviction is filed
+  task automatic test_evict_join(int wait_cycles);
+    item_t it;
+    page_items.delete();
+    item_waits.delete();
+    page_items.push_back(make_box(CLS_TEXT, 2464, 2466, 0, 0));
+    for (int k = 0; k < MERGE_COMPARATORS - 1; k++) begin
+      page_items.push_back(make_box(CLS_TEXT, 2800 + 160 * k, 2802 + 160 * k, 0, 0));
+    end
+    it = '0;
+    it.kind = ITEM_LINE;
+    it.ymax = 14'd1;
+    page_items.push_back(it);
+    page_items.push_back(make_box(CLS_TEXT, 100, 102, 0, 1));
+    page_items.push_back(make_box(CLS_TEXT, 2452, 2454, 0, 1));
+    for (int y = 2; y <= 4; y++) begin
+      it.ymax = 14'(y);
+      page_items.push_back(it);
+    end
+    it = '0;
+    it.kind = ITEM_PAGE;
+    it.ymax = 14'd4;
+    page_items.push_back(it);
+    foreach (page_items[i]) begin
+      item_waits.push_back((i == MERGE_COMPARATORS + 2) ? wait_cycles : 0);
+    end
+    send_page($sformatf("evicted line joined, %0d cycles apart", wait_cycles));
   endtask
 
   // pairs placed exactly at the edges of the gap and overlap rules
@@ -782,6 +818,25 @@ module seg_merger_tb;
     end
   endtask
 
+  // the sparse page with random waits before its boxes, so that boxes are taken in every cycle of the
+  // work that the box ahead leaves behind
+  task automatic test_sparse(string name, int draw);
+    int start_errors;
+    string verdict;
+    if (!load_items(name)) begin
+      return;
+    end
+    start_errors = errors;
+    foreach (page_items[i]) begin
+      item_waits.push_back((page_items[i].kind == ITEM_BOX) ? $urandom_range(0, 14) : 0);
+    end
+    send_page($sformatf("%s, draw %0d", name, draw));
+    compare_model(name);
+    verdict = (errors == start_errors) ? "pass" : "FAIL";
+    $display("sparse %s: N=%0d, draw %0d, %0d descriptors, %s", name, MERGE_COMPARATORS, draw, received.size(),
+             verdict);
+  endtask
+
   task automatic test_workload(bit pace);
     int start_busy;
     int start_boxes;
@@ -873,6 +928,9 @@ module seg_merger_tb;
 
     test_one_word();
     test_g_join();
+    for (int k = 0; k <= 40; k++) begin
+      test_evict_join(k);
+    end
     test_edges();
     set_thresholds(30, 20, 40, 60);
     test_blocks();
@@ -888,6 +946,9 @@ module seg_merger_tb;
       test_workload(1'b0);
       test_workload(1'b1);
       run_reviews("");
+      for (int k = 0; k < 4; k++) begin
+        test_sparse("sparse_random", k);
+      end
       $display("tight cases: N=%0d, %0d LINE items right after an eviction, %0d victim cell reads right after its write back,",
                MERGE_COMPARATORS, dut.u_order_check.line_after_evict, dut.u_order_check.victim_after_write_back);
       $display("tight cases: N=%0d, %0d table line reads right after a loop write, %0d compares right after a table join",
