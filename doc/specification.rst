@@ -796,7 +796,37 @@ The merger's ``perf_busy`` output counts the cycles in which a text box has
 entered the merger but is not yet merged, and ``MERGE_BUSY`` and
 ``TEXT_BOXES`` give ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``. On
 the dense-page workload the merger must sustain one text box every 8 cycles
-with N = 4, every 6 with N = 8 and every 5 with N = 12. The box store absorbs
+with N = 4, every 6 with N = 8 and every 5 with N = 12.
+
+The dense-page workload is a page of dense text whose glyphs have the heights
+of a real font, sent with its beats back to back (one line every 320 pixel
+clocks). Its text rows fill the whole 5,120-pixel line with glyphs 12 to 24
+pixels wide, 4 to 6 pixels apart within a word and 14 to 24 pixels between
+words, standing on a common baseline. The tops of a row differ, because round
+letters overshoot the x-height and ``t``, ascenders and capitals rise above
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top of the glyph
+     - Share of the glyphs
+   * - at the x-height
+     - 45%
+   * - one pixel higher
+     - 35%
+   * - 7 pixels higher
+     - 5%
+   * - 14 pixels higher
+     - 15%
+
+The labeler closes the glyphs of a row in the order of their labels, which
+follows the order of their tops and not their x position, so the merger
+sees each row as several sweeps from left to right. Case ``workload`` is
+such a page: two rows with an x-height of 28 pixels, followed by a
+horizontal rule, a short vertical rule, a halftone patch and noise specks,
+150 lines in all. The bench's workload run sends it and reports the
+figure. The box store absorbs
 a slower rate on short stretches of text, but on a long one it fills and
 stalls the classifier and then the labeler, and beats are dropped as an
 overrun once the pixel FIFO is full.

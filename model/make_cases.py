@@ -182,25 +182,59 @@ def halftone(canvas, x0, y0, x1, y1, dot=3, pitch=4, row_pitch=3):
 
 # cases
 
+# tops of a text row above the x-height: round letters overshoot by one pixel, t rises by 7, and ascenders
+# and capitals by 14
+FONT_RISE = ((0, 45), (1, 35), (7, 5), (14, 15))
+FONT_X_HEIGHT = 28
+
+
+def font_glyph(canvas, x, base, width, height, shape, thick=3):
+    top = base - height
+    if shape == 0:
+        canvas.rect(x, top, x + width - 1, top + thick - 1)
+        canvas.rect(x, top, x + thick - 1, base - 1)
+        canvas.rect(x + width - thick, top, x + width - 1, base - 1)
+    elif shape == 1:
+        canvas.rect(x, top, x + thick - 1, base - 1)
+        canvas.rect(x + width - thick, top, x + width - 1, base - 1)
+        canvas.rect(x, base - thick, x + width - 1, base - 1)
+    else:
+        canvas.rect(x, top, x + width - 1, top + thick - 1)
+        canvas.rect(x, base - thick, x + width - 1, base - 1)
+        canvas.rect(x, top, x + thick - 1, base - 1)
+        canvas.rect(x + width - thick, top, x + width - 1, base - 1)
+
+
+def font_row(canvas, rng, base):
+    rises = [rise for rise, share in FONT_RISE for _ in range(share)]
+    x = rng.randint(0, 8)
+    while True:
+        letters = rng.randint(2, 8)
+        widths = [rng.randint(12, 24) for _ in range(letters)]
+        gaps = [rng.randint(4, 6) for _ in range(letters - 1)]
+        if x + sum(widths) + sum(gaps) > canvas.width:
+            return
+        for k, width in enumerate(widths):
+            font_glyph(canvas, x, base, width, FONT_X_HEIGHT + rng.choice(rises), rng.randint(0, 2))
+            x += width + (gaps[k] if k < letters - 1 else 0)
+        x += rng.randint(14, 24)
+
+
 def case_workload():
     rng = random.Random(1001)
-    canvas = Canvas(320, 96)
-    column_pitch = 672
-    for column in range(6):
-        left = column * column_pitch + 8
-        right = left + 560
-        text_row(canvas, rng, left, right, 34 + column % 3)
-        text_row(canvas, rng, left, right, 83 + 2 * (column % 3))
-        for _ in range(4):
-            x = left + 570 + rng.randint(0, 80)
-            y = rng.randint(4, 90)
-            size = rng.randint(0, 1)
-            canvas.rect(x, y, x + size, y + size)
-    canvas.rect(8, 46, 3960, 47)
-    canvas.rect(4096, 0, 4098, 95)
-    halftone(canvas, 4160, 8, 4479, 87)
-    text_row(canvas, rng, 4560, 4800, 34)
-    return [canvas], {}, "Dense band of six text columns with two rows each, a horizontal rule, a short vertical rule, a halftone patch and noise specks, beats back to back."
+    canvas = Canvas(320, 150)
+    for base in (44, 100):
+        font_row(canvas, rng, base)
+    canvas.rect(8, 106, 3960, 107)
+    canvas.rect(4096, 110, 4098, 149)
+    halftone(canvas, 4160, 112, 4479, 147)
+    for _ in range(24):
+        x = rng.randint(8, 4000)
+        y = rng.randint(112, 146)
+        size = rng.randint(0, 1)
+        canvas.rect(x, y, x + size, y + size)
+    return [canvas], {}, ("Dense text: two full rows of glyphs 12 to 24 pixels wide with the tops of a real font, then a "
+                          "horizontal rule, a short vertical rule, a halftone patch and noise specks, beats back to back.")
 
 
 def glyph_page(draw, seed, sizes, height=72):
