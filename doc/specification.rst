@@ -606,7 +606,15 @@ searches the table only when these bounds admit a match, and then only the
 admitted columns and the rows from the box's ``ymin`` row to the largest
 ``ymax`` row of the table, 32 rows at most. A line that matches shares at
 least one row with the box, so its ``ymax`` is not above the box's ``ymin``
-and its cell lies in the window. The search is pipelined:
+and its cell lies in the window. The merger also counts the listed lines of
+each of the 32 grid rows, and the window starts at the first row at or below
+the box's ``ymin`` row whose count is not zero. On a page of text the lines
+of a row of glyphs are listed in the row of their baseline, so a box reads
+one grid word a column instead of two or three. When no row of the window
+lists a line, the box does not search. The row counts change with the
+column counts, one a cycle, and the first row is registered a cycle ahead
+with the other bounds. In an eviction's cycle the victim's row and ``ymax``
+already count for it. The search is pipelined:
 
 * The grid words of the window are read one a cycle, in row order, the
   first in the cycle that the search starts. A word returns three cycles

@@ -112,6 +112,17 @@ module seg_merger
     return index;
   endfunction
 
+  function automatic logic [4:0] first_row_used(input logic [31:0] rows);
+    logic [4:0] index;
+    index = '0;
+    for (int k = 31; k >= 0; k--) begin
+      if (rows[k]) begin
+        index = 5'(k);
+      end
+    end
+    return index;
+  endfunction
+
   function automatic logic [13:0] min2(input logic [13:0] a, input logic [13:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -1355,15 +1366,40 @@ module seg_merger
     end
   end
 
-  assign box_needs_search = (column_hit != '0) && (search_rows || (bounds_settle && victim_rows));
+  // grid rows that list a table line; the window starts at the first of them at or below the box's ymin row
+  logic [31:0] row_used;
+  logic [63:0] row_turned;
+  logic [4:0]  row_skip;
+  logic [4:0]  skip_row;
+  logic [5:0]  skip_rows;
+  logic        skip_found;
+  logic [5:0]  next_window;
+
+  // in an eviction's cycle the victim's row and ymax count already, as that line is listed by the next cycle
+  logic [31:0] row_listed;
+  logic [13:0] listed_ymax;
+
+  assign row_listed = row_used | (state[S_EVICT_DATA] ? (32'd1 << walk_cell[8:4]) : '0);
+  assign listed_ymax = (state[S_EVICT_DATA] && cand_ymax > table_ymax_max) ? cand_ymax : table_ymax_max;
+  assign row_turned = {row_listed, row_listed} >> next_ymin[8:4];
+  assign row_skip = first_row_used(row_turned[31:0]);
+  assign next_window = window_rows(next_ymin[13:4], listed_ymax[13:4]);
+
+  always_ff @(posedge clk) begin
+    skip_row <= next_ymin[8:4] + row_skip;
+    skip_rows <= next_window - {1'b0, row_skip};
+    skip_found <= (row_listed != '0) && ({1'b0, row_skip} < next_window);
+  end
+
+  assign box_needs_search = (column_hit != '0) && (search_rows || (bounds_settle && victim_rows)) && skip_found;
 
   // a search issues its first probe in the cycle it starts, and the probe position moves on to the second cell
   logic [15:0] first_later;
 
   assign first_probe = state[S_DISPATCH] && !bist_req.enable && search_start && box_needs_search;
-  assign first_row = box_ymin[8:4];
+  assign first_row = skip_row;
   assign first_col = first_column(column_hit);
-  assign first_rows = window_rows(box_ymin[13:4], table_ymax_max[13:4]);
+  assign first_rows = skip_rows;
   assign first_later = column_hit & ~((16'd2 << first_col) - 16'd1);
   assign first_row_done = (first_later == '0);
 
@@ -1391,6 +1427,29 @@ module seg_merger
       end
     end else if (column_change) begin
       column_lines[column_index] <= column_next;
+    end
+  end
+
+  // row counts change with the column counts
+  logic [9:0] row_lines [32];
+  logic [4:0] row_index;
+  logic [9:0] row_next;
+
+  always_ff @(posedge clk) begin
+    row_index <= state[S_TABLE_UNLINK] ? cand_cell[8:4] : walk_cell[8:4];
+  end
+
+  assign row_next = row_lines[row_index] + (column_up ? 10'd1 : 10'h3ff);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 32; r++) begin
+        row_lines[r] <= '0;
+      end
+      row_used <= '0;
+    end else if (column_change) begin
+      row_lines[row_index] <= row_next;
+      row_used[row_index] <= (row_next != 10'd0);
     end
   end
 
