@@ -595,7 +595,12 @@ the box, its table union and the matching registers is written to one
 register (see Merge loop). The search stage takes the next box while the box
 ahead is still in the loop, and the box's compare constants are loaded in
 that cycle, which is the Compare cycle of the box ahead when the next box is
-already waiting.
+already waiting. A box that needs no search enters the loop in the cycle of
+its search decision. If that is its first cycle in the stage, the stage stays
+empty for a cycle, because the queue head moves up a cycle after a load. A
+box loaded in a later such cycle waits a cycle before its own search
+decision, because the bounds registered in that cycle were tested with the
+box that entered.
 
 Search
 ------

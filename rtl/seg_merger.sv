@@ -504,8 +504,10 @@ module seg_merger
   logic [8:0]  box_reach_right;
   logic [6:0]  box_reach_left;
 
-  // a box enters the search stage when it is empty or when its box moves on to the loop
-  assign prep_load = (!search_valid || loop_enter) && (prefetch_fill != 3'd0) && !side_due && !page_flush;
+  // a box enters the search stage when it is empty or when its box moves on to the loop. The head entry moves up
+  // a cycle after a load, so a box that enters the loop in its first cycle in the stage leaves the stage empty.
+  assign prep_load = (!search_valid || loop_enter) && (prefetch_fill != 3'd0) && !side_due && !page_flush
+                   && !prefetch_pop;
   assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[0];
   assign head_right = sum15({2'b00, head_xmax}, {2'b00, line_gap}, 1'b1);
   assign head_left = $signed(sum15({2'b00, head_xmin}, ~{2'b00, line_gap}, 1'b0));
@@ -814,9 +816,13 @@ module seg_merger
     union_sum <= {1'b0, union_ymin_next} + {1'b0, union_ymax_next};
   end
 
-  // merge loop; a box enters when the box ahead is in Write and leaves no work behind, or after that work
-  assign loop_enter = search_valid && (search_ready || (walk_finish && !walk_close)) && !loop_union1 && !loop_union2
-                    && !loop_work;
+  // merge loop; a box enters when the box ahead is in Write and leaves no work behind, or after that work. A box
+  // that needs no search enters in the cycle of its search decision.
+  logic search_none;
+  logic search_stale;
+
+  assign loop_enter = search_valid && (search_ready || (walk_finish && !walk_close) || search_none)
+                    && !loop_union1 && !loop_union2 && !loop_work;
   assign loop_read = loop_enter;
 
   always_comb begin
@@ -836,7 +842,7 @@ module seg_merger
   logic house_end;
   logic free_last;
 
-  assign search_start = search_valid && !search_ready && !(loop_union1 && work_now) && !loop_work;
+  assign search_start = search_valid && !search_ready && !(loop_union1 && work_now) && !loop_work && !search_stale;
 
   // the matches, the valid registers after the box ahead writes, and the work they imply, taken in Compare so
   // that Union 1 starts the next search and reads the victim's cell from flops
@@ -1337,11 +1343,15 @@ module seg_merger
     search_rows <= (table_ymax_max >= next_ymin);
   end
 
+  // the decisions registered in the cycle that a box enters the loop at once were made for that box, so the box
+  // loaded behind it waits a cycle for its own
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bounds_settle <= 1'b0;
+      search_stale <= 1'b0;
     end else begin
       bounds_settle <= state[S_EVICT_DATA];
+      search_stale <= search_none && loop_enter;
     end
   end
 
@@ -1397,6 +1407,7 @@ module seg_merger
   logic [15:0] first_later;
 
   assign first_probe = state[S_DISPATCH] && !bist_req.enable && search_start && box_needs_search;
+  assign search_none = state[S_DISPATCH] && !bist_req.enable && search_start && !box_needs_search;
   assign first_row = skip_row;
   assign first_col = first_column(column_hit);
   assign first_rows = skip_rows;
