@@ -647,7 +647,11 @@ already count for it. The search is pipelined:
   loop in that cycle.
 
 When a new line needs a register and all are in use, the register with the
-least ``ymax`` is given up (the victim), the lowest one on a tie. The choice
+least ``ymax`` is given up (the victim). Among registers of equal ``ymax``
+the one with the least ``xmax`` in 16-pixel units is given up, and the
+lowest one on a further tie. The glyphs of one row close in sweeps from left
+to right, so the line furthest left is the one that the rest of a sweep is
+least likely to join. The choice
 is registered a cycle ahead, so it can name the register that the box ahead
 is writing. A box can leave work behind, which is done after its Write and
 before the next box searches or is compared and before a LINE or PAGE item
@@ -846,9 +850,30 @@ overrun once the pixel FIFO is full.
 
 Cycles beyond the 3 of the loop come from the search, which overlaps the
 loop of the box ahead by three cycles, and from the work that a box leaves
-behind. This version measures 7.47 cycles a text box with N = 4, 6.18
-with N = 8 and 5.54 with N = 12 (merge_03), so the settings of 8 and 12
-miss their rates.
+behind. When boxes arrive more slowly than the merger takes them, each box
+also counts its own passage through the stage and the loop. On the
+dense-page workload this version measures 7.83 cycles a text box with N = 4,
+6.85 with N = 8 and 6.08 with N = 12 (merge_04), so the settings of 8 and
+12 miss their rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - N = 4
+     - N = 8
+     - N = 12
+     - Run
+   * - dense-page workload
+     - 7.83
+     - 6.85
+     - 6.08
+     - merge_04
+   * - the earlier workload case, whose glyph tops are mostly level
+     - 7.41
+     - 5.72
+     - 5.13
+     - merge_04
 
 The merger's tables limit it further. The outcome of each limit at the pins
 is given in *Orontes-SEG interface*, section Limits.

@@ -654,8 +654,8 @@ module seg_merger
     scan_closing <= reg_closing[scan_index];
   end
 
-  // the victim is the register with the least ymax, the lowest one on a tie; the choice is registered from the
-  // lines as they stand, so it can name the register that the box ahead is writing
+  // the victim is the register with the least ymax, then the least xmax in 16-pixel units, then the lowest; the
+  // choice is registered from the lines as they stand, so it can name the register that the box ahead is writing
   logic [N-1:0] victim_next;
   logic [N-1:0] victim_hot;
 
@@ -664,9 +664,9 @@ module seg_merger
       victim_next[i] = 1'b1;
       for (int j = 0; j < N; j++) begin
         if (j < i) begin
-          victim_next[i] = victim_next[i] && (reg_ymax[i] < reg_ymax[j]);
+          victim_next[i] = victim_next[i] && ({reg_ymax[i], reg_xmax[i][12:4]} < {reg_ymax[j], reg_xmax[j][12:4]});
         end else if (j > i) begin
-          victim_next[i] = victim_next[i] && (reg_ymax[i] <= reg_ymax[j]);
+          victim_next[i] = victim_next[i] && ({reg_ymax[i], reg_xmax[i][12:4]} <= {reg_ymax[j], reg_xmax[j][12:4]});
         end
       end
     end
