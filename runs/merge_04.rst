@@ -133,7 +133,10 @@ Not checked
 * The bench's 12 runs were not timed at one job on a quiet machine, so the
   40 s budget of sign-off's bench check is not shown to hold with the
   longer page.
-* No chip bench page covers the direct entry's two rules; only the unit
-  bench failed without them. The case of a box loaded beside a direct entry
-  that is not its first cycle was not shown to be reached by a page.
+* No chip bench page covers the direct entry's two rules, and the chip
+  bench passed without them. The merger unit bench fails without either:
+  without both, 244 errors at 4 comparators, and without the wait of a box
+  loaded beside a later direct entry alone, 47, 43 and 36 errors at 4, 8
+  and 12 (pages ``dense text``, ``last_table_line``, ``sparse_random`` and
+  random pages among them).
 * The mutants and coverage checks were not run.
