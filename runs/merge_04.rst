@@ -61,6 +61,10 @@ The loop keeps its four cycles and its 5-cycle bound from line-record read
 to merged record write, the macros and their port rules are unchanged, and
 no comparator tree was added.
 
+Without the victim's row in an eviction's cycle, the row counts fail the
+unit bench with 55, 69 and 117 errors at 4, 8 and 12 comparators, first on
+the pages of a box joining a line evicted just ahead of it.
+
 Results
 =======
 
