@@ -606,7 +606,12 @@ the box, its table union and the matching registers is written to one
 register (see Merge loop). The search stage takes the next box while the box
 ahead is still in the loop, and the box's compare constants are loaded in
 that cycle, which is the Compare cycle of the box ahead when the next box is
-already waiting.
+already waiting. A box that needs no search enters the loop in the cycle of
+its search decision. If that is its first cycle in the stage, the stage stays
+empty for a cycle, because the queue head moves up a cycle after a load. A
+box loaded in a later such cycle waits a cycle before its own search
+decision, because the bounds registered in that cycle were tested with the
+box that entered.
 
 Search
 ------
@@ -617,7 +622,15 @@ searches the table only when these bounds admit a match, and then only the
 admitted columns and the rows from the box's ``ymin`` row to the largest
 ``ymax`` row of the table, 32 rows at most. A line that matches shares at
 least one row with the box, so its ``ymax`` is not above the box's ``ymin``
-and its cell lies in the window. The search is pipelined:
+and its cell lies in the window. The merger also counts the listed lines of
+each of the 32 grid rows, and the window starts at the first row at or below
+the box's ``ymin`` row whose count is not zero. On a page of text the lines
+of a row of glyphs are listed in the row of their baseline, so a box reads
+one grid word a column instead of two or three. When no row of the window
+lists a line, the box does not search. The row counts change with the
+column counts, one a cycle, and the first row is registered a cycle ahead
+with the other bounds. In an eviction's cycle the victim's row and ``ymax``
+already count for it. The search is pipelined:
 
 * The grid words of the window are read one a cycle, in row order, the
   first in the cycle that the search starts. A word returns three cycles
@@ -645,7 +658,11 @@ and its cell lies in the window. The search is pipelined:
   loop in that cycle.
 
 When a new line needs a register and all are in use, the register with the
-least ``ymax`` is given up (the victim), the lowest one on a tie. The choice
+least ``ymax`` is given up (the victim). Among registers of equal ``ymax``
+the one with the least ``xmax`` in 16-pixel units is given up, and the
+lowest one on a further tie. The glyphs of one row close in sweeps from left
+to right, so the line furthest left is the one that the rest of a sweep is
+least likely to join. The choice
 is registered a cycle ahead, so it can name the register that the box ahead
 is writing. A box can leave work behind, which is done after its Write and
 before the next box searches or is compared and before a LINE or PAGE item
@@ -807,16 +824,67 @@ The merger's ``perf_busy`` output counts the cycles in which a text box has
 entered the merger but is not yet merged, and ``MERGE_BUSY`` and
 ``TEXT_BOXES`` give ``merge_cycles_per_box = MERGE_BUSY / TEXT_BOXES``. On
 the dense-page workload the merger must sustain one text box every 8 cycles
-with N = 4, every 6 with N = 8 and every 5 with N = 12. The box store absorbs
+with N = 4, every 6 with N = 8 and every 5 with N = 12.
+
+The dense-page workload is a page of dense text whose glyphs have the heights
+of a real font, sent with its beats back to back (one line every 320 pixel
+clocks). Its text rows fill the whole 5,120-pixel line with glyphs 12 to 24
+pixels wide, 4 to 6 pixels apart within a word and 14 to 24 pixels between
+words, standing on a common baseline. The tops of a row differ, because round
+letters overshoot the x-height and ``t``, ascenders and capitals rise above
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top of the glyph
+     - Share of the glyphs
+   * - at the x-height
+     - 45%
+   * - one pixel higher
+     - 35%
+   * - 7 pixels higher
+     - 5%
+   * - 14 pixels higher
+     - 15%
+
+The labeler closes the glyphs of a row in the order of their labels, which
+follows the order of their tops and not their x position, so the merger
+sees each row as several sweeps from left to right. Case ``workload`` is
+such a page: two rows with an x-height of 28 pixels, followed by a
+horizontal rule, a short vertical rule, a halftone patch and noise specks,
+150 lines in all. The bench's workload run sends it and reports the
+figure. The box store absorbs
 a slower rate on short stretches of text, but on a long one it fills and
 stalls the classifier and then the labeler, and beats are dropped as an
 overrun once the pixel FIFO is full.
 
 Cycles beyond the 3 of the loop come from the search, which overlaps the
 loop of the box ahead by three cycles, and from the work that a box leaves
-behind. This version measures 7.47 cycles a text box with N = 4, 6.18
-with N = 8 and 5.54 with N = 12 (merge_03), so the settings of 8 and 12
-miss their rates.
+behind. When boxes arrive more slowly than the merger takes them, each box
+also counts its own passage through the stage and the loop. On the
+dense-page workload this version measures 7.83 cycles a text box with N = 4,
+6.85 with N = 8 and 6.08 with N = 12 (merge_04), so the settings of 8 and
+12 miss their rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - N = 4
+     - N = 8
+     - N = 12
+     - Run
+   * - dense-page workload
+     - 7.83
+     - 6.85
+     - 6.08
+     - merge_04
+   * - the earlier workload case, whose glyph tops are mostly level
+     - 7.41
+     - 5.72
+     - 5.13
+     - merge_04
 
 The merger's tables limit it further. The outcome of each limit at the pins
 is given in *Orontes-SEG interface*, section Limits.

@@ -112,6 +112,17 @@ module seg_merger
     return index;
   endfunction
 
+  function automatic logic [4:0] first_row_used(input logic [31:0] rows);
+    logic [4:0] index;
+    index = '0;
+    for (int k = 31; k >= 0; k--) begin
+      if (rows[k]) begin
+        index = 5'(k);
+      end
+    end
+    return index;
+  endfunction
+
   function automatic logic [13:0] min2(input logic [13:0] a, input logic [13:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -493,8 +504,10 @@ module seg_merger
   logic [8:0]  box_reach_right;
   logic [6:0]  box_reach_left;
 
-  // a box enters the search stage when it is empty or when its box moves on to the loop
-  assign prep_load = (!search_valid || loop_enter) && (prefetch_fill != 3'd0) && !side_due && !page_flush;
+  // a box enters the search stage when it is empty or when its box moves on to the loop. The head entry moves up
+  // a cycle after a load, so a box that enters the loop in its first cycle in the stage leaves the stage empty.
+  assign prep_load = (!search_valid || loop_enter) && (prefetch_fill != 3'd0) && !side_due && !page_flush
+                   && !prefetch_pop;
   assign {head_ymax, head_ymin, head_xmax, head_xmin} = prefetch[0];
   assign head_right = sum15({2'b00, head_xmax}, {2'b00, line_gap}, 1'b1);
   assign head_left = $signed(sum15({2'b00, head_xmin}, ~{2'b00, line_gap}, 1'b0));
@@ -641,8 +654,8 @@ module seg_merger
     scan_closing <= reg_closing[scan_index];
   end
 
-  // the victim is the register with the least ymax, the lowest one on a tie; the choice is registered from the
-  // lines as they stand, so it can name the register that the box ahead is writing
+  // the victim is the register with the least ymax, then the least xmax in 16-pixel units, then the lowest; the
+  // choice is registered from the lines as they stand, so it can name the register that the box ahead is writing
   logic [N-1:0] victim_next;
   logic [N-1:0] victim_hot;
 
@@ -651,9 +664,9 @@ module seg_merger
       victim_next[i] = 1'b1;
       for (int j = 0; j < N; j++) begin
         if (j < i) begin
-          victim_next[i] = victim_next[i] && (reg_ymax[i] < reg_ymax[j]);
+          victim_next[i] = victim_next[i] && ({reg_ymax[i], reg_xmax[i][12:4]} < {reg_ymax[j], reg_xmax[j][12:4]});
         end else if (j > i) begin
-          victim_next[i] = victim_next[i] && (reg_ymax[i] <= reg_ymax[j]);
+          victim_next[i] = victim_next[i] && ({reg_ymax[i], reg_xmax[i][12:4]} <= {reg_ymax[j], reg_xmax[j][12:4]});
         end
       end
     end
@@ -803,9 +816,13 @@ module seg_merger
     union_sum <= {1'b0, union_ymin_next} + {1'b0, union_ymax_next};
   end
 
-  // merge loop; a box enters when the box ahead is in Write and leaves no work behind, or after that work
-  assign loop_enter = search_valid && (search_ready || (walk_finish && !walk_close)) && !loop_union1 && !loop_union2
-                    && !loop_work;
+  // merge loop; a box enters when the box ahead is in Write and leaves no work behind, or after that work. A box
+  // that needs no search enters in the cycle of its search decision.
+  logic search_none;
+  logic search_stale;
+
+  assign loop_enter = search_valid && (search_ready || (walk_finish && !walk_close) || search_none)
+                    && !loop_union1 && !loop_union2 && !loop_work;
   assign loop_read = loop_enter;
 
   always_comb begin
@@ -825,7 +842,7 @@ module seg_merger
   logic house_end;
   logic free_last;
 
-  assign search_start = search_valid && !search_ready && !(loop_union1 && work_now) && !loop_work;
+  assign search_start = search_valid && !search_ready && !(loop_union1 && work_now) && !loop_work && !search_stale;
 
   // the matches, the valid registers after the box ahead writes, and the work they imply, taken in Compare so
   // that Union 1 starts the next search and reads the victim's cell from flops
@@ -1326,11 +1343,15 @@ module seg_merger
     search_rows <= (table_ymax_max >= next_ymin);
   end
 
+  // the decisions registered in the cycle that a box enters the loop at once were made for that box, so the box
+  // loaded behind it waits a cycle for its own
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bounds_settle <= 1'b0;
+      search_stale <= 1'b0;
     end else begin
       bounds_settle <= state[S_EVICT_DATA];
+      search_stale <= search_none && loop_enter;
     end
   end
 
@@ -1355,15 +1376,41 @@ module seg_merger
     end
   end
 
-  assign box_needs_search = (column_hit != '0) && (search_rows || (bounds_settle && victim_rows));
+  // grid rows that list a table line; the window starts at the first of them at or below the box's ymin row
+  logic [31:0] row_used;
+  logic [63:0] row_turned;
+  logic [4:0]  row_skip;
+  logic [4:0]  skip_row;
+  logic [5:0]  skip_rows;
+  logic        skip_found;
+  logic [5:0]  next_window;
+
+  // in an eviction's cycle the victim's row and ymax count already, as that line is listed by the next cycle
+  logic [31:0] row_listed;
+  logic [13:0] listed_ymax;
+
+  assign row_listed = row_used | (state[S_EVICT_DATA] ? (32'd1 << walk_cell[8:4]) : '0);
+  assign listed_ymax = (state[S_EVICT_DATA] && cand_ymax > table_ymax_max) ? cand_ymax : table_ymax_max;
+  assign row_turned = {row_listed, row_listed} >> next_ymin[8:4];
+  assign row_skip = first_row_used(row_turned[31:0]);
+  assign next_window = window_rows(next_ymin[13:4], listed_ymax[13:4]);
+
+  always_ff @(posedge clk) begin
+    skip_row <= next_ymin[8:4] + row_skip;
+    skip_rows <= next_window - {1'b0, row_skip};
+    skip_found <= (row_listed != '0) && ({1'b0, row_skip} < next_window);
+  end
+
+  assign box_needs_search = (column_hit != '0) && (search_rows || (bounds_settle && victim_rows)) && skip_found;
 
   // a search issues its first probe in the cycle it starts, and the probe position moves on to the second cell
   logic [15:0] first_later;
 
   assign first_probe = state[S_DISPATCH] && !bist_req.enable && search_start && box_needs_search;
-  assign first_row = box_ymin[8:4];
+  assign search_none = state[S_DISPATCH] && !bist_req.enable && search_start && !box_needs_search;
+  assign first_row = skip_row;
   assign first_col = first_column(column_hit);
-  assign first_rows = window_rows(box_ymin[13:4], table_ymax_max[13:4]);
+  assign first_rows = skip_rows;
   assign first_later = column_hit & ~((16'd2 << first_col) - 16'd1);
   assign first_row_done = (first_later == '0);
 
@@ -1391,6 +1438,29 @@ module seg_merger
       end
     end else if (column_change) begin
       column_lines[column_index] <= column_next;
+    end
+  end
+
+  // row counts change with the column counts
+  logic [9:0] row_lines [32];
+  logic [4:0] row_index;
+  logic [9:0] row_next;
+
+  always_ff @(posedge clk) begin
+    row_index <= state[S_TABLE_UNLINK] ? cand_cell[8:4] : walk_cell[8:4];
+  end
+
+  assign row_next = row_lines[row_index] + (column_up ? 10'd1 : 10'h3ff);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < 32; r++) begin
+        row_lines[r] <= '0;
+      end
+      row_used <= '0;
+    end else if (column_change) begin
+      row_lines[row_index] <= row_next;
+      row_used[row_index] <= (row_next != 10'd0);
     end
   end
 
