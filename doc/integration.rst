@@ -274,7 +274,10 @@ and BYPASS. Their opcodes, the data registers and the 49 cells of the boundary
 register are given in *Orontes-SEG interface*, section Test access, and in the
 BSDL file. MBIST_RUN starts a March C- run on all 11 SRAMs, which takes about
 43 us of ``clk`` once the pipeline is idle, and MBIST_STATUS reads its result.
-Boundary scan needs ``test_mode`` and ``scan_en`` at 0, since in test mode
+``jtag_tms`` must be 1, or ``jtag_tck`` stopped, while ``jtag_trst_n``
+rises, since a release near a TCK edge with ``jtag_tms`` at 0 can load an
+unreset instruction, where 0000 selects EXTEST. Boundary scan needs
+``test_mode`` and ``scan_en`` at 0, since in test mode
 ``out_data[3:0]`` carry the scan chain ends. The BSDL file's
 ``COMPLIANCE_PATTERNS`` attribute gives these levels, so an interconnect
 test generated from it sets them.
