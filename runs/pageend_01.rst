@@ -88,3 +88,7 @@ labeler and the merger work off what the page left, up to about 6,000 cycles
 (50 us), estimated from the rates of the specification and not measured.
 The gap that a sender leaves is therefore the bound above plus 50 us, 9 ms
 for 512 lines and 256 blocks. The gap was not run on the chip bench.
+
+The merger changed after this run (merge_04: row counts, direct loop entry
+and victim order). The bound and the measurements were not made again on
+that RTL.
