@@ -94,3 +94,7 @@ bench,,,,,,,,0a6dc3a,"mut_new: mutants check on the bench of bench_01 (3 jobs, b
 route,,,,0,0,,,5f6b2eb,"route_14 (make signoff of 5f6b2eb; the clone took 6bd83f8 and ac25db3 for the second phase's job counts): flow 2 h 31 min to the repair at 12 threads, detailed route 85.5 min beside other work; 267 hold buffers after the tree, 116 at global route, as in cts_05"
 repair,-0.025,,0.072,,,,,5f6b2eb,"route_14 repair round 1 (60 min, 12 threads): 793 cells, largest move 26.5 um; func slow setup -2.007 -> -0.025 (group_line_end[10]); 3 pins over a limit (the wdata_q[0] net, the box store's A_DIN[44])"
 repair,0.030,,0.091,,,,,5f6b2eb,"route_14 repair round 2 (69 min): 35 cells; func slow setup +0.150 on registers, +0.030 at jtag_tdo; hold at least +0.091 in every mode at both corners; no pin over a limit; the repair ended after 2 h 9 min"
+global_route,-0.05,-0.16,,0,,,,1dea560,"route_15's first start (make signoff of 1dea560, without merge_04), stopped at the end of global route: design repair to 70% slew and 80% capacitance put in 11,081 buffers on 2,371 nets after placement (+3.7% area), 274 hold buffers after the tree, 8.47 m"
+bench,,,,,,,,0c4e730,"check runs cov_0c4 and mut_0c4 (2 jobs beside route_15): coverage PASS 97.97% lines, 96.84% branches; mutants PASS 90% / 90% (27 of 30, 18 of 20), survivors 1, 2, 14, 95, 107, 1,758 s; make bench at one job 37.7 s"
+route,-0.08,-0.12,,0,0,,,0c4e730,"route_15 (make signoff of 0c4e730): flow 2 h 28 min to the repair at 12 threads; 11,495 buffers in the design repair after placement, 259 hold buffers after the tree, 44 at global route (8.66 m, no overflow, -0.05 ns), detailed route 78.2 min, 0 violations, 50 + 1 diodes; final report in one timing mode"
+repair,0.211,,0.100,,,,,0c4e730,"route_15 repair round 1, readings after the edits and before their routing (not routed at this commit): func slow setup -1.514 -> +0.211 on registers, +0.015 at jtag_tdo; hold at least +0.100 in every mode at both corners; 842 cells"

@@ -1,0 +1,135 @@
+===========================================================================
+route_15: make signoff of the current RTL with the design repair's margins
+===========================================================================
+
+Run
+===
+
+``make signoff`` in a fresh clone of commit 0c4e730, started at 19:22:50 on
+an empty build folder. Its RTL carries every change since route_14: the
+merger's search decision after an eviction (3edeb94), the intake's discard
+through the BIST hand-back and ``READY`` with a waiting request (407af13),
+and the merge engine's row counts, direct loop entry and victim order
+(merge_04). Its constraints bound the SPI pins at 5.5 and 11.0 ns
+(33789b1), its flow repairs the design to 70% of the slew and 80% of the
+capacitance limits after placement and after global route (1dea560), and
+the metal-only ECO's finishing step gets the ECO's own critical list, with
+the fill estimate and the keep-out check on the ECO's GDS (f5147c5).
+Beside the flow ran a mutants and coverage check at 2 jobs (until 20:17),
+``make bench`` at one job, and from 20:45 the CI command in a clean clone.
+
+A first start of commit 1dea560, without merge_04, ran from 18:21 and was
+stopped at the end of global route when merge_04 was merged, so that the
+run carries every change. Its figures are in the table beside route_15's.
+
+Flow
+====
+
+At 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+     - First start (1dea560)
+   * - Synthesis
+     - 3.2 min
+     - 147,162 cells with ties and macros
+     - 143,135 cells
+   * - Floorplan
+     - 3.2 min
+     -
+     -
+   * - Placement
+     - 16.1 min
+     - the design repair put in 11,495 buffers on 2,391 nets and resized
+       138 cells; 1,985 spares (2.6% of 75,196 instances)
+     - 11,081 buffers on 2,371 nets (+3.7% area), 121 cells resized
+   * - Clock tree
+     - 14.7 min
+     - 259 hold buffers (route_14: 267)
+     - 274 hold buffers
+   * - Global route
+     - 20.9 min
+     - 8.66 m, no overflow; the flow reads -0.05 ns (tns -0.18 ns); 44
+       hold buffers (route_14: 116)
+     - 8.47 m, no overflow; -0.05 ns (tns -0.16 ns)
+   * - Detailed route (with the antenna rounds)
+     - 78.2 min
+     - 0 violations after the 4th pass of the first route (47 min); 50 and
+       1 diodes in the antenna rounds, 0 violations after each
+     - stopped before
+   * - Fill cells, density fill, final report
+     - 10.1 min
+     - the flow's final report reads -0.08 ns worst (tns -0.12 ns), +0.03 ns
+       on ``clk`` registers (one timing mode for both corners)
+     -
+   * - To the post-route repair
+     - 2 h 28 min
+     - route_14: 2 h 31 min, with a detailed route of 85.5 min
+     -
+
+The detailed route converged in 4 passes where route_14 needed more and took
+85.5 minutes with its antenna rounds. The run shared the machine with the
+checks named above.
+
+The long bench (``limits +long``, ``page_sync +long``) ran beside the flow.
+
+Post-route repair
+=================
+
+Round 1 (repair script as in route_14, 12 threads) started at 21:51. Its
+readings of the routed database, each mode at each corner in a timing mode
+of its own, and after its edits (placement parasitics of the new cells,
+before their routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading (ns)
+     - Input
+     - After the edits
+     - route_14's input
+   * - ``func`` setup, slow, registers
+     - -1.514 (``u_out.head[17]``)
+     - +0.211 (``u_merger.side_data[37]``)
+     - -2.007 (``u_out.head[24]``)
+   * - ``func`` setup, slow, ``jtag_tdo``
+     - +0.015
+     - +0.015
+     - +0.030
+   * - ``func`` hold, slow / fast
+     - -0.927 / -0.362 (``u_out.out_last``)
+     - +0.191 / +0.100
+     - -1.460 / -0.557
+   * - scan setup, slow, registers
+     - +0.404 (``u_merger.clear_addr[4]``, recovery)
+     - +0.245
+     -
+   * - scan hold, slow / fast
+     - +0.094 / +0.023 (``u_out.pop_done``)
+     - +0.191 / +0.100
+     - -0.047 / +0.019
+
+102 endpoints were under 0 ns of setup slack with no delay cell on their
+worst paths. The round buffered 104 slow edges on paths within 0.2 ns, 2
+outputs within 10% of the slew limit and 11 within 10% of the capacitance
+limit (route_14: 5 and 41, without the design repair's margins), and
+delayed 605 register outputs on hold misses, 842 cells in all, the largest
+move 45.6 um. No SRAM pin was within 10% of a limit. The merge engine's new
+logic of merge_04 (row counts, direct entry, victim order) is not among the
+worst paths in any mode: the worst register paths after the edits end at
+the merger's side queue and column counts with +0.211 and +0.245 ns.
+
+Not checked
+===========
+
+At the commit that records this run, round 1 was in its incremental
+detailed route, started at about 22:10, and the readings after routing and
+extraction, any second round, the finished GDS, and the whole second phase
+(the chip's sign-off, the metal-only ECO with its fill estimate and
+keep-out check and its sign-off, the hand-off views and the project's own
+checks) had not been reached. Whether the design repair's margins save the
+second round, and the time of the first phase, are therefore not known.
