@@ -120,8 +120,8 @@ specification.
 At every step ``make merger-unit`` passed all 81 pages at 4, 8 and 12, and
 ``make bench THREADS=6`` passed all 12 runs. The bench's totals were 36.5,
 44.9 and 40.9 s on a machine loaded by other jobs (load average 4 to 13 on
-15 cores), against 32.7 and 35.3 s for the tree before the new page in the
-same session. The workload run took 4.2 to 5.4 s against 3.2 to 4.1 s,
+15 cores), against 32.7 and 35.3 s for the tree before the new page on the
+same machine. The workload run took 4.2 to 5.4 s against 3.2 to 4.1 s,
 as the page grew from 96 to 150 lines. The final run printed::
 
    bench: MERGE_BUSY 3139, TEXT_BOXES 401
