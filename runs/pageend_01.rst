@@ -89,6 +89,48 @@ labeler and the merger work off what the page left, up to about 6,000 cycles
 The gap that a sender leaves is therefore the bound above plus 50 us, 9 ms
 for 512 lines and 256 blocks. The gap was not run on the chip bench.
 
+Merger of merge_04
+------------------
+
 The merger changed after this run (merge_04: row counts, direct loop entry
-and victim order). The bound and the measurements were not made again on
-that RTL.
+and victim order). The same driver was built again with ``seg_merger`` of
+commit 0c4e730 and run on the same pages. Every close walk still takes
+5 + 3T + 2C cycles plus a wait of at most its probes less its cells, which is
+the term that the bound allows, so the bound stands unchanged. Only the waits
+moved, because the registers hold other lines when the PAGE item arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Page
+     - Cycles at 1dea560
+     - Cycles at 0c4e730
+     - Bound
+   * - one grid column, one block
+     - 426,732
+     - 426,732
+     - 796,331
+   * - 171 blocks, 2 columns
+     - 497,832
+     - 497,832
+     - 971,771
+   * - 171 blocks, 16 columns
+     - 727,421
+     - 729,373
+     - 971,771
+   * - one line a cell, 512-line band
+     - 792,643
+     - 793,666
+     - 811,811
+   * - one line a block, 16 columns
+     - 771,687
+     - 774,255
+     - 1,059,491
+   * - 64 lines, 8 blocks, 8 columns
+     - 13,434
+     - 13,542
+     - 43,299
+
+The largest time on the merger of 0c4e730 is 793,666 cycles (6.61 ms), on the
+page with one line in each grid cell. The derived cycle model was not fitted
+to the new waits, so its counts above belong to 1dea560 alone.
