@@ -140,7 +140,7 @@ $(STAMPS)/seal.sha256: flow/config.mk
 $(STAMPS)/finish.sha256: scripts/finish_gds.py
 	$(write_stamp)
 
-$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb: $(STAMPS)/flow.sha256
+$(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.odb &: $(STAMPS)/flow.sha256
 	$(FLOW) finish
 
 # post-route timing repair on the routed database (flow/repair.tcl), into the flow variant repair,
@@ -161,7 +161,7 @@ $(REPAIR_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/repair.sha
 		MAX_ROUTING_LAYER=Metal5 ORONTES_FLOW_DIR=$(CURDIR)/flow openroad -exit -no_init flow/repair.tcl
 
 # the final report (netlist, DEF, extraction) and the GDS of the repair variant
-$(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS)/6_final.odb: $(REPAIR_RESULTS)/6_1_fill.odb
+$(REPAIR_RESULTS)/6_final.gds $(REPAIR_RESULTS)/6_final.odb &: $(REPAIR_RESULTS)/6_1_fill.odb
 	cp $(REPAIR_RESULTS)/6_1_fill.sdc $(REPAIR_RESULTS)/6_final.sdc
 	$(FLOW_REPAIR) do-6_report do-gds
 
@@ -265,7 +265,7 @@ $(ECO_METAL_RESULTS)/6_1_fill.odb: $(ECO_METAL_START) flow/metal_eco.tcl
 		ECO_METAL_THREADS=$(THREADS) ORONTES_FLOW_DIR=$(CURDIR)/flow \
 		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 openroad -exit -no_init flow/metal_eco.tcl 2>&1 | tee $(ECO_METAL_RESULTS)/metal_eco.log; exit $${PIPESTATUS[0]}
 
-$(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb: $(ECO_METAL_RESULTS)/6_1_fill.odb
+$(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb &: $(ECO_METAL_RESULTS)/6_1_fill.odb
 	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
 	$(FLOW_ECO_METAL) do-6_report do-gds
 
