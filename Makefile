@@ -35,13 +35,15 @@ bench:
 	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-ASSIGNIN --x-assign unique --x-initial unique \
 		-DFUNCTIONAL -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -Irtl -Itb --Mdir $(BUILD)/bench/obj \
 		$(RTL) $(MACRO_MODELS) $(IO_MODELS) tb/orontes_seg_tb.sv --top-module orontes_seg_tb
-	total=0; for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
+	total=0; failed=0; for t in $$($(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))"); do \
 		start=$$(date +%s.%N); \
-		result=$$($(BUILD)/bench/obj/Vorontes_seg_tb +verilator+seed+1 +test=$$t +period_ns=8.333 2>&1 | grep -E '^(BENCH|FIGURE)' | tail -1); \
+		output=$$($(BUILD)/bench/obj/Vorontes_seg_tb +verilator+seed+1 +test=$$t +period_ns=8.333 2>&1); \
+		result=$$(echo "$$output" | grep -E '^(BENCH|FIGURE)' | tail -1); \
+		echo "$$output" | grep -qx "BENCH PASS" || failed=$$((failed + 1)); \
 		seconds=$$(awk "BEGIN {printf \"%.1f\", $$(date +%s.%N) - $$start}"); \
 		total=$$(awk "BEGIN {print $$total + $$seconds}"); \
 		echo "$$t: $$result ($$seconds s)"; done; \
-	echo "all runs: $$total s"
+	echo "all runs: $$total s, $$failed failed"; test $$failed -eq 0
 
 # runs with the pages that the bench's time budget leaves out: limits with the large-count pages, and
 # page_sync with case text_small
