@@ -51,11 +51,18 @@ while {[llength $places] < $wanted_groups} {
 }
 
 # flops out of reach of the grid get a group of their own beside them
+# the two tdo registers are counted where post_cts.tcl moves them, beside the tdo pad at the core's
+# top edge, since their placed sites are left after the spares go in (route_15: 333.8 um to a spare)
+set tdo_box [[$block findInst u_pad_jtag_tdo] getBBox]
+set tdo_site [list [expr {([$tdo_box xMin] + [$tdo_box xMax]) / 2}] [expr {[$core yMax] - 20 * $dbu}]]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] flop_x flop_y
+  if {[regexp {^u_tap\.tdo(_enable)?\$} [$inst getName]]} {
+    lassign $tdo_site flop_x flop_y
+  }
   set covered 0
   foreach place $places {
     lassign $place x y
