@@ -198,10 +198,6 @@ $(FILL_CRITICAL)/critical.txt: $(REPAIR_RESULTS)/6_final.odb $(STAMPS)/critical.
 $(STAMPS)/critical_list.sha256: $(FILL_CRITICAL)/critical.txt
 	$(write_stamp)
 
-# the metal-only ECO's own list, from its database
-$(FILL_CRITICAL_ECO)/critical.txt: $(ECO_METAL_RESULTS)/6_final.odb $(STAMPS)/critical.sha256
-	$(call critical_list,$<,$(FILL_CRITICAL_ECO))
-
 $(STAMPS)/critical_list_eco.sha256: $(FILL_CRITICAL_ECO)/critical.txt
 	$(write_stamp)
 
@@ -270,6 +266,10 @@ $(ECO_METAL_RESULTS)/6_1_fill.odb: $(ECO_METAL_START) flow/metal_eco.tcl
 $(ECO_METAL_RESULTS)/6_final.gds $(ECO_METAL_RESULTS)/6_final.odb &: $(ECO_METAL_RESULTS)/6_1_fill.odb
 	cp $(ECO_METAL_RESULTS)/6_1_fill.sdc $(ECO_METAL_RESULTS)/6_final.sdc
 	$(FLOW_ECO_METAL) do-6_report do-gds
+
+# the metal-only ECO's own list, from its database
+$(FILL_CRITICAL_ECO)/critical.txt: $(ECO_METAL_RESULTS)/6_final.odb $(STAMPS)/critical.sha256
+	$(call critical_list,$<,$(FILL_CRITICAL_ECO))
 
 $(ECO_METAL_GDS): $(ECO_METAL_RESULTS)/6_final.gds $(GDS_DIR)/sealring.gds $(STAMPS)/finish.sha256 \
 		$(STAMPS)/critical_list_eco.sha256

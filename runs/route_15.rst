@@ -123,6 +123,43 @@ logic of merge_04 (row counts, direct entry, victim order) is not among the
 worst paths in any mode: the worst register paths after the edits end at
 the merger's side queue and column counts with +0.211 and +0.245 ns.
 
+Round 1 after routing
+=====================
+
+The first start of round 1 was stopped in its incremental detailed route.
+The round was started again at 22:31 in the same clone, moved to commit
+c306d75 (documents only since 0c4e730), from the same flow database, as
+``make -j 2 gds bench-long THREADS=12`` followed by the second phase's
+``make`` line, which are the two steps of ``make signoff`` without its
+removal of the build folder. Its readings before and after the edits equal
+the first start's to the picosecond. It took 47 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading after routing and extraction (ns)
+     - Round 1
+   * - ``func`` setup, slow, registers
+     - +0.189 (``u_merger.work_now``)
+   * - setup, slow, ``jtag_tdo``
+     - +0.015
+   * - ``func`` hold, slow / fast
+     - +0.201 / +0.098 (``u_labeler.entry[341]``)
+   * - scan setup, slow, registers
+     - +0.219 (``u_merger.column_lines[40]``, recovery)
+   * - scan hold, slow / fast
+     - +0.201 / +0.098
+
+No pin was over its slew or capacitance limit after the round's routing, so
+no second round ran. The design repair's margins of 1dea560 removed the
+second round that route_12, route_13 and route_14 needed.
+
+With ``-j 2``, the rule that writes the repair variant's final report and
+GDS was started twice at once in one folder, because its two targets were
+needed by two prerequisites and the rule was not a grouped one. Both were
+stopped after five minutes and the rule was made a grouped target (bc4dbd0),
+in the flow and ECO variants as well, before the step was run again.
+
 Not checked
 ===========
 
