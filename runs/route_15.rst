@@ -160,13 +160,82 @@ needed by two prerequisites and the rule was not a grouped one. Both were
 stopped after five minutes and the rule was made a grouped target (bc4dbd0),
 in the flow and ECO variants as well, before the step was run again.
 
+Finished GDS, sign-off and own checks
+=====================================
+
+The report and GDS step and the finishing step (seal ring, fill kept off
+10,763 critical wires) ended at 23:45, 20 minutes after the restart. The
+second phase then ran as ``make signoff`` runs it, at 4 jobs.
+
+The chip's sign-off command (10 jobs, 23:45 to 01:19) gave::
+
+   SIGNOFF PASS orontes_seg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone lies outside the project folder, so lock had no locked limits to
+compare there. ``signoff run --only lock`` in the project folder passes
+(2 of 2). Figures from the run's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup +0.0153 ns (``jtag_tdo``, func, slow), hold +0.0976 ns (fast); 57 of 57
+   * - electrical, clocks
+     - 28 of 28, 33 of 33
+   * - drc, lvs, antenna
+     - 0 violations on 3 decks, 30 of 30, pass
+   * - power, ir
+     - 115.4 mW, 0.66% (7.9 mV) worst rail
+   * - bench, gatesim, rtl
+     - 17 of 17 (41.8 s of simulation), 24 of 24, 6 of 6
+   * - coverage, mutants
+     - 97.97% / 96.84%, 90% / 90%
+   * - routing, placement
+     - 6.65 m, 0 router violations; die 9.82 mm\ :sup:`2`
+
+The hand-off views and their read-back check passed (23:54, 23:58). Of
+the project's own checks, the BSDL check against the netlist and the
+pads, the scan, reset and TAP netlist simulations, the fill estimate and
+the fill keep-out passed. The fill estimate read +0.0153 ns without fill
+and +0.0151 ns with it, the largest loss on one of the 100 worst paths
+0.018 ns (route_12 without the keep-out: 0.246 ns), and the keep-out check
+found 0 fill shapes inside the keep-out of the 10,763 critical wires.
+
+The final-layout check failed on one item::
+
+   FAIL largest flop to nearest spare distance 333.8 um, flop u_tap.tdo$_DFFE_NN0P_ to spare386_flop (14961 flops), 2 flops beyond 150 um
+
+The two ``tdo`` registers are moved beside the ``tdo`` pad by the hook
+after the tree, but the spares are placed after global placement and
+covered those registers at their placed sites. route_14 read 99.9 um,
+because its grid happened to have a group within reach of the pad. The
+spare script now covers the two registers at the site that the hook gives
+them (cc9c6c6). Run on route_15's global placement with its spares taken
+out, it places 397 groups and one of them 3.1 um from that site. That
+change has not been through a layout run.
+
+Metal-only ECO
+==============
+
+The ECO's step in the second phase stopped without a finished GDS::
+
+   make[1]: *** No rule to make target '/6_final.odb', needed by 'build/fill_critical_eco/critical.txt'.
+
+The rule for the ECO's critical list stood ahead of the definition of the
+ECO's result folder, so its prerequisite expanded to an empty folder name
+(f5147c5). The ECO's database itself was written, and its base-layer XOR
+against the chip's GDS read 16 base layers with 0 differences. The rule
+was moved after the definition (f55a276) and the ECO's step, its fill
+checks and its sign-off were started again by hand at 03:28 at 8 threads
+and 12 jobs.
+
 Not checked
 ===========
 
-At the commit that records this run, round 1 was in its incremental
-detailed route, started at about 22:10, and the readings after routing and
-extraction, any second round, the finished GDS, and the whole second phase
-(the chip's sign-off, the metal-only ECO with its fill estimate and
-keep-out check and its sign-off, the hand-off views and the project's own
-checks) had not been reached. Whether the design repair's margins save the
-second round, and the time of the first phase, are therefore not known.
+At the commit that records this run, the ECO's finishing step was running,
+and its fill estimate, keep-out check and sign-off had not reported. The
+run was not one ``make signoff`` from an empty build folder: its first
+phase was stopped in the repair and the rest was run by hand in the same
+clone with two Makefile fixes, so its time is not the command's.

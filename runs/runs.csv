@@ -98,3 +98,5 @@ global_route,-0.05,-0.16,,0,,,,1dea560,"route_15's first start (make signoff of 
 bench,,,,,,,,0c4e730,"check runs cov_0c4 and mut_0c4 (2 jobs beside route_15): coverage PASS 97.97% lines, 96.84% branches; mutants PASS 90% / 90% (27 of 30, 18 of 20), survivors 1, 2, 14, 95, 107, 1,758 s; make bench at one job 37.7 s"
 route,-0.08,-0.12,,0,0,,,0c4e730,"route_15 (make signoff of 0c4e730): flow 2 h 28 min to the repair at 12 threads; 11,495 buffers in the design repair after placement, 259 hold buffers after the tree, 44 at global route (8.66 m, no overflow, -0.05 ns), detailed route 78.2 min, 0 violations, 50 + 1 diodes; final report in one timing mode"
 repair,0.211,,0.100,,,,,0c4e730,"route_15 repair round 1, readings after the edits and before their routing (not routed at this commit): func slow setup -1.514 -> +0.211 on registers, +0.015 at jtag_tdo; hold at least +0.100 in every mode at both corners; 842 cells"
+repair,0.189,,0.098,,,,,c306d75,"route_15 repair round 1 after routing and extraction (47 min, 12 threads): func slow setup +0.189 on registers, +0.015 at jtag_tdo, hold at least +0.098 in every mode at both corners, no pin over a limit, no second round"
+signoff,0.0153,,0.0976,0,0,1815630,147133,c306d75,"route_15 sign-off (10 jobs, 1 h 34 min): SIGNOFF PASS orontes_seg, 28 passed (lock n/a in the clone, passes in the project folder); power 115.4 mW, IR 0.66%; own checks pass except the final-layout check (tdo registers 333.8 um from a spare); fill estimate largest loss 0.018 ns; ECO stopped on a Makefile rule"
