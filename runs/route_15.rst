@@ -231,11 +231,17 @@ was moved after the definition (f55a276) and the ECO's step, its fill
 checks and its sign-off were started again by hand at 03:28 at 8 threads
 and 12 jobs.
 
+The ECO's finishing step took its own critical list (10,769 wires, from
+the ECO's database) and ended at 03:45. Its fill checks ended at 03:57 and
+passed: the keep-out check found 0 fill shapes inside the keep-out of those
+wires in the ECO's GDS, and the fill estimate read +0.0153 ns without fill
+and +0.0151 ns with it, the largest loss 0.018 ns.
+
 Not checked
 ===========
 
-At the commit that records this run, the ECO's finishing step was running,
-and its fill estimate, keep-out check and sign-off had not reported. The
+At the commit that records this run, the ECO level's sign-off (started at
+03:57) had not reported. The
 run was not one ``make signoff`` from an empty build folder: its first
 phase was stopped in the repair and the rest was run by hand in the same
 clone with two Makefile fixes, so its time is not the command's.

@@ -100,3 +100,4 @@ route,-0.08,-0.12,,0,0,,,0c4e730,"route_15 (make signoff of 0c4e730): flow 2 h 2
 repair,0.211,,0.100,,,,,0c4e730,"route_15 repair round 1, readings after the edits and before their routing (not routed at this commit): func slow setup -1.514 -> +0.211 on registers, +0.015 at jtag_tdo; hold at least +0.100 in every mode at both corners; 842 cells"
 repair,0.189,,0.098,,,,,c306d75,"route_15 repair round 1 after routing and extraction (47 min, 12 threads): func slow setup +0.189 on registers, +0.015 at jtag_tdo, hold at least +0.098 in every mode at both corners, no pin over a limit, no second round"
 signoff,0.0153,,0.0976,0,0,1815630,147133,c306d75,"route_15 sign-off (10 jobs, 1 h 34 min): SIGNOFF PASS orontes_seg, 28 passed (lock n/a in the clone, passes in the project folder); power 115.4 mW, IR 0.66%; own checks pass except the final-layout check (tdo registers 333.8 um from a spare); fill estimate largest loss 0.018 ns; ECO stopped on a Makefile rule"
+eco,0.0153,,,,,,,f55a276,"route_15 metal-only ECO restarted by hand: finished GDS with its own critical list (10,769 wires); base XOR 0 differences on 16 layers; fill keep-out 0 shapes; fill estimate largest loss 0.018 ns; ECO sign-off started 03:57, no verdict at this commit"
