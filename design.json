@@ -64,7 +64,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 130,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",

@@ -31,7 +31,7 @@ check that covers the row.
      - Open lines held in ``MERGE_COMPARATORS`` registers with a comparator
        each. The merged record goes to its register and through to the
        table.
-     - ``workload`` (at most 6 cycles a box), ``merge_search``
+     - ``workload`` (at most 8 cycles a box at 4 comparators), ``merge_search``
    * - R2
      - The component read-modify-write spanned 3 edges with no forwarding.
        The two runs of an "o" on one line read the same record and the
@@ -267,9 +267,10 @@ check that covers the row.
    * - M9
      - The rates at 8 and 12 comparators miss the specification's 6 and 5.
      - medium
-     - None yet. Freeing slots and refilling the spare beside the next
-       search needs a second control sequence, which is not cheap. The rates
-       are measured again in merge_03.
+     - None for the rates at 8 and 12. The spare is now refilled inside
+       the loop and the box store reads ahead of writes (merge_05), and
+       freeing slots beside the next search would need a second control
+       sequence. The rates are measured in merge_05.
      - ``workload`` at 8 and 12 comparators in copies of the RTL
    * - M10
      - A burst of glyphs followed by rules filled the side queue and stalled

@@ -564,7 +564,10 @@ Structure
 The merger takes BOX, TAG, LINE and PAGE items. Text boxes wait in
 ``u_box_store``, a queue of 512 entries, until the merge engine takes them,
 so a burst of closing glyphs does not stall the classifier. A box that finds
-the queue empty skips the store to save its read latency. Rule and halftone
+the queue empty skips the store to save its read latency. The store has one
+port. While fewer than two boxes are prefetched, a read takes the port ahead
+of a write and the input waits in that cycle, because otherwise a burst of
+writes leaves the search stage empty while boxes wait in the store. Rule and halftone
 boxes, TAG, LINE and PAGE items wait in a side queue of four entries (its
 head register included). Each is tagged with the 10-bit count of the text
 boxes that entered before it.
@@ -675,8 +678,10 @@ is taken:
   in flops until then,
 * the slots of the other matching registers, and of a joined table line
   whose slot the merged line does not use, are freed, one a cycle,
-* the spare slot is refilled when the box used it, by a read of the free
-  list.
+* the spare slot is refilled when the box used it. The read of the free
+  list is issued in Union 2 of that box, while its work keeps the search
+  off the port, and its word arrives two cycles after Write, so the refill
+  adds no cycle beyond the eviction.
 
 The column bounds take an eviction at the end of its cycle, so the search
 decision of the next cycle tests the victim's own column and ``ymax``
@@ -686,7 +691,7 @@ eviction's cycle when the stage was empty.
 
 Table slots for new lines are taken from the slots never used in the page
 first, and then from the spare slot. The spare slot is a free-list slot taken
-in advance, so that no read of the free list falls in the loop. A freed slot
+in advance, so that no box waits for a read of the free list. A freed slot
 fills an empty spare before it goes on the free list, which is kept in the
 link field. After the trailer of a page the never-used count restarts at 0,
 and the spare slot and the free list are emptied.
@@ -732,7 +737,8 @@ three cycles.
        leaves no work behind, the next box starts its search.
    * - Union 2
      -
-     - The groups are united. A new line takes its slot.
+     - The groups are united. A new line takes its slot. A box that takes
+       the spare slot reads the free list for the next one.
    * - Write
      - ``loop_write``
      - The union record goes into the destination register, and its write
@@ -761,8 +767,7 @@ cycles, writes nothing to ``u_line_table`` and leaves its destination
 register invalid. When every register is valid its destination is the
 victim, which is moved to the table as for any other box, so that line stays
 open and one register is left empty. A dropped box always leaves work behind
-(an attempt to refill the spare slot), so no box is compared in its Write
-and it forwards nothing.
+(one cycle in which no box is compared), so it forwards nothing.
 
 The control state is one-hot. Every select and decision that a wide group of
 registers uses (register writes, the close choice, the table-line join, the
@@ -791,11 +796,12 @@ issue.
      - Window reads one a cycle from the first cycle of the search, cell
        write back after the cell's last line
    * - Merge loop
-     - Write through in Write
+     - Free list read in Union 2 when the box takes the spare slot, write
+       through in Write
      - Victim's cell read in Union 1
    * - Work behind
      - Victim's link write in the cycle after Write, one link write a freed
-       slot, free list read for the spare
+       slot
      - Victim's cell write in the cycle after Write
    * - LINE and PAGE
      - Line reads of the close walk, predecessor link write and slot free
@@ -812,8 +818,9 @@ writes while no line read of the search is issued. A box enters the loop
 only when its walk has no access left, and work and LINE or PAGE items run
 with no box in either stage. Within the walk the next read, the join's link
 write and a slot free fall in different cycles. The victim's cell is read in
-Union 1 of a box that evicts, which leaves work behind, so no search runs in
-that cycle. The RTL asserts one request for each macro a cycle in
+Union 1 of a box that evicts, and the free list in Union 2 of a box that
+takes the spare slot. Both boxes leave work behind, so no search runs in
+those cycles. The RTL asserts one request for each macro a cycle in
 simulation, and each SRAM wrapper asserts that no functional request meets a
 BIST access.
 
@@ -830,7 +837,9 @@ The dense-page workload is a page of dense text whose glyphs have the heights
 of a real font, sent with its beats back to back (one line every 320 pixel
 clocks). Its text rows fill the whole 5,120-pixel line with glyphs 12 to 24
 pixels wide, 4 to 6 pixels apart within a word and 14 to 24 pixels between
-words, standing on a common baseline. The tops of a row differ, because round
+words, standing on a common baseline. The x-height is 28 pixels, baselines
+are 56 lines apart, and the page is a full page of 6,600 lines (117 rows).
+The tops of a row differ, because round
 letters overshoot the x-height and ``t``, ascenders and capitals rise above
 it:
 
@@ -851,10 +860,10 @@ it:
 The labeler closes the glyphs of a row in the order of their labels, which
 follows the order of their tops and not their x position, so the merger
 sees each row as several sweeps from left to right. Case ``workload`` is
-such a page: two rows with an x-height of 28 pixels, followed by a
-horizontal rule, a short vertical rule, a halftone patch and noise specks,
-150 lines in all. The bench's workload run sends it and reports the
-figure. The box store absorbs
+this page, with its first baseline on line 44, and the bench's workload run
+sends it and reports the figure. The figure rises over the first 20 to 30
+rows of a page and then settles, so a page of a few rows understates it.
+The box store absorbs
 a slower rate on short stretches of text, but on a long one it fills and
 stalls the classifier and then the labeler, and beats are dropped as an
 overrun once the pixel FIFO is full.
@@ -863,8 +872,8 @@ Cycles beyond the 3 of the loop come from the search, which overlaps the
 loop of the box ahead by three cycles, and from the work that a box leaves
 behind. When boxes arrive more slowly than the merger takes them, each box
 also counts its own passage through the stage and the loop. On the
-dense-page workload this version measures 7.83 cycles a text box with N = 4,
-6.85 with N = 8 and 6.08 with N = 12 (merge_04), so the settings of 8 and
+dense-page workload this version measures 7.63 cycles a text box with N = 4,
+6.34 with N = 8 and 5.72 with N = 12 (merge_05), so the settings of 8 and
 12 miss their rates.
 
 .. list-table::
@@ -876,15 +885,10 @@ dense-page workload this version measures 7.83 cycles a text box with N = 4,
      - N = 12
      - Run
    * - dense-page workload
-     - 7.83
-     - 6.85
-     - 6.08
-     - merge_04
-   * - the earlier workload case, whose glyph tops are mostly level
-     - 7.41
+     - 7.63
+     - 6.34
      - 5.72
-     - 5.13
-     - merge_04
+     - merge_05
 
 The merger's tables limit it further. The outcome of each limit at the pins
 is given in *Orontes-SEG interface*, section Limits.

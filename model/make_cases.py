@@ -186,6 +186,10 @@ def halftone(canvas, x0, y0, x1, y1, dot=3, pitch=4, row_pitch=3):
 # and capitals by 14
 FONT_RISE = ((0, 45), (1, 35), (7, 5), (14, 15))
 FONT_X_HEIGHT = 28
+FONT_FIRST_BASE = 44
+FONT_ROW_PITCH = 56
+FONT_PAGE_ROWS = 117
+FONT_PAGE_LINES = 6600
 
 
 def font_glyph(canvas, x, base, width, height, shape, thick=3):
@@ -222,19 +226,11 @@ def font_row(canvas, rng, base):
 
 def case_workload():
     rng = random.Random(1001)
-    canvas = Canvas(320, 150)
-    for base in (44, 100):
-        font_row(canvas, rng, base)
-    canvas.rect(8, 106, 3960, 107)
-    canvas.rect(4096, 110, 4098, 149)
-    halftone(canvas, 4160, 112, 4479, 147)
-    for _ in range(24):
-        x = rng.randint(8, 4000)
-        y = rng.randint(112, 146)
-        size = rng.randint(0, 1)
-        canvas.rect(x, y, x + size, y + size)
-    return [canvas], {}, ("Dense text: two full rows of glyphs 12 to 24 pixels wide with the tops of a real font, then a "
-                          "horizontal rule, a short vertical rule, a halftone patch and noise specks, beats back to back.")
+    canvas = Canvas(320, FONT_PAGE_LINES)
+    for row in range(FONT_PAGE_ROWS):
+        font_row(canvas, rng, FONT_FIRST_BASE + FONT_ROW_PITCH * row)
+    return [canvas], {}, ("Dense-page workload: a full page of 6,600 lines with 117 rows of glyphs 12 to 24 pixels wide "
+                          "and the tops of a real font, beats back to back.")
 
 
 def glyph_page(draw, seed, sizes, height=72):

@@ -41,9 +41,6 @@ module seg_merger
     S_EMIT,
     S_EVICT_DATA,
     S_ALLOC,
-    S_ALLOC_WAIT1,
-    S_ALLOC_WAIT2,
-    S_ALLOC_DATA,
     S_FREE,
     S_LINE_MARK,
     S_LINE_NEXT,
@@ -255,6 +252,7 @@ module seg_merger
   logic       box_bypass;
   logic       store_write;
   logic       store_read;
+  logic       read_first;
   logic [9:0] box_entered;
   logic [9:0] box_taken;
   logic [9:0] box_finished;
@@ -275,7 +273,7 @@ module seg_merger
 
   assign store_empty = (store_written == box_read);
   assign store_full = (store_written[8:0] == box_read[8:0]) && (store_written[9] != box_read[9]);
-  assign in_ready = !store_full && (side_held != 3'(SIDE_DEPTH));
+  assign in_ready = !store_full && (side_held != 3'(SIDE_DEPTH)) && !read_first;
   assign in_take = in_valid && in_ready;
   assign in_text = (in_item.kind == ITEM_BOX) && (in_item.cls == CLS_TEXT);
   assign box_enter = in_take && in_text;
@@ -410,7 +408,10 @@ module seg_merger
   // a box meeting an empty queue skips the store to save its read latency
   assign box_bypass = box_enter && store_empty && (read_pipe == 3'd0) && (prefetch_fill != 3'd4);
   assign store_write = box_enter && !box_bypass;
-  assign store_read = !store_write && !store_empty && !prefetch_claimed[2];
+  // a read takes the port ahead of a write when fewer than two boxes are prefetched, and the input waits that
+  // cycle; otherwise a burst of writes starves the search stage while boxes wait in the store
+  assign read_first = !store_empty && (prefetch_claimed < 3'd2);
+  assign store_read = !store_empty && !prefetch_claimed[2] && (read_first || !store_write);
 
   always_comb begin
     store_en = store_write || store_read;
@@ -597,7 +598,6 @@ module seg_merger
   logic          need_alloc;
   logic          drop_box;
   logic          table_free_pending;
-  logic          spare_used;
 
   // merge loop stages
   logic          loop_read;
@@ -688,6 +688,8 @@ module seg_merger
   logic [8:0]  free_head;
   logic [9:0]  free_count;
   logic [9:0]  fresh;
+  logic        refill_now;
+  logic [2:0]  refill_pipe;
   logic [9:0]  table_count;
   logic [13:0] table_ymax_max;
   logic [14:0] table_low;
@@ -712,6 +714,9 @@ module seg_merger
   logic [8:0]  table_slot;
 
   assign any_register = |match_hold;
+
+  // a box that takes the spare slot reads the free list in Union 2, while its own work keeps the search off the port
+  assign refill_now = loop_union2 && need_alloc && fresh[9] && spare_valid && (free_count != 10'd0);
 
   // the victim's cell is read while the union settles
   logic       evict_now;
@@ -857,7 +862,7 @@ module seg_merger
   assign box_done = (loop_write && !loop_work) || house_end;
   assign free_last = ((free_pending & (free_pending - N'(1))) == '0) && ((free_pending == '0) || !table_free_pending);
   assign house_end = state_next[S_DISPATCH]
-                   && (state[S_EVICT_DATA] || state[S_FREE] || state[S_ALLOC] || state[S_ALLOC_DATA]);
+                   && (state[S_EVICT_DATA] || state[S_FREE] || state[S_ALLOC]);
 
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1573,11 +1578,6 @@ module seg_merger
         line_wmask = {10'h3ff, 54'b0};
       end
 
-      state[S_ALLOC]: begin
-        line_en = !spare_valid && (free_count != 10'd0);
-        line_addr = free_head;
-      end
-
       state[S_FREE]: begin
         line_en = (free_pending != '0) || table_free_pending;
         line_we = 1'b1;
@@ -1705,6 +1705,11 @@ module seg_merger
       grid_en = 1'b1;
       grid_addr = evict_cell;
     end
+    if (refill_now) begin
+      line_en = 1'b1;
+      line_we = 1'b0;
+      line_addr = free_head;
+    end
     if (loop_write && !drop_box) begin
       line_en = 1'b1;
       line_we = 1'b1;
@@ -1788,8 +1793,6 @@ module seg_merger
       state[S_EVICT_DATA]: begin
         if (others_pending || table_free_pending) begin
           state_next[S_FREE] = 1'b1;
-        end else if (spare_used) begin
-          state_next[S_ALLOC] = 1'b1;
         end else begin
           state_next[S_DISPATCH] = 1'b1;
         end
@@ -1798,30 +1801,12 @@ module seg_merger
       state[S_FREE]: begin
         if (!free_last) begin
           state_next[S_FREE] = 1'b1;
-        end else if (spare_used) begin
-          state_next[S_ALLOC] = 1'b1;
         end else begin
           state_next[S_DISPATCH] = 1'b1;
         end
       end
 
       state[S_ALLOC]: begin
-        if (!spare_valid && free_count != 10'd0) begin
-          state_next[S_ALLOC_WAIT1] = 1'b1;
-        end else begin
-          state_next[S_DISPATCH] = 1'b1;
-        end
-      end
-
-      state[S_ALLOC_WAIT1]: begin
-        state_next[S_ALLOC_WAIT2] = 1'b1;
-      end
-
-      state[S_ALLOC_WAIT2]: begin
-        state_next[S_ALLOC_DATA] = 1'b1;
-      end
-
-      state[S_ALLOC_DATA]: begin
         state_next[S_DISPATCH] = 1'b1;
       end
 
@@ -1960,8 +1945,8 @@ module seg_merger
       work_now <= 1'b0;
       evict_now <= 1'b0;
       spare_valid <= 1'b0;
-      spare_used <= 1'b0;
       spare_slot <= '0;
+      refill_pipe <= '0;
       free_count <= '0;
       fresh <= '0;
       table_count <= '0;
@@ -2040,6 +2025,14 @@ module seg_merger
       if (out_push && out_space && !state[S_TRAILER]) begin
         desc_count <= desc_count + 16'd1;
       end
+      refill_pipe <= {refill_pipe[1:0], refill_now};
+      if (refill_pipe[2]) begin
+        spare_slot <= free_head;
+        spare_valid <= 1'b1;
+        free_head <= line_rdata[63:55];
+        free_count <= free_count - 10'd1;
+      end
+
       // a freed slot fills an empty spare before it goes on the free list
       if (free_push && !spare_valid) begin
         spare_slot <= free_push_slot;
@@ -2102,13 +2095,6 @@ module seg_merger
               table_low <= {1'b0, cand_ymax};
             end
           end
-        end
-
-        state[S_ALLOC_DATA]: begin
-          spare_slot <= free_head;
-          spare_valid <= 1'b1;
-          free_head <= line_rdata[63:55];
-          free_count <= free_count - 10'd1;
         end
 
         state[S_FREE]: begin
@@ -2344,7 +2330,6 @@ module seg_merger
       // Union 2
       if (loop_union2) begin
         others_pending <= (match_hold & ~dest_hot) != '0;
-        spare_used <= 1'b0;
         if (need_evict) begin
           walk_cell <= {reg_ymax[dest][8:4], reg_column[dest]};
         end
@@ -2357,7 +2342,6 @@ module seg_merger
         end else if (need_alloc && spare_valid) begin
           dest_slot <= spare_slot;
           spare_valid <= 1'b0;
-          spare_used <= 1'b1;
         end
       end
 
@@ -2411,7 +2395,8 @@ module seg_merger
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ({1'b0, grid_own} + {1'b0, scan_issue || first_probe} + {1'b0, loop_union1 && evict_now} <= 2'd1);
-      assert ({1'b0, line_own} + {1'b0, walk_take} + {1'b0, loop_write && !drop_box} <= 2'd1);
+      assert ({2'b00, line_own} + {2'b00, walk_take} + {2'b00, loop_write && !drop_box} + {2'b00, refill_now} <= 3'd1);
+      assert (!(refill_pipe[2] && free_push));
     end
   end
 

@@ -1,4 +1,4 @@
-  localparam int BEAT_WORDS = 1 << 21;
+  localparam int BEAT_WORDS = 1 << 22;
   localparam int EXPECT_WORDS = 1 << 14;
   localparam logic [23:0] BEAT_END = 24'hFFFFFF;
   localparam logic [19:0] EXPECT_END = 20'hFFFFF;

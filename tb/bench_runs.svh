@@ -141,7 +141,11 @@
     spi_read32(REG_TEXT_BOXES_LO, REG_TEXT_BOXES_HI, boxes);
     note($sformatf("MERGE_BUSY %0d, TEXT_BOXES %0d", busy, boxes));
     if (boxes == 0 || $isunknown(boxes) || $isunknown(busy)) fail("no text boxes counted, so no merge figure");
-    else $display("FIGURE merge_cycles_per_box %0.2f", real'(busy) / real'(boxes));
+    else begin
+      $display("FIGURE merge_cycles_per_box %0.2f", real'(busy) / real'(boxes));
+      // the specification's rate at the chip's 4 comparators
+      if (busy > 8 * boxes) fail($sformatf("merge rate %0.2f cycles a text box, above 8", real'(busy) / real'(boxes)));
+    end
   endtask
 
   // 2. reset_core

@@ -694,7 +694,7 @@ module seg_merger_tb;
   endtask
 
   // merger item pages and the reference model's descriptors, written by make_merger_items.py
-  logic [ITEM_BITS-1:0] model_items [8192];
+  logic [ITEM_BITS-1:0] model_items [32768];
   logic [ITEM_BITS-1:0] model_expect [1024];
   string items_folder;
   string only_pages;
@@ -881,12 +881,13 @@ module seg_merger_tb;
     send_page(name);
     compare_model(name);
 
-    // the hazard is only exercised when both glyphs are taken back to back
+    // the hazard is only exercised when the second glyph is taken while the first is still in the loop; a read
+    // of the box store can hold the input for one cycle
     pairs = 0;
     for (int i = 1; i < page_items.size(); i++) begin
       if (page_items[i].kind == ITEM_BOX && page_items[i - 1].kind == ITEM_BOX) begin
         pairs++;
-        if (accepted[i] != accepted[i - 1] + 1) begin
+        if (accepted[i] > accepted[i - 1] + 2) begin
           $display("ERROR %s: item %0d taken %0d cycles after the box before it", name, i,
                    accepted[i] - accepted[i - 1]);
           errors++;
@@ -895,6 +896,10 @@ module seg_merger_tb;
     end
     if (pairs == 0) begin
       $display("ERROR %s: no boxes back to back", name);
+      errors++;
+    end
+    if (dut.u_loop_check.overlaps == start_overlaps) begin
+      $display("ERROR %s: no box compared in the Write of the box ahead", name);
       errors++;
     end
     verdict = (errors == start_errors) ? "pass" : "FAIL";
@@ -986,7 +991,7 @@ module seg_merger_tb;
   end
 
   initial begin
-    #50ms;
+    #200ms;
     $display("FAIL seg_merger_tb: timeout");
     $finish;
   end
