@@ -1,0 +1,108 @@
+==================================================================
+route_16: make signoff of cd6c0e2 with the spares at the tdo site
+==================================================================
+
+Run
+===
+
+``make signoff`` in a fresh clone of commit cd6c0e2, started at 14:57 on an
+empty build folder and left to run as one command. Its RTL and flow are
+route_15's with one change: the spare script also covers the site beside
+the ``tdo`` pad to which the hook after the tree moves the two ``tdo``
+registers (cc9c6c6). The merger of merge_05 came later and is not in this
+layout. From 17:25 a CI run of 81fc397 and from 17:26 the flow of the next
+layout (niced) shared the machine with the sign-off phase.
+
+Flow
+====
+
+At 12 threads, times from the stage logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 1.8 min
+     -
+   * - Floorplan and grid
+     - 1.5 min
+     - 54 ports on their pad pins, 11 macros placed as in route_15
+   * - Placement
+     - 7.8 min
+     - 1,990 spares (2.03% of 98,043 instances)
+   * - Clock tree
+     - 7.9 min
+     -
+   * - Global route
+     - 8.9 min
+     - 8.66 m, no overflow
+   * - Detailed route with the antenna rounds
+     - 27.7 min
+     - 13 violations after the first passes, 0 at the end; antenna clean
+   * - Fill, final report
+     - 7.9 min
+     -
+   * - To the post-route repair
+     - about 1 h 5 min
+     - route_15: 2 h 28 min on a busier machine
+
+The detailed route took 28 minutes against route_15's 78.
+
+Post-route repair
+=================
+
+Two rounds (25 and 21 minutes). The readings of the repair after routing
+and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Round 1 input
+     - After round 1
+     - After round 2
+   * - func, slow, setup on registers
+     - -1.689 ns (``u_out.head[18]``)
+     - +0.031 ns
+     - +0.127 ns (``u_merger.first_row[4]``)
+   * - ``jtag_tdo``, slow
+     - +0.029 ns
+     - +0.029 ns
+     - +0.029 ns
+   * - hold, least over modes and corners
+     - -1.084 ns (func slow, ``u_out.out_data[11]``)
+     - +0.054 ns (scan fast)
+     - +0.054 ns (scan fast, ``u_out.pop_done``)
+
+Round 1 left +0.031 ns on registers, under the repair's margin, so a second
+round ran. route_15 closed in one round at +0.189 ns.
+
+Own checks
+==========
+
+All passed (exit 0 at 17:12). From the final-layout check::
+
+   ok   utilization of the L 53.8% (target 52%, 56.9% with decaps, L 5.449 mm2)
+   ok   decap share 8.6% of the standard-cell area (14233 decaps, 171109 of 1988327 um2)
+   ok   spares 1990 of 98043 instances (2.03%), 2388 spare ties counted as instances only
+   ok   largest flop to nearest spare distance 98.5 um, flop u_core.u_link_fifo.g_entry\[2\].value\[80\]$_DFF_P_ to spare134_inverter (14962 flops)
+
+The spare reach that route_15 missed (the ``tdo`` registers 333.8 um from a
+spare) is met. The fill keep-out check found 0 fill shapes inside the
+keep-out of 11,107 critical wires, and the fill estimate read a largest loss
+of 0.012 ns (worst slack 0.0286 ns, 0.0285 ns with the fill). The hand-off
+views, their read-back, the BSDL check and the scan, reset and TAP netlist
+simulations passed.
+
+Sign-off
+========
+
+SIGNOFF_CHIP
+
+Metal-only ECO
+==============
+
+SIGNOFF_ECO
