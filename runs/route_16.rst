@@ -100,7 +100,41 @@ simulations passed.
 Sign-off
 ========
 
-SIGNOFF_CHIP
+The chip's sign-off (``signoff run --record`` at 10 jobs, 17:01 to 18:04,
+beside the metal-only ECO, the hand-off and the own checks) gave::
+
+   SIGNOFF PASS orontes_seg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Lock is not applicable in a clone outside the project folder. The figures,
+written to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_15
+     - route_16
+   * - Setup slack, slow corner (``jtag_tdo``)
+     - +0.0153 ns
+     - +0.0286 ns
+   * - Hold slack, least over modes and corners
+     - +0.0976 ns
+     - +0.0539 ns (scan shift, fast)
+   * - Power on the workload (150-line page)
+     - 115.4 mW
+     - 115.55 mW
+   * - Static IR drop, worst rail
+     - 0.66%
+     - 0.67% (7.99 mV)
+   * - DRC, LVS
+     - 0 violations, 30 of 30
+     - 0 violations, 30 of 30
+   * - Coverage (lines, branches), mutants (all, control)
+     - 97.97%, 96.84%; 90%, 90%
+     - the same (the RTL and bench of cd6c0e2)
+   * - Merge figure of the workload run
+     - 7.83
+     - 7.83 (two-row page of cd6c0e2)
 
 Metal-only ECO
 ==============

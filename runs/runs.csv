@@ -101,3 +101,7 @@ repair,0.211,,0.100,,,,,0c4e730,"route_15 repair round 1, readings after the edi
 repair,0.189,,0.098,,,,,c306d75,"route_15 repair round 1 after routing and extraction (47 min, 12 threads): func slow setup +0.189 on registers, +0.015 at jtag_tdo, hold at least +0.098 in every mode at both corners, no pin over a limit, no second round"
 signoff,0.0153,,0.0976,0,0,1815630,147133,c306d75,"route_15 sign-off (10 jobs, 1 h 34 min): SIGNOFF PASS orontes_seg, 28 passed (lock n/a in the clone, passes in the project folder); power 115.4 mW, IR 0.66%; own checks pass except the final-layout check (tdo registers 333.8 um from a spare); fill estimate largest loss 0.018 ns; ECO stopped on a Makefile rule"
 eco,0.0153,,,,,,,f55a276,"route_15 metal-only ECO restarted by hand: finished GDS with its own critical list (10,769 wires); base XOR 0 differences on 16 layers; fill keep-out 0 shapes; fill estimate largest loss 0.018 ns; ECO sign-off started 03:57, no verdict at this commit"
+route,,,,0,0,,,cd6c0e2,"route_16 (make signoff of cd6c0e2 as one command, from 14:57): flow to the repair in about 1 h 5 min at 12 threads; global route 8.66 m, no overflow; detailed route 27.7 min, 13 violations after the first passes, 0 at the end, antenna clean"
+repair,0.127,,0.054,,,,,cd6c0e2,"route_16 repair, two rounds (25 and 21 min): func slow setup -1.689 -> +0.031 -> +0.127 on registers, +0.029 at jtag_tdo; hold -1.084 -> +0.054 (scan fast)"
+signoff,0.0286,,0.0539,0,0,1817218,147133,cd6c0e2,"route_16 sign-off (10 jobs, 17:01 to 18:04): SIGNOFF PASS orontes_seg, 28 passed (lock n/a in the clone); power 115.55 mW, IR 0.67%; own checks pass, spare reach 98.5 um; fill estimate largest loss 0.012 ns, keep-out 0 shapes of 11,107 wires"
+bench,,,,,,,,81fc397,"merge_05 and CI run ci_81f (1,739 s, pass): full-page workload 7.63 cycles a text box at 4 comparators (9.06 before), 6.34 and 5.72 at 8 and 12; bench 150 s in sign-off's check; coverage 99.02% lines, 97.97% branches; mutants 26 of 30, 17 of 20, survivors 1, 2, 14, 26, 93, 95, 107"
