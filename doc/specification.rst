@@ -872,7 +872,7 @@ Cycles beyond the 3 of the loop come from the search, which overlaps the
 loop of the box ahead by three cycles, and from the work that a box leaves
 behind. When boxes arrive more slowly than the merger takes them, each box
 also counts its own passage through the stage and the loop. On the
-dense-page workload this version measures 7.63 cycles a text box with N = 4,
+dense-page workload this version measures 6.98 cycles a text box with N = 4,
 6.34 with N = 8 and 5.72 with N = 12 (merge_05), so the settings of 8 and
 12 miss their rates.
 
@@ -885,7 +885,7 @@ dense-page workload this version measures 7.63 cycles a text box with N = 4,
      - N = 12
      - Run
    * - dense-page workload
-     - 7.63
+     - 6.98
      - 6.34
      - 5.72
      - merge_05

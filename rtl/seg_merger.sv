@@ -1098,6 +1098,12 @@ module seg_merger
   logic [14:0] decode_sum;
 
   assign decode_ymax = line_rdata[53:40];
+
+  // the table line test is a wire of its own: called inside the clocked block below, line_match missed joins
+  // in Verilator's simulation that the rule and synthesis make
+  logic decode_match;
+
+  assign decode_match = line_match(line_rdata[12:0], line_rdata[25:13], line_rdata[39:26], decode_ymax, decode_sum);
   assign decode_sum = {1'b0, line_rdata[39:26]} + {1'b0, line_rdata[53:40]};
 
   // closing candidates
@@ -1192,8 +1198,7 @@ module seg_merger
       cand_update <= 1'b0;
       above_update <= 1'b0;
     end else begin
-      table_join <= state[S_WALK_DECODE] && !walk_close
-                  && line_match(line_rdata[12:0], line_rdata[25:13], line_rdata[39:26], decode_ymax, decode_sum);
+      table_join <= state[S_WALK_DECODE] && !walk_close && decode_match;
       cand_update <= state[S_WALK_DECODE] && walk_close && decode_closing
                    && (!cand_found || {line_rdata[39:26], line_rdata[12:0]} < cand_key);
       above_update <= state[S_WALK_DECODE] && walk_close && !decode_closing && ({1'b0, decode_ymax} < above_min);

@@ -74,8 +74,18 @@ page, with ``MERGE_COMPARATORS`` set in copies of ``seg_core`` for 8 and 12:
      - 6.34
      - 5.72
      - 7.52
+   * - and the table line test as a wire
+     - 6.98
+     - 6.34
+     - 5.72
+     - 7.02
 
-The rate of 8 with 4 comparators is met. With 8 and 12 the figures miss
+The first three rows are Verilator's simulation with ``line_match`` called
+inside the clocked block that registers ``table_join``, where it missed
+joins that the rule makes (see Not checked). With the test as a wire of its
+own the RTL reads 6.98 with 4 comparators, the figure of the RTL as Yosys
+reads it, and the same 6.34 and 5.72 with 8 and 12. The rate of 8 with 4
+comparators is met. With 8 and 12 the figures miss
 the specification's 6 and 5, and those settings are not built. The read
 first rule was tried first with the read ahead of every write; it gave the
 same figure but held the input in more cycles, and the merger unit bench's
@@ -111,3 +121,17 @@ Not checked
   so the full page will take hours in sign-off's gate-level checks and in
   the activity run for power. Sign-off has not been run with it.
 * The mutants and coverage checks have not been run on this RTL here.
+* The CI run of
+  0bddd67 found that the RTL as Yosys reads it (the mutants check's
+  simulation) takes 6.98 cycles a box on the full page, and route_16's
+  netlists read 7.58 where the RTL reads 7.83 on the two-row page. With the
+  merger alone taken through Yosys, the 30-row page read 7.02 against
+  7.52, and the first difference in a cycle trace was a table line that
+  matches its box by the interface's rule (gap 29, overlap 28 of 28 rows)
+  and that ``table_join`` took in Yosys's reading but not in Verilator's,
+  with the same compare constants and record in both. The descriptors
+  agree. Moving the test into a wire of its own (``decode_match``) gave
+  the Yosys figures in Verilator (7.02 on 30 rows, 6.98 on the full
+  page), so the workload run's bound is now 0.05 above 6.98. Why Verilator
+  evaluated the call in the clocked block differently was not isolated,
+  and other units were not searched for the same pattern.

@@ -105,7 +105,7 @@
 
   // 1. workload
 
-  localparam real MERGE_FIGURE = 7.63;
+  localparam real MERGE_FIGURE = 6.98;
 
   task automatic run_workload();
     bit ok;
