@@ -139,4 +139,29 @@ written to ``runs/signoff.csv``:
 Metal-only ECO
 ==============
 
-SIGNOFF_ECO
+``flow/metal_eco.tcl`` changed the reset value of
+``u_core.u_spi_regs.thresholds[102]`` on two spares (``spare169_nand`` and
+``spare169_nor``, about 65 um of new wire) in 52 minutes at 2 threads beside
+the chip's sign-off. Its checks::
+
+   base_xor: 16 base layers, 0 differences, 0.000000 um2 (463 s)
+   fill keep-out: 11107 critical wires in build/fill_critical_eco/critical.txt, 0 fill shapes inside their keep-out in build/gds/orontes_seg_eco_metal.gds
+   FILL worst_slack 0.0286 with_fill 0.0285 largest_loss_ns 0.0119 largest_added_cap_ff 2.30
+
+Its own sign-off (``signoff/orontes_seg_eco.toml``, 17:59 to 19:04) gave::
+
+   SIGNOFF PASS orontes_seg-eco_metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+with setup +0.0286 ns, hold +0.0548 ns, 115.55 mW, IR drop 0.67%, DRC 0,
+and its frozen check reading 0 changes to the base layers, the placement
+and the clock tree.
+
+Time
+====
+
+``make signoff`` ran from 14:57 to 19:04, 4 h 7 min as one command from an
+empty build folder, with both levels at SIGNOFF PASS and every own check
+passed. The bench of cd6c0e2 sent the two-row workload page; with the
+full-page workload of 81fc397 and later, the gate-level and activity runs
+of both sign-off levels take hours longer, so this time does not carry
+over.
