@@ -107,3 +107,4 @@ signoff,0.0286,,0.0539,0,0,1817218,147133,cd6c0e2,"route_16 sign-off (10 jobs, 1
 bench,,,,,,,,81fc397,"merge_05 and CI run ci_81f (1,739 s, pass): full-page workload 7.63 cycles a text box at 4 comparators (9.06 before), 6.34 and 5.72 at 8 and 12; bench 150 s in sign-off's check; coverage 99.02% lines, 97.97% branches; mutants 26 of 30, 17 of 20, survivors 1, 2, 14, 26, 93, 95, 107"
 eco,0.0286,,0.0548,,0,,,cd6c0e2,"route_16 metal-only ECO (52 min at 2 threads): base XOR 0 differences on 16 layers; fill keep-out 0 shapes of 11,107 wires; fill estimate largest loss 0.012 ns; ECO sign-off SIGNOFF PASS orontes_seg-eco_metal, 29 passed; make signoff 14:57 to 19:04 (4 h 7 min) as one command"
 bench,,,,,,,,8b4d8ed,"merge_05 final: table line test as a wire (decode_match); full-page workload 6.98 cycles a text box at 4 comparators in Verilator and in Yosys's reading, 6.34 and 5.72 at 8 and 12; make bench 12 of 12 (139.6 s); CI of aa6b1e2 1,663 s pass, mutants 27 of 30 and 17 of 20"
+bench,,,,,,,,8b4d8ed,"check run ci_8b4 (CI in a clean clone, 1,483 s, pass): bench 132 s; coverage 99.02% lines, 97.88% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
