@@ -109,15 +109,39 @@ module seg_merger
     return index;
   endfunction
 
+  // lowest set row by a tree of pairs, five levels deep: each group keeps whether it lists a row and the index of
+  // its lowest, the lower half's when it has one; no row gives 0
   function automatic logic [4:0] first_row_used(input logic [31:0] rows);
-    logic [4:0] index;
-    index = '0;
-    for (int k = 31; k >= 0; k--) begin
-      if (rows[k]) begin
-        index = 5'(k);
-      end
+    logic [15:0]      any1;
+    logic [15:0]      pick1;
+    logic [7:0]       any2;
+    logic [7:0][1:0]  pick2;
+    logic [3:0]       any3;
+    logic [3:0][2:0]  pick3;
+    logic [1:0]       any4;
+    logic [1:0][3:0]  pick4;
+    for (int g = 0; g < 16; g++) begin
+      any1[g] = rows[2*g] || rows[2*g+1];
+      pick1[g] = !rows[2*g];
     end
-    return index;
+    for (int g = 0; g < 8; g++) begin
+      any2[g] = any1[2*g] || any1[2*g+1];
+      pick2[g] = any1[2*g] ? {1'b0, pick1[2*g]} : {1'b1, pick1[2*g+1]};
+    end
+    for (int g = 0; g < 4; g++) begin
+      any3[g] = any2[2*g] || any2[2*g+1];
+      pick3[g] = any2[2*g] ? {1'b0, pick2[2*g]} : {1'b1, pick2[2*g+1]};
+    end
+    for (int g = 0; g < 2; g++) begin
+      any4[g] = any3[2*g] || any3[2*g+1];
+      pick4[g] = any3[2*g] ? {1'b0, pick3[2*g]} : {1'b1, pick3[2*g+1]};
+    end
+    if (any4[0]) begin
+      return {1'b0, pick4[0]};
+    end else if (any4[1]) begin
+      return {1'b1, pick4[1]};
+    end
+    return 5'd0;
   endfunction
 
   function automatic logic [13:0] min2(input logic [13:0] a, input logic [13:0] b);
@@ -861,8 +885,9 @@ module seg_merger
   assign boxes_out = !search_valid && !loop_union1 && !loop_union2 && !loop_write && !loop_work;
   assign box_done = (loop_write && !loop_work) || house_end;
   assign free_last = ((free_pending & (free_pending - N'(1))) == '0) && ((free_pending == '0) || !table_free_pending);
-  assign house_end = state_next[S_DISPATCH]
-                   && (state[S_EVICT_DATA] || state[S_FREE] || state[S_ALLOC]);
+  // the housekeeping states' own terms of the next-state logic that lead back to S_DISPATCH
+  assign house_end = (state[S_EVICT_DATA] && !others_pending && !table_free_pending)
+                   || (state[S_FREE] && free_last) || state[S_ALLOC];
 
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1405,10 +1430,20 @@ module seg_merger
   assign row_skip = first_row_used(row_turned[31:0]);
   assign next_window = window_rows(next_ymin[13:4], listed_ymax[13:4]);
 
+  // a listed row lies in the window when one of the window's first rows, counted from the box's ymin row, is
+  // listed: the same as the first listed row's offset being below the window, without waiting for that offset
+  logic [31:0] window_mask;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      window_mask[k] = (6'(k) < next_window);
+    end
+  end
+
   always_ff @(posedge clk) begin
     skip_row <= next_ymin[8:4] + row_skip;
     skip_rows <= next_window - {1'b0, row_skip};
-    skip_found <= (row_listed != '0) && ({1'b0, row_skip} < next_window);
+    skip_found <= (row_turned[31:0] & window_mask) != '0;
   end
 
   assign box_needs_search = (column_hit != '0) && (search_rows || (bounds_settle && victim_rows)) && skip_found;

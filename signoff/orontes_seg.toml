@@ -1,6 +1,9 @@
 include = "signoff/orontes_seg.limits.toml"
 design = "design.json"
-patience = 4
+# the workload run sends a full page (6,600 lines, about 42 ms of pixel time): on a final netlist it runs
+# about 90 minutes (route_16's netlist simulated 8.2 us a second), past four times the gate-level run's
+# 20-minute time-out
+patience = 8
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/orontes_seg/base/1_2_yosys.v"

@@ -1,7 +1,10 @@
 include = "signoff/orontes_seg.limits.toml"
 name = "orontes_seg-eco_metal"
 design = "build/eco_metal/design.json"
-patience = 4
+# the workload run sends a full page (6,600 lines, about 42 ms of pixel time): on a final netlist it runs
+# about 90 minutes (route_16's netlist simulated 8.2 us a second), past four times the gate-level run's
+# 20-minute time-out
+patience = 8
 
 # the frozen chip that the ECO starts from; -D start=PATH for a trial on another layout
 [vars]
