@@ -109,3 +109,4 @@ eco,0.0286,,0.0548,,0,,,cd6c0e2,"route_16 metal-only ECO (52 min at 2 threads): 
 bench,,,,,,,,8b4d8ed,"merge_05 final: table line test as a wire (decode_match); full-page workload 6.98 cycles a text box at 4 comparators in Verilator and in Yosys's reading, 6.34 and 5.72 at 8 and 12; make bench 12 of 12 (139.6 s); CI of aa6b1e2 1,663 s pass, mutants 27 of 30 and 17 of 20"
 bench,,,,,,,,8b4d8ed,"check run ci_8b4 (CI in a clean clone, 1,483 s, pass): bench 132 s; coverage 99.02% lines, 97.88% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
 repair,-0.352,,0.090,0,0,,,81fc397,"route_17 (make signoff of 81fc397, niced beside route_16's sign-off and CI): flow to the repair at 12 threads, global route 8.71 m, no overflow, detailed route 72.7 min, 0 violations; repair round 1 (26 min): func slow setup -1.930 -> -0.352 ns at u_merger.skip_found, +0.029 at jtag_tdo, hold at least +0.090; round 2 running when the session's results were recorded, no further figure"
+repair,-0.246,,0.091,,,,,81fc397,"route_17 repair round 2 before its routing: func slow setup -0.246 ns at u_merger.skip_found, 14 endpoints below zero, all in the merger (RSZ-0062); stopped with the session in round 2's detailed route; cause read on round 1's database (runs/route_17.rst), mended in 9544f0f"
