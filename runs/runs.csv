@@ -110,3 +110,5 @@ bench,,,,,,,,8b4d8ed,"merge_05 final: table line test as a wire (decode_match); 
 bench,,,,,,,,8b4d8ed,"check run ci_8b4 (CI in a clean clone, 1,483 s, pass): bench 132 s; coverage 99.02% lines, 97.88% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
 repair,-0.352,,0.090,0,0,,,81fc397,"route_17 (make signoff of 81fc397, niced beside route_16's sign-off and CI): flow to the repair at 12 threads, global route 8.71 m, no overflow, detailed route 72.7 min, 0 violations; repair round 1 (26 min): func slow setup -1.930 -> -0.352 ns at u_merger.skip_found, +0.029 at jtag_tdo, hold at least +0.090; round 2 running when the session's results were recorded, no further figure"
 repair,-0.246,,0.091,,,,,81fc397,"route_17 repair round 2 before its routing: func slow setup -0.246 ns at u_merger.skip_found, 14 endpoints below zero, all in the merger (RSZ-0062); stopped with the session in round 2's detailed route; cause read on round 1's database (runs/route_17.rst), mended in 9544f0f"
+bench,,,,,,,,9544f0f,"check run ci_954 (CI in a clean clone, about 24 min, pass): bench 17 of 17, 132 s, workload 6.98 cycles a text box; coverage 99.02% lines, 97.89% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
+repair,0.163,,0.082,0,0,,,9544f0f,"route_18 (make signoff of 9544f0f, niced, CI beside it for 24 min): flow to the final report in 1 h 18 min at 12 threads, global route 8.65 m, no overflow, worst slack -0.05 ns at global route (route_17: -0.41), detailed route 36.9 min, 0 violations; repair round 1 input func slow -1.746 ns at u_out.head (the out_clk paths left to the repair), after routing -0.188 ns at u_labeler.u_scan.pending_free[13]; round 2 after routing +0.163 ns on registers, +0.029 ns at jtag_tdo, hold at least +0.082 ns; sign-off phase from 03:41"
