@@ -78,8 +78,50 @@ readings. The GDS was written at 03:41 (2 h 19 min from the start).
 Sign-off
 ========
 
-The sign-off phase started at 03:41: the hand-off views, the hand-off
-check and the project's own checks passed by 03:53, and the metal-only
-ECO's layout was finished at 04:24. On the synthesis netlist each
-gate-level workload run (the full page, 42.3 ms) took about 350 s; on the
-final netlist the runs were still going at the time of this record.
+The sign-off phase started at 03:41. The hand-off views, the hand-off
+check and the project's own checks passed by 03:53 (scan shift through all
+four chains, the four-state reset simulation, the TAP at the pins, the
+final-layout check: utilization of the L 53.7%, decap 8.6%, 1,970 spares,
+largest flop to spare 125.5 um). The metal-only ECO's layout was finished
+at 04:24 (base XOR 0 differences on 16 layers) and its fill checks passed
+at 04:29.
+
+The chip's sign-off ended at 05:33 (1 h 52 min at 10 jobs)::
+
+    PASS  gatesim      24 of 24 items passed, 6531 s
+    PASS  power        5 of 5 items passed, 6480 s
+    PASS  ir           2 of 2 items passed, 6698 s
+    PASS  drc          3 of 3 items passed, 3292 s
+    PASS  lvs          30 of 30 items passed, 2976 s
+    SIGNOFF PASS orontes_seg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route_16 (cd6c0e2)
+     - route_18 (9544f0f)
+   * - Setup, slow corner
+     - +0.0286 ns
+     - +0.0285 ns (``jtag_tdo``)
+   * - Hold
+     - +0.0539 ns
+     - +0.0823 ns (scan shift, fast corner)
+   * - Power of the workload
+     - 115.55 mW (150-line page)
+     - 116.44 mW (full page, 42.3 ms)
+   * - Static IR drop
+     - 0.67%
+     - 0.71% (8.49 mV)
+   * - Cell area
+     - 1.817 mm2
+     - 1.811 mm2 (97,377 placed)
+   * - Merge rate on the workload, both netlists
+     - 7.58 (two-row page)
+     - 6.98 (full page)
+
+On the synthesis netlist each gate-level workload run took about 350 s,
+on the final netlist about 91 minutes (5,436 s for the all-ones start),
+and the activity run for power 98 minutes (5,897 s). The fill estimate
+read the worst setup slack +0.0285 ns without the fill and +0.0284 ns
+with it, the largest loss on a path 0.032 ns, on both GDS files.
