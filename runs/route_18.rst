@@ -125,3 +125,8 @@ on the final netlist about 91 minutes (5,436 s for the all-ones start),
 and the activity run for power 98 minutes (5,897 s). The fill estimate
 read the worst setup slack +0.0285 ns without the fill and +0.0284 ns
 with it, the largest loss on a path 0.032 ns, on both GDS files.
+
+The ECO's sign-off ended at 06:50 with SIGNOFF PASS orontes_seg-eco_metal,
+29 passed (setup +0.0285 ns, hold +0.0823 ns), its gate-level workload runs
+again about 90 minutes each on the final netlist. ``make signoff`` took
+5 h 27 min as one command.

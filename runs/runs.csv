@@ -113,3 +113,4 @@ repair,-0.246,,0.091,,,,,81fc397,"route_17 repair round 2 before its routing: fu
 bench,,,,,,,,9544f0f,"check run ci_954 (CI in a clean clone, about 24 min, pass): bench 17 of 17, 132 s, workload 6.98 cycles a text box; coverage 99.02% lines, 97.89% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
 repair,0.163,,0.082,0,0,,,9544f0f,"route_18 (make signoff of 9544f0f, niced, CI beside it for 24 min): flow to the final report in 1 h 18 min at 12 threads, global route 8.65 m, no overflow, worst slack -0.05 ns at global route (route_17: -0.41), detailed route 36.9 min, 0 violations; repair round 1 input func slow -1.746 ns at u_out.head (the out_clk paths left to the repair), after routing -0.188 ns at u_labeler.u_scan.pending_free[13]; round 2 after routing +0.163 ns on registers, +0.029 ns at jtag_tdo, hold at least +0.082 ns; sign-off phase from 03:41"
 signoff,0.0285,,0.0823,0,0,1810593,97377,9544f0f,"route_18 chip sign-off (03:41 to 05:33 at 10 jobs): SIGNOFF PASS orontes_seg, 28 passed; 116.44 mW, IR 0.71%, LVS 30 of 30; gate-level workload runs of the full page about 350 s on the synthesis netlist and about 91 min on the final netlist, activity run 98 min; own checks pass (spare reach 125.5 um); ECO layout 04:24, base XOR 0 differences on 16 layers, fill estimate largest loss 0.032 ns"
+eco,0.0285,,0.0823,,0,,,9544f0f,"route_18 metal-only ECO sign-off (04:29 to 06:50): SIGNOFF PASS orontes_seg-eco_metal, 29 passed; base XOR 0 differences on 16 layers; make signoff of 9544f0f 01:22 to 06:50 (5 h 27 min) as one command"
