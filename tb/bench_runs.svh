@@ -1267,6 +1267,27 @@
     send_and_compare(0, beat_count, "evicted line joined by the next glyph");
   endtask
 
+  // U and L, U's glyph above L's in the same columns and more than BLOCK_GAP_Y apart, are the lines with the
+  // least ymax when four more boxes come on one line end, so both are evicted to the table and all six close at
+  // the page end. The close must take U before L. L taken first would open a block that U then joins, since
+  // U.ymin - L.ymax - 1 is negative.
+  task automatic table_close_order_page();
+    new_stream();
+    new_page();
+    case_info.delete();
+    case_thresholds();
+    add_rect(new_group(), 1000, 1007, 100, 108);
+    add_rect(new_group(), 1000, 1007, 170, 178);
+    for (int k = 0; k < 4; k++) add_rect(new_group(), 1100 + 100 * k, 1107 + 100 * k, 185, 193);
+    build_lines(0, 199, 96, 1'b1);
+    expect_desc(DESC_BLOCK, 3'd0, 1000, 1007, 100, 108);
+    expect_desc(DESC_BLOCK, 3'd0, 1000, 1007, 170, 178);
+    for (int k = 0; k < 4; k++) expect_desc(DESC_BLOCK, 3'd0, 1100 + 100 * k, 1107 + 100 * k, 185, 193);
+    expect_trailer(8'h00, 199, 6);
+    allow_time(stream_time(beat_count) + 200000.0);
+    send_and_compare(0, beat_count, "table lines closed in order of ymin");
+  endtask
+
   // the chip's MERGE_COMPARATORS, the number of lines held in registers
   localparam int MERGE_REGISTERS = 4;
 
@@ -1311,6 +1332,7 @@
     table_close_page();
     eviction_order_pages();
     victim_rejoin_page();
+    table_close_order_page();
     evict_join_pages();
   endtask
 
