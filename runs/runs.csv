@@ -114,3 +114,4 @@ bench,,,,,,,,9544f0f,"check run ci_954 (CI in a clean clone, about 24 min, pass)
 repair,0.163,,0.082,0,0,,,9544f0f,"route_18 (make signoff of 9544f0f, niced, CI beside it for 24 min): flow to the final report in 1 h 18 min at 12 threads, global route 8.65 m, no overflow, worst slack -0.05 ns at global route (route_17: -0.41), detailed route 36.9 min, 0 violations; repair round 1 input func slow -1.746 ns at u_out.head (the out_clk paths left to the repair), after routing -0.188 ns at u_labeler.u_scan.pending_free[13]; round 2 after routing +0.163 ns on registers, +0.029 ns at jtag_tdo, hold at least +0.082 ns; sign-off phase from 03:41"
 signoff,0.0285,,0.0823,0,0,1810593,97377,9544f0f,"route_18 chip sign-off (03:41 to 05:33 at 10 jobs): SIGNOFF PASS orontes_seg, 28 passed; 116.44 mW, IR 0.71%, LVS 30 of 30; gate-level workload runs of the full page about 350 s on the synthesis netlist and about 91 min on the final netlist, activity run 98 min; own checks pass (spare reach 125.5 um); ECO layout 04:24, base XOR 0 differences on 16 layers, fill estimate largest loss 0.032 ns"
 eco,0.0285,,0.0823,,0,,,9544f0f,"route_18 metal-only ECO sign-off (04:29 to 06:50): SIGNOFF PASS orontes_seg-eco_metal, 29 passed; base XOR 0 differences on 16 layers; make signoff of 9544f0f 01:22 to 06:50 (5 h 27 min) as one command"
+bench,,,,,,,,854a2d4,"mutants_02 and check run ci_854 (CI in a clean clone, about 23 min, pass): merge_search sends two glyphs that close from the table at a page end in order of ymin; a close-candidate key without bit 12 of xmin passes 12 of 12 runs on the bench of 1891f19 and fails merge_search (5 failed checks) on this one, and fails make merger-unit at 4, 8 and 12; make bench 12 of 12, 106.5 s; sign-off's bench check 121 s; coverage 99.02% lines, 97.89% branches; mutants 27 of 30 and 17 of 20, survivors 1, 2, 14, 93, 95, 107"
